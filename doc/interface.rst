@@ -1,0 +1,136 @@
+Fragaria-XBAR interfaces
+========================
+
+This page lists every port of both levels and says what happens where two
+requests meet on one resource. The link format, the ring frames and the
+registers are in the specification (``doc/specification.rst``).
+
+Top level (``fragaria_xbar``)
+-----------------------------
+
+Lane ``n = 4p + l`` is lane ``l`` of port ``p``. Bus ``rx_data[16n+15:16n]``
+belongs to lane ``n``.
+
+=======================  ====  =====  ===========  =================================
+Port                     Dir   Width  Clock        Function
+=======================  ====  =====  ===========  =================================
+``core_clk``             in    1                   Core clock, 1.0 GHz
+``core_rst_n``           in    1      async        Core reset, active low
+``ring_clk``             in    1                   Ring clock, 100 MHz
+``ring_rst_n``           in    1      async        Ring reset, active low
+``test_clk``             in    1                   Scan shift clock, 100 MHz
+``test_mode``            in    1      static       Selects ``test_clk`` at every
+                                                   clock root
+``scan_en``              in    1      test_clk     Scan shift enable
+``scan_in``              in    36     test_clk     Scan chain inputs
+``scan_out``             out   36     test_clk     Scan chain outputs
+``rx_clk``               in    32                  Receive lane clocks
+``rx_data``              in    512    rx_clk_<n>   Receive lane data
+``rx_ctl``               in    32     rx_clk_<n>   Receive lane control bits
+``tx_clk``               out   32                  Forwarded transmit clocks
+``tx_data``              out   512    tx_clk_<n>   Transmit lane data
+``tx_ctl``               out   32     tx_clk_<n>   Transmit lane control bits
+``fm_enable``            in    8      core_clk     Port enable, one bit a port
+``fm_link_up``           out   8      core_clk     Link up, one bit a port
+``fm_error``             out   8      core_clk     One-cycle pulse for each error
+``ring_in_valid``        in    1      ring_clk     Ring byte valid
+``ring_in_data``         in    8      ring_clk     Ring byte
+``ring_out_valid``       out   1      ring_clk     Ring byte valid
+``ring_out_data``        out   8      ring_clk     Ring byte
+=======================  ====  =====  ===========  =================================
+
+``fm_enable`` is registered at the top and again at the partition, so a change
+acts three cycles later. ``fm_link_up`` and ``fm_error`` are registered in the
+partition and at the top.
+
+Port partition (``xbar_port``)
+------------------------------
+
+Every port but the clocks, resets, scan, ``port_id`` and the lane ports is
+registered at the partition boundary.
+
+Clocks, resets and test:
+
+======================  ====  =====  ====================================
+Port                    Dir   Width  Function
+======================  ====  =====  ====================================
+``core_clk``            in    1      Core clock for all but the lane flops
+``core_clk_tx``         in    4      Core clock for transmit lane ``l``
+``core_rst_n``          in    1      Core reset
+``ring_clk``            in    1      Ring clock
+``ring_rst_n``          in    1      Ring reset
+``test_clk``            in    1      Scan shift clock
+``test_mode``           in    1      Scan mode
+``scan_en``             in    1      Scan shift enable
+``scan_in``             in    4      Scan chain inputs
+``scan_out``            out   4      Scan chain outputs
+``port_id``             in    3      Port number, tied at the top
+======================  ====  =====  ====================================
+
+Lanes, status and ring:
+
+======================  ====  =====  ============  ========================
+Port                    Dir   Width  Clock         Function
+======================  ====  =====  ============  ========================
+``rx_clk``              in    4                    Receive lane clocks
+``rx_data``             in    64     rx_clk_<l>    Receive lane data
+``rx_ctl``              in    4      rx_clk_<l>    Receive control bits
+``tx_clk``              out   4                    Forwarded clocks
+``tx_data``             out   64     tx_clk_<l>    Transmit lane data
+``tx_ctl``              out   4      tx_clk_<l>    Transmit control bits
+``fm_enable``           in    1      core_clk      Port enable
+``fm_link_up``          out   1      core_clk      Link up
+``fm_error``            out   1      core_clk      Error pulse
+``ring_in_valid``       in    1      ring_clk      Ring byte valid
+``ring_in_data``        in    8      ring_clk      Ring byte
+``ring_out_valid``      out   1      ring_clk      Ring byte valid
+``ring_out_data``       out   8      ring_clk      Ring byte
+======================  ====  =====  ============  ========================
+
+Crosspoint buses, all on ``core_clk``. Port ``p`` drives the write bus of
+row ``p`` and the read address of column ``p``:
+
+======================  ====  =====  ==============================================
+Port                    Dir   Width  Function
+======================  ====  =====  ==============================================
+``xw_data``             out   64     Write data of row ``p``
+``xw_addr``             out   7      Write address of row ``p``
+``xw_en``               out   8      Write enable of crosspoint ``(p, j)``, bit ``j``
+``xr_addr``             out   7      Read address of column ``p``
+``xr_en``               out   8      Read enable of crosspoint ``(i, p)``, bit ``i``
+``xr_data``             in    512    Read data of crosspoint ``(i, p)`` in
+                                     ``[64i+63:64i]``, valid the cycle after
+                                     the macro captures the address
+======================  ====  =====  ==============================================
+
+Notices between partitions, all on ``core_clk``. The top wires them point to
+point: bit ``j`` of port ``i``'s ``cm_out_valid`` becomes bit ``i`` of port
+``j``'s ``cm_in_valid``, and so on.
+
+=====================  ====  =====  ==================================================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ==================================================================
+``cm_out_valid``       out   8      Notice from this input to output ``j``, bit ``j``
+``cm_out_info``        out   8      ``{abort, start, end, len[4:0]}``: a commit notice
+                                    when ``abort`` is 0, an abort notice when it is 1
+``cm_in_valid``        in    8      Notice from input ``i`` to this output, bit ``i``
+``cm_in_info``         in    64     Notice fields of input ``i`` in ``[8i+7:8i]``
+``dq_out_valid``       out   8      Free report from this output to input ``i``, bit ``i``
+``dq_out_words``       out   5      Words freed, 0 to 31
+``dq_out_desc``        out   1      One descriptor freed
+``dq_out_sync``        out   8      Synchronization request to input ``i``, bit ``i``
+``dq_in_valid``        in    8      Free report from output ``j`` to this input, bit ``j``
+``dq_in_words``        in    40     Words freed by output ``j`` in ``[5j+4:5j]``
+``dq_in_desc``         in    8      Descriptor freed by output ``j``, bit ``j``
+``dq_in_sync``         in    8      Synchronization request from output ``j``, bit ``j``
+``lk_req_valid``       out   1      Lock request
+``lk_req_input``       out   3      Input whose lock is requested
+``lk_rel_valid``       out   1      Lock release
+``lk_rel_input``       out   3      Input whose lock is released
+``lk_grant``           in    1      The request that stood on the pins one cycle earlier is granted
+``lk_deny``            in    1      That request is denied
+``lk_busy``            in    8      Bit ``i``: the lock on input ``i`` is held
+=====================  ====  =====  ==================================================================
+
+A commit notice has one bit of ``cm_out_valid`` set. An abort notice may have
+several, one for each output whose open packet is aborted.

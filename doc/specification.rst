@@ -1,0 +1,786 @@
+Fragaria-XBAR specification
+===========================
+
+Fragaria-XBAR is one eight-port plane of a buffered-crossbar switch fabric
+element. Eight line cards connect to it, one on each port. A line card sends
+variable-size segments on four source-synchronous receive lanes, and the plane
+stores each segment in the crosspoint buffer of its input and destination
+output. Each output serves its column of crosspoint buffers round-robin in
+packet mode and sends the segments to the line card on four transmit lanes with
+forwarded clocks. The fabric element carries eight such planes, for 64 ports
+and 4 Tb/s.
+
+The plane is built in ASAP7 for a 1.0 GHz core clock. It has two levels: eight
+identical hardened port partitions (``xbar_port``, sign-off name ``port``) and
+a top (``fragaria_xbar``, sign-off name ``xbar``) that holds the 64 crosspoint
+buffers, the lock arbiter, the top's ring node and the status registers.
+
+Packet-mode scheduling follows *Packet Mode Scheduling in Buffered Crossbar
+Switches* (Passas), section 4.2. Crosspoint buffer sizing follows *Design
+Issues in Next-Generation Merchant Switch Fabrics* (Abel et al.), on the
+switch-fabric-internal round trip.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Data flow
+---------
+
+A segment from line card ``i`` to output ``j`` takes this path:
+
+#. Each receive lane of port ``i`` captures 16 data bits and one control bit on
+   its own lane clock and writes them into a lane FIFO.
+#. The deskew logic reads the four lane FIFOs on ``core_clk`` and aligns them
+   into 64-bit beats.
+#. The framer finds headers, counts the segment length and checks the CRC-32.
+#. The write logic stores the header and payload words in crosspoint buffer
+   ``(i, j)`` and, once the trailer is good, sends a commit notice to output
+   ``j``.
+#. Output ``j`` keeps a descriptor queue for each input. Its scheduler picks
+   an eligible input round-robin, holds it for a whole packet, and reads the
+   segment words one per cycle into the egress FIFO.
+#. The transmitter of port ``j`` sends each segment with a new CRC-32 trailer
+   on four lanes, with one forwarded clock per lane.
+#. As words leave crosspoint ``(i, j)``, output ``j`` reports them free to
+   input ``i``, whose transmitter returns them as credits to line card ``i``.
+
+Hierarchy
+---------
+
+==================  ====================  ===================================
+Level               Module                Instances
+==================  ====================  ===================================
+Top                 ``fragaria_xbar``     1
+Port partition      ``xbar_port``         ``u_port0`` to ``u_port7``
+Crosspoint buffer   ``xpoint_ram``        ``u_xpoint_<i>_<j>`` (row ``i`` input, column ``j`` output)
+==================  ====================  ===================================
+
+The partition is hardened once and placed eight times, so it takes no
+parameter override. Its port number arrives on ``port_id[2:0]``, tied at the
+top. ``EGRESS_FIFO_ENTRIES`` is a parameter with a default only.
+
+Partition units:
+
+================  ==========================================================
+Unit              Function
+================  ==========================================================
+``rx_lane``       Lane capture flops and asynchronous lane FIFO (x4)
+``rx_deskew``     Lane alignment and link state
+``rx_frame``      Segment framing and CRC-32 check
+``rx_write``      Crosspoint writes, per-output accounting, open packets,
+                  commit and abort notices, credit counts
+``out_queue``     Descriptor queues, one per input
+``out_sched``     Round-robin packet-mode scheduler with lock requests
+``out_read``      Crosspoint reads, 512-bit read data register, egress writes
+``egress_fifo``   Egress beats with sideband
+``tx_lane``       Link beat builder, side words, CRC-32 trailer, lane flops
+                  and forwarded clocks
+``ring_node``     The partition's registers on the register ring
+================  ==========================================================
+
+Top units: ``xpoint_ram`` (x64), ``lock_arbiter``, ``ring_node`` (top
+registers) and the ``fm_*`` status registers.
+
+Wrappers hold every cell that is not plain logic: ``xpoint_ram`` around
+``fakeregfile_128x64``, ``clock_gate`` around the ICG cell, ``clock_mux``,
+``clock_forward``, ``sync_cell`` (two-flop synchronizer) and ``reset_sync``
+(reset synchronizer).
+
+Link format
+-----------
+
+Beats and lanes
+~~~~~~~~~~~~~~~
+
+A link carries one beat per cycle: 64 data bits ``d[63:0]`` and four control
+bits ``c[3:0]``. Lane ``l`` carries ``d[16l+15:16l]`` and ``c[l]``. Both
+directions of a link use the same beat kinds.
+
+A segment is 3 to 32 beats: a header beat, 1 to 30 payload beats and a
+trailer beat. The header and payload beats are the segment's *stored words*;
+the header gives their number ``len`` (2 to 31). The trailer is checked and
+dropped, and the transmitter at the output makes a new one.
+
+Outside a segment every beat is a control beat with ``c = 4'b1111``. Its kind
+is in ``d[63:60]``:
+
+======  ==========  ====================================================
+Kind    Name        Use
+======  ==========  ====================================================
+``1``   IDLE        No segment. Carries a side word in ``d[15:0]``.
+``2``   HEADER      First beat of a segment.
+``3``   INIT        Sent by the plane while a link is down.
+``4``   INIT_ACK    Sent by a line card while it receives INIT.
+======  ==========  ====================================================
+
+Inside a segment, the receiver knows each beat's place from ``len``. Payload
+beats carry a side word spread over the control bits (see below). The trailer
+has ``c = 4'b1111``.
+
+A beat outside a segment whose control bits are not ``4'b1111``, or whose kind
+is not in the table, means the lanes have lost alignment.
+
+Header
+~~~~~~
+
+===========  ===========================================================
+Bits         Field
+===========  ===========================================================
+``63:60``    Kind, ``4'h2``
+``59:57``    Destination output
+``56:52``    ``len``, stored words (header and payload), 2 to 31
+``51``       Packet start
+``50``       Packet end
+``49:42``    Packet number
+``41:34``    Words sent: the sender's count of words sent to this
+             destination since the link came up, this segment included,
+             modulo 256
+``33:26``    Segments sent: the same count in segments
+``25:16``    Reserved, forwarded unchanged
+``15:0``     Side word
+===========  ===========================================================
+
+The header is stored as received. At the output the transmitter replaces its
+side word and forwards every other field unchanged.
+
+Trailer
+~~~~~~~
+
+===========  ===========================================================
+Bits         Field
+===========  ===========================================================
+``63:32``    CRC-32 of the segment's stored words
+``31:16``    Zero
+``15:0``     Side word
+===========  ===========================================================
+
+The CRC is the one of IEEE 802.3 (reflected, initial value and final XOR
+``0xFFFFFFFF``) over the bytes of the header and payload words in order, each
+word least significant byte first. It equals zlib's ``crc32`` of that byte
+string. A trailer that carries the inverted CRC marks the segment bad on
+purpose (see `Aborted packets`_).
+
+INIT and INIT_ACK
+~~~~~~~~~~~~~~~~~
+
+Every lane word of an INIT or INIT_ACK beat is ``{kind[3:0], 4'h0,
+seq[3:0], 2'b00, l[1:0]}``, with ``c[l] = 1``. ``seq`` counts beats modulo 16
+and is the same on all four lanes of one beat. The receiver uses these words
+to align the lanes.
+
+Side words
+~~~~~~~~~~
+
+A side word is 16 bits:
+
+===========  ===========================================================
+Bits         Field
+===========  ===========================================================
+``15``       Valid
+``14:13``    Type
+``12:10``    Output ``j``
+``9:2``      Count
+``1:0``      Check: ``{^w[15:8], ^w[7:2]}``
+===========  ===========================================================
+
+A side word whose check fails is ignored. Types from the plane to a line card:
+
+====  ====================  =============================================
+Type  Name                  Count
+====  ====================  =============================================
+0     Word credit           Words freed in crosspoint ``(p, j)`` since the
+                            link came up, modulo 256
+1     Descriptor credit     Descriptors freed for ``(p, j)``, modulo 256
+2     Synchronization       Zero; output ``j`` holds the lock on input ``p``
+====  ====================  =============================================
+
+Types from a line card to the plane:
+
+====  ====================  =============================================
+Type  Name                  Count
+====  ====================  =============================================
+0     Words sent            Words sent to output ``j`` since the link came
+                            up, modulo 256
+1     Segments sent         Segments sent to output ``j``, modulo 256
+====  ====================  =============================================
+
+Side words ride in every IDLE, HEADER and trailer beat (``d[15:0]``) and in
+the control bits of payload beats. Payload beats carry one side word in each
+group of four: payload beats 0 to 3 of a segment carry one word, beats 4 to 7
+the next, and so on. Beat ``k`` of a group carries ``w[15-4k:12-4k]`` on
+``c[3:0]``. A group that the segment's end cuts short carries zeros and is
+ignored. The plane's receiver reads side words only from IDLE beats.
+
+The plane's transmitter chooses the next side word in this order:
+
+#. A synchronization request that is waiting.
+#. The word credit, then the descriptor credit, of the next output in
+   round-robin order whose count changed since it was last sent.
+#. When nothing changed, the next output in round-robin order, alternating
+   word and descriptor credits, so that a lost side word is repeated.
+
+A credit that changes therefore waits at most four beats for a carrier.
+
+Link bring-up
+~~~~~~~~~~~~~
+
+A link is *down* after a core reset, while its port is disabled
+(``fm_enable`` low), and after a loss of alignment. While a link is down:
+
+- the plane's transmitter sends INIT beats;
+- the plane's receiver discards every beat and aligns its lanes on INIT_ACK.
+
+A line card that receives INIT stops sending segments, sets its words-sent and
+segments-sent counts to zero, forgets every synchronization request, takes its
+credits for every output to be *unknown*, and sends INIT_ACK for as long as it
+receives INIT. A line card never sends a segment to an output whose credits are
+unknown.
+
+The receiver aligns once every lane has an INIT_ACK word at the head of its
+FIFO with the same ``seq``. The link then comes *up*: the transmitter stops
+sending INIT and starts with a credit side word for every output, and the
+receiver accepts segments. Because the line card sends INIT_ACK only after it
+has reset its counts, no segment that was sent before the reset of the counts
+is stored.
+
+When the link comes up, input ``p`` sets its freed-word count for each output
+``j`` to minus the words still held in crosspoint ``(p, j)``, modulo 256, and
+its freed-descriptor count to minus the descriptors still queued. The first
+credit side words therefore tell the line card exactly how much space is free.
+
+Deskew
+~~~~~~
+
+The lanes of a port may differ by up to two cycles. Each lane FIFO is read on
+``core_clk``. While the link is down, the deskew logic discards lane words that
+are not INIT_ACK words, holds a lane whose head is an INIT_ACK word, and, when
+all four heads are INIT_ACK words, discards one word from each lane whose
+``seq`` is behind the newest. When all four ``seq`` are equal the lanes are
+aligned, and from then on the four FIFOs are read together, one word each per
+cycle, whenever all four hold data. A lane that holds an INIT_ACK word for
+more than four cycles without alignment discards it.
+
+A lane counts as empty until its reset release has come back to ``core_clk``
+through a synchronizer, so a lane whose clock is stopped never delivers a
+word.
+
+Receive rules
+-------------
+
+The receiver of port ``i`` handles each segment when its trailer arrives. It
+keeps, for each output ``j``: the words and segments received, the words and
+descriptors freed, the words and descriptors held in crosspoint ``(i, j)``,
+and the open packet (a packet whose start segment is stored and whose end
+segment is not).
+
+The rules, in order:
+
+================================  ===========================================
+Case                              Action
+================================  ===========================================
+``len`` below 2                   The segment is dropped and the link goes
+                                  down, because framing is lost.
+CRC bad                           The segment is dropped. Nothing is counted
+                                  for its destination, whose field cannot be
+                                  trusted. If that destination has an open
+                                  packet with the same packet number, that
+                                  packet is aborted.
+Sent counts ahead of received     Words and segments were lost on the link.
+counts plus this segment          The difference is added to both received
+                                  and freed counts, and the destination's
+                                  open packet, if any, is aborted. The
+                                  segment is then judged by the rows below.
+No room: held words plus ``len``  The segment is discarded.
+over 128, or 12 descriptors held
+Continuation (start 0) with no    The segment is discarded.
+open packet
+Start 1 while a packet is open    The open packet is aborted, and the
+                                  segment is stored as a new packet.
+Otherwise                         The segment is stored and committed.
+================================  ===========================================
+
+A discarded segment counts as received and as freed, in words and in one
+descriptor, so its credits return at once. A dropped segment (CRC bad or bad
+length) counts nowhere. Its credits return when the next good header or
+sent-count side word for its true destination shows the gap.
+
+A words-sent or segments-sent side word from the line card is judged in the
+same way: a count ahead of the received count is a gap, which is freed and
+aborts the open packet. A gap of more than 128 words or 64 segments takes the
+link down.
+
+A committed segment's descriptor ``{start, end, len}`` goes to output ``j`` in
+a commit notice. An abort goes to output ``j`` in an abort notice. One input
+sends at most one notice per cycle to each output, and may send abort notices
+to several outputs in one cycle.
+
+When the link of port ``i`` goes down, input ``i`` aborts every open packet.
+Every rule above also raises ``fm_error`` for one cycle, except a discard of
+a continuation that follows an abort.
+
+Crosspoint buffers
+------------------
+
+Each crosspoint buffer is a ``fakeregfile_128x64``: 128 words of 64 bits with
+a write port and a read port, both on ``core_clk``. The buffer is a circular
+buffer of words. Input ``i`` writes segments to ``(i, j)`` at its write
+pointer and moves the pointer back to the last commit when a segment is
+dropped. Output ``j`` reads at its read pointer. Committed segments are
+therefore contiguous, and each output knows where every segment starts.
+
+A read address is captured at the clock edge after the output partition
+registers it, and the read data is registered at the output partition's
+boundary one edge later. The write mask is tied high inside ``xpoint_ram``.
+
+Output scheduling
+-----------------
+
+Descriptor queues
+~~~~~~~~~~~~~~~~~
+
+Output ``j`` keeps, for each input ``i``, a queue of up to 12 descriptors
+``{abort, start, end, len}`` in commit order, the number of committed words not
+yet read, and the number of queued descriptors whose ``end`` is set
+(*complete packets*).
+
+An abort notice for input ``i`` marks the newest queued descriptor with
+``end`` and ``abort`` if that descriptor has ``end`` clear. Otherwise the
+packet's segments have all left the queue, so the output is already sending
+that packet, and the scheduler ends it (see `Aborted packets`_).
+
+Eligibility
+~~~~~~~~~~~
+
+The head packet of input ``i`` at output ``j`` is *complete* when the queue
+holds a descriptor with ``end`` set. It is *partly stored* when the queue is not
+empty and holds no such descriptor.
+
+Input ``i`` is eligible at output ``j`` when its port is enabled and either
+
+- its head packet is complete, or
+- its head packet is partly stored, output ``j`` holds the lock on input
+  ``i``, and one of these holds: the committed words not yet read reach
+  ``PARTIAL_WORDS``; the crosspoint has fewer than 31 free words; or 12
+  descriptors are queued.
+
+The last two conditions let a packet of many short segments start before it
+fills the crosspoint's descriptors or words, which it would otherwise never
+leave.
+
+Scheduler
+~~~~~~~~~
+
+Output ``j`` is idle or busy with one input. When idle, it grants, in one
+cycle, the first eligible input at or after its round-robin pointer, with one
+exception: an input on which it holds a lock that it has not used yet is
+served first. It then reads that input's segments until the one whose
+descriptor has ``end`` set, and moves its pointer to the next input when that
+segment's last word is read.
+
+The output requests a lock for the first input, from its pointer, whose head
+packet is partly stored, whose lock is not busy, and which meets the word or
+descriptor condition above. It requests while idle and also while busy, so
+that the lock for the next packet is held by the time the current one ends.
+It keeps at most one request outstanding and at most one unused lock.
+
+An output that holds an unused lock whose head packet became complete serves
+it as a complete packet and releases the lock when the packet's last segment
+starts to leave.
+
+A lock is released when the last segment of its packet starts to leave, when
+the packet is aborted, and when the output's port is disabled or its link
+goes down.
+
+When a lock is granted, the output sends a synchronization request to input
+``i`` at once. The transmitter of port ``i`` sends it to the line card ahead of
+credits, and the line card then sends the rest of that packet for output ``j``
+before any other segment.
+
+While it is busy with a partly stored packet and has no committed word left to
+read, the output counts cycles. At ``LOCK_TIMEOUT`` cycles it aborts the
+packet.
+
+Lock arbiter
+~~~~~~~~~~~~
+
+The top keeps one lock per input. Each output sends at most one request and
+one release per cycle, each naming an input.
+
+==========================================  ================================
+Requests in one cycle                       Outcome
+==========================================  ================================
+One output asks for a free input            Granted
+Several outputs ask for one free input      Granted to the first at or after
+                                            that input's round-robin pointer,
+                                            denied to the others; the pointer
+                                            moves past the winner
+An output asks for a held input             Denied
+A release and a request for one input       The release acts first, so the
+                                            request is judged on a free lock
+An output is disabled                       Every lock that it holds is freed,
+                                            and its requests are denied
+==========================================  ================================
+
+The arbiter answers each request with a grant or a deny, and broadcasts a busy
+mask of the held locks. A request is registered at the requesting partition's
+boundary at edge 1, answered by the arbiter's register at edge 2, and the
+answer is registered at the partition's boundary at edge 3.
+
+Aborted packets
+~~~~~~~~~~~~~~~
+
+A packet that loses a segment must not reach the downstream line card as good.
+
+- When the output reads a descriptor with ``abort`` set, it sends that segment
+  with an inverted CRC in its trailer.
+- When the packet's segments have all been sent and an abort notice or the
+  lock timeout ends it, the output sends an *abort segment*: a header with
+  ``start`` 0, ``end`` 1, ``len`` 2 and the packet's number, one zero payload
+  word, and a trailer with an inverted CRC.
+
+The downstream line card drops the bad segment and, since it is part of an
+open packet, drops the whole packet.
+
+After a lock timeout, the output skips the rest of that packet: it frees every
+descriptor of that input with ``start`` clear, without sending it, up to the
+next descriptor with ``start`` set.
+
+Disabled ports and links that are down
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the link of port ``j`` goes down, output ``j`` drops the packet it is
+sending (the downstream line card drops it as well, on INIT), releases its
+locks, empties the egress FIFO and skips the rest of that packet as after a
+lock timeout. While port ``j`` is disabled, output ``j`` frees every committed
+segment of its column as it arrives, without sending it, so that line cards
+sending to it do not stall. While port ``j`` is enabled and its link is down,
+output ``j`` keeps its segments.
+
+Output pipeline
+~~~~~~~~~~~~~~~
+
+Counting edges from the one that registers the grant, the read address is
+registered at the partition boundary at edge 1, the macro captures it at edge
+2, the read data is registered at the boundary at edge 3, and the selected
+word is in the egress FIFO at edge 4. A read is issued only when the egress
+FIFO has a free entry for it, counting reads in flight. The output reads the
+words of one segment on consecutive cycles unless the FIFO is full.
+
+Each word read is reported free to its input, and each descriptor is reported
+free when its segment's first word is read.
+
+Transmitter
+-----------
+
+The transmitter of port ``p`` sends, in priority order: INIT while the link is
+down; the segments of the egress FIFO, each beat on consecutive cycles with a
+new trailer; IDLE beats. Segments start only when the header word is in the
+egress FIFO. Every beat carries a side word as described above.
+
+The lane flops sit at the pins, each lane clocked from its own partition pin
+``core_clk_tx[l]``. The forwarded clock ``tx_clk[l]`` is that clock inverted,
+so its falling edge is aligned with the data edges and its rising edge is in
+the middle of each beat.
+
+Register ring
+-------------
+
+The ring is a byte-wide daisy chain on ``ring_clk`` (100 MHz). The top's node
+comes first, then ``u_port0`` to ``u_port3`` and ``u_port7`` to ``u_port4``.
+Each node adds one register stage. A frame is seven consecutive bytes with
+``ring_*_valid`` high, and frames are separated by at least one cycle with
+``valid`` low.
+
+======  =====================================================================
+Byte    Content
+======  =====================================================================
+0       ``{op[1:0], 2'b00, node[3:0]}``; op ``2'b01`` read, ``2'b10`` write
+1       Register index
+2 to 5  Data, least significant byte first
+6       Status: the master sends ``8'h00``
+======  =====================================================================
+
+Node numbers are the port number for a partition and 8 for the top. The
+addressed node answers in place as the frame passes: a read replaces the data
+bytes, and every answer replaces the status byte.
+
+=========  ==================================================================
+Status     Meaning
+=========  ==================================================================
+``8'h00``  No node answered
+``8'h01``  Done
+``8'h02``  Not accepted: the core domain is in reset or the node's previous
+           handshake is still busy. The master retries.
+``8'h03``  No such register, or a write to a read-only register
+=========  ==================================================================
+
+A write to a core register starts a request and acknowledge handshake to
+``core_clk`` and is answered ``8'h01``. A write that arrives while the core is
+in reset or a handshake is busy has no effect. Reads return the node's holding
+registers, which a write to ``SNAPSHOT`` loads from the core domain in one
+handshake. A read is always answered ``8'h01``, also while the core is in
+reset. Holding registers clear on a ring reset.
+
+Partition registers:
+
+=====  =================  ====  =====  =========================================
+Index  Name               Bits  Reset  Meaning
+=====  =================  ====  =====  =========================================
+0      ``ID``             32    --     ``{16'h5842, 13'h0, port_id}``, read
+                                       directly
+1      ``PARTIAL_WORDS``  7     32     Eligibility threshold for partly stored
+                                       packets, in words
+2      ``LOCK_TIMEOUT``   16    1024   Cycles without progress before a locked
+                                       packet is aborted
+3      ``SNAPSHOT``       --    --     Write: copy every register below, and
+                                       the two above, into the holding
+                                       registers
+4      ``RX_SEGMENTS``    32    0      Segments committed
+5      ``RX_DROPS``       32    0      Segments dropped or discarded
+6      ``TX_SEGMENTS``    32    0      Segments sent, abort segments included
+7      ``ABORTS``         32    0      Packets that the output ended as bad
+8      ``STATUS``         4     0      ``{fm_enable, lock held, link up,
+                                       lanes aligned}``
+=====  =================  ====  =====  =========================================
+
+Indices 1 and 2 read back their holding copy. Counters wrap.
+
+Top registers (node 8):
+
+=====  =================  ====  ============================================
+Index  Name               Bits  Meaning
+=====  =================  ====  ============================================
+0      ``ID``             32    ``32'h58420100``, read directly
+3      ``SNAPSHOT``       --    Write: copy ``LOCK_STATE`` into its holding
+                                register
+9      ``LOCK_STATE``     32    Nibble ``i``: ``{held, owner[2:0]}`` of the
+                                lock on input ``i``
+=====  =================  ====  ============================================
+
+Clocks
+------
+
+==============  ==============  ======  ======================================
+Clock           Source          Period  Relation
+==============  ==============  ======  ======================================
+``core_clk``    port, west      1.0 ns  Main
+``rx_clk_<n>``  ``rx_clk[n]``   1.0 ns  Mesochronous, timed as asynchronous
+``tx_clk_<n>``  ``tx_clk[n]``   1.0 ns  Generated from ``core_clk``, inverted
+``ring_clk``    port, west      10 ns   Asynchronous
+``test_clk``    port, west      10 ns   Scan shift only
+==============  ==============  ======  ======================================
+
+Lane ``n = 4p + l`` is lane ``l`` of port ``p``. In the partition the clock
+names are the same with ``n = l``.
+
+Receive lane data crosses to ``core_clk`` through the lane FIFO, whose Gray
+pointers pass through two-stage synchronizers. Ring and core cross through the
+request and acknowledge handshake, with the data held stable while the request
+is up. Every crossing is bounded to one period of the faster clock.
+
+The partition's ``core_clk`` and ``core_clk_tx[3:0]`` pins belong to one
+clock, fed by the top's core tree. The partition is timed with the transmit
+pins arriving later than ``core_clk`` by the partition's own tree insertion,
+within early and late bounds that cover all 32 transmit pins of the plane (see
+`Clock insertion`_). In scan shift the transmit lane flops form their own
+chain segment behind a lockup latch.
+
+Resets
+------
+
+====================  =======================================================
+Reset                 Effect
+====================  =======================================================
+``core_rst_n``        Asynchronous assertion, released through a synchronizer
+                      in each partition and at the top. Clears every core
+                      register, pointer, queue, counter, lock and link state,
+                      and each receive lane's FIFO pointers through the
+                      lane's own reset synchronizer. Every link goes down.
+                      Crosspoint contents are not cleared; the pointers make
+                      them empty.
+``ring_rst_n``        Clears the ring registers, holding registers and any
+                      frame in flight. Core registers keep their values. A
+                      handshake in progress still completes with the data
+                      that was held, because the data register has no reset.
+Receive lane          A lane has no reset input of its own. Its FIFO write
+                      side is reset by ``core_rst_n`` through the lane's
+                      reset synchronizer, which needs the lane clock. A lane
+                      whose clock stops holds its link down until it runs
+                      again and the link is brought up.
+====================  =======================================================
+
+No port accepts a transfer while the logic behind it is in reset:
+
+- While the core domain is in reset, every partition and top input on
+  ``core_clk`` is ignored, every output is held at its reset value, and the
+  ring answers core register writes with ``8'h02``.
+- While the ring domain is in reset, ``ring_out_valid`` is low and ring input
+  is ignored.
+- While a lane is in reset, its FIFO is empty.
+
+The first cycle after ``core_rst_n`` rises is an ordinary cycle: inputs
+arriving then are taken, and the links start bring-up. The first ring frame
+after ``ring_rst_n`` rises is answered normally.
+
+Every register takes a synchronous reset from its domain's reset synchronizer,
+because ASAP7's scan flops have no asynchronous clear. Only the synchronizers
+clear asynchronously.
+
+Modes and scan
+--------------
+
+=========  ===============  ============  ======================================
+Mode       ``test_mode``    ``scan_en``   Clocks
+=========  ===============  ============  ======================================
+``func``   0                0             As above
+``shift``  1                1             Every domain root takes ``test_clk``
+                                          through its ``clock_mux``
+=========  ===============  ============  ======================================
+
+Each partition has four scan chains, ``scan_in[k]`` to ``scan_out[k]``. The
+top has four chains of its own and passes the partitions' chains to top-level
+ports, 36 chains in all: chain ``4p + k`` is chain ``k`` of ``u_port<p>`` and
+chains 32 to 35 are the top's. In the RTL the scan outputs are tied low; scan
+flops are swapped in and chains stitched by placement after the floorplan.
+``core_rst_n`` and ``ring_rst_n`` are held high during shift.
+
+Sizes and margins
+-----------------
+
+Lane FIFO depth
+~~~~~~~~~~~~~~~
+
+A word takes at most four core cycles from its write to the moment the reader
+sees it (one cycle for the write pointer register, two synchronizer stages and
+up to one cycle of phase). The reader pops all four lanes together, so the
+earliest lane holds its words up to two more cycles for deskew, and during
+alignment a lane may hold its head up to four cycles. The fullest lane thus
+holds at most 4 + 2 + 4 = 10 words, which needs more than 8 entries. The FIFO
+has 16, the next depth that a Gray pointer supports.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+From the read of a word at output ``j`` to the arrival at input ``i`` of a
+segment that reuses its space:
+
+===================================================  ======
+Step                                                 Cycles
+===================================================  ======
+Free report from output ``j`` to input ``i``         2
+Credit count to side word, waiting for a carrier     5
+Transmit pipeline and lane flops                     4
+Link and line card, each way                         20
+Receive lane FIFO and deskew                         7
+Framer and write pipeline                            4
+===================================================  ======
+
+This is about 42 cycles, against the 55 that 128 words allow: a maximum
+segment holds its 31 words about two segment times (64 cycles) because it is
+committed only after its trailer, and 128 - 64 leaves room for about 60
+cycles of round trip. One flow of maximum segments thus runs at full rate.
+
+Descriptor queue depth
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 64 B segment is 10 link beats with 9 stored words. At full rate one such
+segment arrives every 10 cycles. A descriptor is held from the segment's
+arrival at the line card's transmitter until its credit returns: 10 cycles on
+the link, up to 10 in the queue behind the segment being read, and the 42-cycle
+round trip, 62 cycles or about 7 segments. Twelve descriptors cover that with
+margin for a second flow into the same output, and 12 descriptors of 9 words
+(108) fit in 128 words.
+
+Partial-packet threshold
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partly stored packet starts only when its output will not soon run dry. Once
+a synchronized flow runs, input and output move the same number of beats, so
+the output keeps the lead it started with. Words arrive in whole segments, up to
+31 at a time, so a lead of 32 words keeps the output busy until the next
+segment is committed. ``PARTIAL_WORDS`` therefore resets to 32. It may be set
+lower where line cards send short segments.
+
+Egress FIFO depth
+~~~~~~~~~~~~~~~~~
+
+The egress FIFO covers the four-cycle read pipeline and the one beat per
+segment that the trailer adds. ``EGRESS_FIFO_ENTRIES`` is 16 as planned, and 8
+to 24 are accepted. The first synthesis decides the value that brings the
+partition nearest its planned size (see the README).
+
+Partition and die outline
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's cell area, at 58% utilization, sets its core area; its outline
+is a 2:1 rectangle with the long edges north and south. The die is four
+partitions wide. Its height is two partitions, two macro rows of 33.6 um
+(8.36 um macros placed upright) and the spine between them, with no channel
+wider than 12 um. The floorplan scripts derive both from the synthesized area.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion from the top's ``core_clk`` pin to every flop and macro is at most
+595 ps, with skew of at most 100 ps. The budget is 300 ps from the top pin to a
+partition's clock pins and 250 ps inside the partition. The top delays the
+branches to the macros and to its own flops to the partitions' total, about
+550 ps.
+
+The transmit lane pins ``core_clk_tx[l]`` are fed by the top's tree and arrive
+later than the partition's ``core_clk`` pin by about the partition's own tree
+insertion. The partition's constraints give these pins a source latency of
+that insertion with early and late bounds of 60 ps either side, which the
+top's tree must meet at every one of the 32 pins. Paths from the core pipeline
+to the transmit lane flops are closed against both bounds.
+
+Interface timing
+----------------
+
+=========================  ================================================
+Interface                  Timing at the pins
+=========================  ================================================
+Receive lane               Data and control valid from 300 ps before to
+                           300 ps after the lane clock's rising edge
+Lane skew within a port    Up to two cycles
+Transmit lane              Data edges within 40 ps of the forwarded clock's
+                           falling edge, at both corners
+Fabric-manager status      Input delay 450 ps, output delay 400 ps, on
+                           ``core_clk``
+Register ring              Input delay 4.5 ns, output delay 5.0 ns, on
+                           ``ring_clk``
+=========================  ================================================
+
+The partition's budgets for its inner ports follow from the top's: each is
+registered at the partition boundary, so a top path runs from one boundary
+register to another, or to a macro pin, through wires and repeaters alone.
+The partition gives each such input an input delay of 55% of the period and
+each output an output delay of 45%, which leaves the top 550 ps of wire.
+
+Targets
+-------
+
+At SS, 0.63 V, 100 C with 5% OCV, and hold also at FF:
+
+- setup uncertainty 30 ps at 1 GHz and 300 ps at 100 MHz, hold uncertainty
+  10 ps;
+- core clock insertion at most 595 ps, skew at most 100 ps;
+- receive lane capture spread at most 20 ps across each lane's 17 capture
+  flops;
+- SLVT at most 35% of cells;
+- partition utilization 58%, top channels at most 12 um;
+- static IR drop at most 1% in a partition and 2% at the top, with each macro
+  drawing 1.5 mW;
+- partitions route on M1 to M5, the top on M1 to M7, with power on M8 and M9.
+
+Figures that rest on the ``fakeregfile_128x64`` views are estimates, because
+that model is abstract and has one typical view.
+
+Throughput
+----------
+
+Each port sustains one 64-bit beat per cycle. Under the workload of the
+testbench, where every input sends at full rate under a fixed permutation,
+the least busy egress port sends segment beats in at least 99.5% of the
+cycles of the steady state.

@@ -619,9 +619,14 @@ No port accepts a transfer while the logic behind it is in reset:
   is ignored.
 - While a lane is in reset, its FIFO is empty.
 
-The first cycle after ``core_rst_n`` rises is an ordinary cycle: inputs
-arriving then are taken, and the links start bring-up. The first ring frame
-after ``ring_rst_n`` rises is answered normally.
+A domain leaves reset at the second edge of its clock after its reset pin
+rises, when its synchronizer releases. From the next cycle on it takes every
+input, so an access in the first cycle after the release is handled as in
+any other cycle, and the links start bring-up. A ring node that leaves reset
+while a frame is passing forwards nothing until ``ring_in_valid`` has been
+low, so that frame is lost and the master retries it. The ring side sees a
+core reset through its own synchronizer, so core register writes are refused
+from the assertion until two ring cycles after ``core_rst_n`` rises.
 
 Every register takes a synchronous reset from its domain's reset synchronizer,
 because ASAP7's scan flops have no asynchronous clear. Only the synchronizers

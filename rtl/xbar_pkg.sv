@@ -35,22 +35,22 @@ package xbar_pkg;
 
   // Segment descriptor, as carried by commit notices
   typedef struct packed {
-    logic abort;
+    logic aborted;
     logic start;
     logic last;
     logic [4:0] len;
   } descriptor_t;
 
   // Side word check bits
-  function automatic logic [1:0] side_check(input logic [15:0] word);
-    side_check = {^word[15:8], ^word[7:2]};
+  function automatic logic [1:0] side_check(input logic [13:0] body);
+    side_check = {^body[13:6], ^body[5:0]};
   endfunction
 
   // Side word with its check bits
   function automatic logic [15:0] side_word(input logic [1:0] kind, input logic [2:0] output_index, input logic [7:0] count);
-    logic [15:0] word;
-    word = {1'b1, kind, output_index, count, 2'b00};
-    side_word = {word[15:2], side_check(word)};
+    logic [13:0] body;
+    body = {1'b1, kind, output_index, count};
+    side_word = {body, side_check(body)};
   endfunction
 
   // CRC-32 of one 64-bit word, bytes least significant first, reflected
@@ -65,6 +65,64 @@ package xbar_pkg;
       end
     end
     crc32_word = value;
+  endfunction
+
+  // Index of the set bit of a one-hot port vector
+  function automatic logic [2:0] port_index(input logic [PORTS-1:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (onehot[port]) begin
+        index = index | 3'(port);
+      end
+    end
+    port_index = index;
+  endfunction
+
+  // Bits of a data word that reach each CRC bit
+  function automatic logic [31:0][63:0] crc32_data_masks();
+    logic [31:0] column;
+    logic [31:0][63:0] masks;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      column = crc32_word(32'd0, 64'd1 << bit_index);
+      for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+        masks[crc_bit][bit_index] = column[crc_bit];
+      end
+    end
+    crc32_data_masks = masks;
+  endfunction
+
+  // Bits of the running CRC that reach each CRC bit after one word
+  function automatic logic [31:0][31:0] crc32_state_masks();
+    logic [31:0] column;
+    logic [31:0][31:0] masks;
+    for (int bit_index = 0; bit_index < 32; bit_index++) begin
+      column = crc32_word(32'd1 << bit_index, 64'd0);
+      for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+        masks[crc_bit][bit_index] = column[crc_bit];
+      end
+    end
+    crc32_state_masks = masks;
+  endfunction
+
+  localparam logic [31:0][63:0] CRC32_DATA_MASKS = crc32_data_masks();
+  localparam logic [31:0][31:0] CRC32_STATE_MASKS = crc32_state_masks();
+
+  // CRC-32 as two flat XOR terms, so that synthesis builds shallow trees
+  function automatic logic [31:0] crc32_data_term(input logic [63:0] data);
+    logic [31:0] term;
+    for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+      term[crc_bit] = ^(data & CRC32_DATA_MASKS[crc_bit]);
+    end
+    crc32_data_term = term;
+  endfunction
+
+  function automatic logic [31:0] crc32_state_term(input logic [31:0] crc);
+    logic [31:0] term;
+    for (int crc_bit = 0; crc_bit < 32; crc_bit++) begin
+      term[crc_bit] = ^(crc & CRC32_STATE_MASKS[crc_bit]);
+    end
+    crc32_state_term = term;
   endfunction
 
 endpackage

@@ -1,0 +1,148 @@
+// Receive framer
+module rx_frame
+  import xbar_pkg::*;
+(
+  input logic clk,
+  input logic rst_n,
+  input logic link_up,
+  input logic beat_valid,
+  input logic [63:0] beat_data,
+  input logic [3:0] beat_ctl,
+  output logic word_valid,
+  output logic word_first,
+  output logic trailer_valid,
+  output logic crc_good,
+  output logic side_valid,
+  output logic [63:0] frame_data,
+  output logic framing_lost,
+  output logic alignment_lost
+);
+
+  logic in_segment;
+  logic [4:0] words_left;
+  logic lost;
+
+  logic beat_taken;
+  logic control_beat;
+  logic [3:0] kind;
+  logic [4:0] header_len;
+  logic is_header;
+  logic is_idle;
+  logic known_kind;
+  logic side_ok;
+  logic short_header;
+  logic start_segment;
+  logic payload_word;
+  logic trailer_beat;
+
+  logic stage_word;
+  logic stage_first;
+  logic stage_trailer;
+  logic stage_side;
+  logic [63:0] stage_data;
+  logic [31:0] stage_crc_term;
+  logic [31:0] crc;
+  logic [31:0] crc_feedback;
+
+  // Classify the beat
+  assign beat_taken = beat_valid && link_up && !lost;
+  assign control_beat = beat_ctl == 4'hF;
+  assign kind = beat_data[HDR_KIND_LSB +: 4];
+  assign header_len = beat_data[56:52];
+  assign is_header = control_beat && kind == KIND_HEADER;
+  assign is_idle = control_beat && kind == KIND_IDLE;
+  assign known_kind = kind == KIND_IDLE || kind == KIND_HEADER || kind == KIND_INIT || kind == KIND_INIT_ACK;
+  assign side_ok = beat_data[15] && (beat_data[14:13] == SIDE_WORDS_SENT || beat_data[14:13] == SIDE_SEGMENTS_SENT) && beat_data[1:0] == side_check(beat_data[15:2]);
+  assign short_header = is_header && header_len < 5'd2;
+  assign start_segment = beat_taken && !in_segment && is_header && !short_header;
+  assign payload_word = beat_taken && in_segment && words_left != 5'd0;
+  assign trailer_beat = beat_taken && in_segment && words_left == 5'd0;
+
+  // Track the segment
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      in_segment <= 1'b0;
+      words_left <= 5'd0;
+    end else if (start_segment) begin
+      in_segment <= 1'b1;
+      words_left <= header_len - 5'd1;
+    end else if (payload_word) begin
+      words_left <= words_left - 5'd1;
+    end else if (trailer_beat) begin
+      in_segment <= 1'b0;
+    end
+  end
+
+  // Report lost framing and alignment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      framing_lost <= 1'b0;
+      alignment_lost <= 1'b0;
+    end else begin
+      framing_lost <= beat_taken && !in_segment && short_header;
+      alignment_lost <= beat_taken && !in_segment && !(control_beat && known_kind);
+    end
+  end
+
+  // Ignore beats from a loss until the link has gone down
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      lost <= 1'b0;
+    end else if (beat_taken && !in_segment && (short_header || !(control_beat && known_kind))) begin
+      lost <= 1'b1;
+    end
+  end
+
+  // Stage the beat and its CRC term
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_word <= 1'b0;
+      stage_first <= 1'b0;
+      stage_trailer <= 1'b0;
+      stage_side <= 1'b0;
+    end else begin
+      stage_word <= start_segment || payload_word;
+      stage_first <= start_segment;
+      stage_trailer <= trailer_beat;
+      stage_side <= beat_taken && !in_segment && is_idle && side_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= beat_data;
+    stage_crc_term <= crc32_data_term(beat_data);
+  end
+
+  // Accumulate the CRC
+  assign crc_feedback = crc32_state_term(stage_first ? 32'hFFFF_FFFF : crc);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc <= 32'd0;
+    end else if (stage_word) begin
+      crc <= crc_feedback ^ stage_crc_term;
+    end
+  end
+
+  // Hand the checked stream to the write logic
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      trailer_valid <= 1'b0;
+      crc_good <= 1'b0;
+      side_valid <= 1'b0;
+    end else begin
+      word_valid <= stage_word;
+      word_first <= stage_first;
+      trailer_valid <= stage_trailer;
+      crc_good <= stage_trailer && stage_data[63:32] == ~crc;
+      side_valid <= stage_side;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_data <= stage_data;
+  end
+
+endmodule

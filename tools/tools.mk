@@ -1,0 +1,21 @@
+# Tool commands
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# Every run takes the same thread count, so that repeated runs give the same results
+THREADS := 4
+
+# Versions, part of every stage's key so that a new tool reruns the flow
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(PNR) --version; $(EQUIV) --version)
+
+# Synthesis of one level: $(SYNTH_CMD) TOP OUTPUT_FOLDER [PARAMETER=VALUE ...]
+SYNTH_CMD = THREADS=$(THREADS) $(SYNTH) tools/synth.tcl
+
+# One stage script of the layout flow: $(PNR_CMD) SCRIPT
+PNR_CMD = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence of a placed netlist with its RTL: $(EQUIV_CMD) TOP SYNTHESIS_FOLDER NETLIST OUTPUT_FOLDER
+EQUIV_CMD = THREADS=$(THREADS) tools/equiv.sh

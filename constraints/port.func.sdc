@@ -1,0 +1,144 @@
+# Port partition, functional mode
+
+source /opt/signoff/sdc.tcl
+
+set core_period 1000
+set ring_period 10000
+
+# Partition tree insertion seen at core_clk_tx, with the spread that the top's tree must meet
+set tx_insertion 250
+set tx_insertion_spread 60
+
+# Port drivers, turned off by the run that writes the timing views
+if {![info exists port_drivers]} {
+    set port_drivers 1
+}
+
+# Core clock
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Core clock at the transmit lane pins
+# The top's tree delivers these pins later than core_clk by this partition's own insertion, so they
+# carry a clock of their own with that source latency, timed synchronously with core_clk.
+create_clock -name core_clk_tx -period $core_period [get_ports {core_clk_tx[*]}]
+set_clock_latency -source -early [expr {$tx_insertion - $tx_insertion_spread}] [get_clocks core_clk_tx]
+set_clock_latency -source -late [expr {$tx_insertion + $tx_insertion_spread}] [get_clocks core_clk_tx]
+set_clock_uncertainty -setup 30 [get_clocks core_clk_tx]
+set_clock_uncertainty -hold 10 [get_clocks core_clk_tx]
+
+# Receive lane clocks
+foreach lane {0 1 2 3} {
+    create_clock -name rx_clk_$lane -period $core_period [get_ports rx_clk\[$lane\]]
+}
+set_clock_uncertainty -setup 30 [get_clocks rx_clk_*]
+set_clock_uncertainty -hold 10 [get_clocks rx_clk_*]
+
+# Forwarded transmit clocks
+foreach lane {0 1 2 3} {
+    create_generated_clock -name tx_clk_$lane -source [get_ports core_clk_tx\[$lane\]] -master_clock core_clk_tx \
+        -divide_by 1 -invert [get_ports tx_clk\[$lane\]]
+}
+set_clock_uncertainty -setup 30 [get_clocks tx_clk_*]
+set_clock_uncertainty -hold 10 [get_clocks tx_clk_*]
+
+# Ring clock
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 10 [get_clocks ring_clk]
+
+# Functional mode holds test_mode low, so every clock root takes its functional clock.
+set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan_en low, so every scan flop takes its functional data.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads at every port
+if {$port_drivers} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Fabric-manager status
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 450 [get_ports fm_enable]
+set_input_delay {*}$core_outside -min 0 [get_ports fm_enable]
+set_output_delay {*}$core_outside -max 400 [get_ports {fm_link_up fm_error}]
+set_output_delay {*}$core_outside -min 0 [get_ports {fm_link_up fm_error}]
+
+# Crosspoint buses, notices, locks and port number
+set inner_inputs [get_ports {xr_data[*] cm_in_* dq_in_* lk_grant lk_deny lk_busy[*] port_id[*]}]
+set inner_outputs [get_ports {xw_* xr_addr[*] xr_en[*] cm_out_* dq_out_* lk_req_* lk_rel_*}]
+set_input_delay {*}$core_outside -max [expr {0.55 * $core_period}] $inner_inputs
+set_input_delay {*}$core_outside -min 0 $inner_inputs
+set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $inner_outputs
+set_output_delay {*}$core_outside -min 0 $inner_outputs
+
+# Scan ports and test_clk carry nothing here, but keep the inner budget so that every port is timed
+set_input_delay {*}$core_outside -max [expr {0.55 * $core_period}] [get_ports {scan_in[*] test_clk}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*] test_clk}]
+set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+# Receive lanes, valid 300 ps either side of the lane clock's rising edge at the pins
+foreach lane {0 1 2 3} {
+    set lane_inputs [list rx_ctl\[$lane\]]
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+        lappend lane_inputs rx_data\[$bit\]
+    }
+    set_input_delay -clock rx_clk_$lane -max 700 [get_ports $lane_inputs]
+    set_input_delay -clock rx_clk_$lane -min 300 [get_ports $lane_inputs]
+}
+
+# Transmit lanes, data edges within 40 ps of the forwarded clock's falling edge at the pins
+foreach lane {0 1 2 3} {
+    set lane_outputs [list tx_ctl\[$lane\]]
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+        lappend lane_outputs tx_data\[$bit\]
+    }
+    set_output_delay -clock tx_clk_$lane -clock_fall -max -40 [get_ports $lane_outputs]
+    set_output_delay -clock tx_clk_$lane -clock_fall -min 40 [get_ports $lane_outputs]
+}
+# Lane data and its forwarded clock leave on the same core_clk_tx edge, so setup is checked on that edge.
+set_multicycle_path 0 -setup -to [get_ports {tx_data[*] tx_ctl[*]}]
+# Hold is checked on the same edge as setup, which bounds the early side of the window.
+set_multicycle_path -1 -hold -to [get_ports {tx_data[*] tx_ctl[*]}]
+
+# Register ring
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 4500 [get_ports {ring_in_valid ring_in_data[*]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
+set_output_delay {*}$ring_outside -max 5000 [get_ports {ring_out_valid ring_out_data[*]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
+
+# Resets
+# The core reset asserts asynchronously and is released through reset synchronizers, so only a bound of one core period applies.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# The core reset's release is retimed by the synchronizers, so it has no hold check.
+set_false_path -hold -from [get_ports core_rst_n]
+# The ring reset asserts asynchronously and is released through a reset synchronizer, so only a bound of one ring period applies.
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
+# The ring reset's release is retimed by the synchronizer, so it has no hold check.
+set_false_path -hold -from [get_ports ring_rst_n]
+
+# Receive lane crossings
+foreach lane {0 1 2 3} {
+    # Lane FIFO entries are read on core_clk only once the Gray write pointer, synchronized in two flops, shows them, so the crossing is bounded to one period.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
+    # The lane clock is mesochronous to core_clk with no fixed phase, so the crossing has no hold check.
+    set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
+}
+
+# Ring crossings
+# Ring writes reach core_clk by request and acknowledge with the data held stable, bounded to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The ring clock is asynchronous to core_clk, so the handshake has no hold check.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Acknowledges and snapshot data reach ring_clk the same way, bounded to one core period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The ring clock is asynchronous to core_clk, so the return path has no hold check.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -1,0 +1,105 @@
+{
+ "top": "xbar_port",
+ "files": [
+  "rtl/xbar_pkg.sv",
+  "rtl/clock_forward.sv",
+  "rtl/clock_gate.sv",
+  "rtl/clock_mux.sv",
+  "rtl/egress_fifo.sv",
+  "rtl/out_queue.sv",
+  "rtl/out_read.sv",
+  "rtl/out_sched.sv",
+  "rtl/reset_sync.sv",
+  "rtl/ring_frame.sv",
+  "rtl/ring_handshake.sv",
+  "rtl/ring_node.sv",
+  "rtl/round_robin_pick.sv",
+  "rtl/rx_deskew.sv",
+  "rtl/rx_frame.sv",
+  "rtl/rx_lane.sv",
+  "rtl/rx_write.sv",
+  "rtl/sync_cell.sv",
+  "rtl/tx_lane.sv",
+  "rtl/xbar_port.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "ring_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  },
+  {
+   "port": "test_clk",
+   "period_ns": null,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "ring_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "xbar_tb",
+  "files": [
+   "rtl/fragaria_xbar.sv",
+   "rtl/lock_arbiter.sv",
+   "rtl/ring_node_top.sv",
+   "rtl/xpoint_ram.sv",
+   "rtl/macro/fakeregfile_128x64.sv",
+   "tb/link_format.sv",
+   "tb/plane_model.sv",
+   "tb/line_card.sv",
+   "tb/ring_master.sv",
+   "tb/xbar_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 20,
+  "instance": "dut.u_port0",
+  "plusargs": [
+   "+test=workload",
+   "+test=short",
+   "+test=contention",
+   "+test=errors",
+   "+test=aborts",
+   "+test=resets",
+   "+test=skew",
+   "+test=mixed"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/plane_model.sv",
+ "macros": [],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/port.mk",
+  "sdc": [
+   "constraints/port.func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_egress_rate_pct",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Packet Mode Scheduling in Buffered Crossbar Switches (Passas), section 4.2",
+   "Design Issues in Next-Generation Merchant Switch Fabrics (Abel et al.)"
+  ]
+ }
+}

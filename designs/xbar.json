@@ -40,7 +40,7 @@
   },
   {
    "port": "test_clk",
-   "period_ns": null,
+   "period_ns": 10.0,
    "target_ns": 10.0
   }
  ],
@@ -83,7 +83,8 @@
  "spec": "doc/specification.rst",
  "model": "tb/plane_model.sv",
  "macros": [
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "xbar_port"
  ],
  "platform": "asap7",
  "flow": {

@@ -291,8 +291,8 @@ counts plus this segment          The difference is added to both received
                                   and freed counts, and the destination's
                                   open packet, if any, is aborted. The
                                   segment is then judged by the rows below.
-No room: held words plus ``len``  The segment is discarded.
-over 128, or 12 descriptors held
+No room: held words plus ``len``  The segment is discarded. If it continues
+over 128, or 12 descriptors held  an open packet, that packet is aborted.
 Continuation (start 0) with no    The segment is discarded.
 open packet
 Start 1 while a packet is open    The open packet is aborted, and the
@@ -390,7 +390,9 @@ starts to leave.
 
 A lock is released when the last segment of its packet starts to leave, when
 the packet is aborted, and when the output's port is disabled or its link
-goes down.
+goes down. An output requests and takes locks only while its port is enabled
+and its link is up, because the line card behind a lock must send the rest of
+the packet to it.
 
 When a lock is granted, the output sends a synchronization request to input
 ``i`` at once. The transmitter of port ``i`` sends it to the line card ahead of
@@ -711,9 +713,10 @@ Egress FIFO depth
 ~~~~~~~~~~~~~~~~~
 
 The egress FIFO covers the four-cycle read pipeline and the one beat per
-segment that the trailer adds. ``EGRESS_FIFO_ENTRIES`` is 16 as planned, and 8
-to 24 are accepted. The first synthesis decides the value that brings the
-partition nearest its planned size (see the README).
+segment that the trailer adds. Any depth from 8 to 24 does that, and 16 was
+planned. The first synthesis counted 17,918 cells at 8 entries, 18,694 at 16
+and 19,504 at 24, all below the planned 22,000, so ``EGRESS_FIFO_ENTRIES`` is
+24, the depth that comes nearest.
 
 Partition and die outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -19,7 +19,7 @@ define_corners {*}$flow_corners
 
 # Read the cells of each corner, and the macro's typical view in every corner
 foreach corner $flow_corners {
-    set code [dict get {slow SS fast FF} $corner]
+    set code [dict get {slow SS typical TT fast FF} $corner]
     foreach vt {LVT RVT SLVT} {
         foreach file [list \
             AO_${vt}_${code}_nldm_211120.lib.gz \

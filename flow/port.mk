@@ -62,7 +62,7 @@ $(PORT_STAMP)/place.$(PORT_PLACE_KEY): | $(PORT_STAMP)/scan.$(PORT_SCAN_KEY)
 
 # Write each corner's view in a session of its own
 $(PORT_STAMP)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMP)/place.$(PORT_PLACE_KEY)
-	$(call port_stage,views,VIEW_CORNER=slow $(PNR_CMD) flow/port/views.tcl && VIEW_CORNER=fast $(PNR_CMD) flow/port/views.tcl)
+	$(call port_stage,views,VIEW_CORNER=slow $(PNR_CMD) flow/port/views.tcl && VIEW_CORNER=typical $(PNR_CMD) flow/port/views.tcl && VIEW_CORNER=fast $(PNR_CMD) flow/port/views.tcl)
 
 $(PORT_STAMP)/equiv.$(PORT_EQUIV_KEY): | $(PORT_STAMP)/place.$(PORT_PLACE_KEY)
 	$(call port_stage,equiv,$(EQUIV_CMD) xbar_port $(PORT_DIR)/synth $(PORT_DIR)/place.v $(PORT_DIR)/equiv)

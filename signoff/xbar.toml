@@ -23,7 +23,7 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 name = "xbar_port"
 lef = "build/port/views/xbar_port.lef"
 gds = "build/port/final.gds"
-lib = { slow = "build/port/views/xbar_port_slow.lib", fast = "build/port/views/xbar_port_fast.lib" }
+lib = { slow = "build/port/views/xbar_port_slow.lib", typical = "build/port/views/xbar_port_typical.lib", fast = "build/port/views/xbar_port_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -36,9 +36,13 @@ set_clock_uncertainty -setup 30 [get_clocks rx_clk_*]
 set_clock_uncertainty -hold 10 [get_clocks rx_clk_*]
 
 # Forwarded transmit clocks
+# Each is the lane clock inverted, made by flops on both edges of the lane clock. The edges name the
+# master edge behind each edge of tx_clk, so that the timer takes the falling edge's latency through the
+# flops on the rising edge and the rising edge's through those on the falling edge. With -divide_by 1
+# -invert it mixes the two through the output gate and loses the credit for the common clock path.
 foreach lane {0 1 2 3} {
     create_generated_clock -name tx_clk_$lane -source [get_ports core_clk_tx\[$lane\]] -master_clock core_clk_tx \
-        -divide_by 1 -invert [get_ports tx_clk\[$lane\]]
+        -edges {2 3 4} [get_ports tx_clk\[$lane\]]
 }
 set_clock_uncertainty -setup 30 [get_clocks tx_clk_*]
 set_clock_uncertainty -hold 10 [get_clocks tx_clk_*]

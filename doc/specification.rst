@@ -485,6 +485,16 @@ The lane flops sit at the pins, each lane clocked from its own partition pin
 so its falling edge is aligned with the data edges and its rising edge is in
 the middle of each beat.
 
+The forwarded clock is built from flops of the same kind as the lane's data
+flops, so that both track from the slow to the fast corner. A flop toggles on
+every rising edge of the lane clock, two flops on the rising edge launch the
+forwarded clock's falling edges, two on the falling edge launch its rising
+edges, and one gate combines them, as one inverter follows each data flop.
+While the core domain is in reset the toggle stops and ``tx_clk[l]`` stays
+high, and it runs from the first rising edge of the lane clock after the
+release. In scan shift these flops are in the chains, so ``tx_clk[l]``
+follows the chain data.
+
 Register ring
 -------------
 

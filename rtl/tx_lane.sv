@@ -433,6 +433,7 @@ module tx_lane
 
     clock_forward u_forward (
       .clk(clk_tx[l]),
+      .rst_n(rst_n),
       .clk_out(tx_clk[l])
     );
   end

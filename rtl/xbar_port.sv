@@ -2,7 +2,7 @@
 module xbar_port
   import xbar_pkg::*;
 #(
-  parameter int EGRESS_FIFO_ENTRIES = 16
+  parameter int EGRESS_FIFO_ENTRIES = 24
 ) (
   input logic core_clk,
   input logic [3:0] core_clk_tx,

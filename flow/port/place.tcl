@@ -14,6 +14,113 @@ unset_clock_latency -source [get_clocks core_clk_tx]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Find the cells from a port back to the flops that launch it
+proc launch_cone {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        lappend cells $inst
+        if {[[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                lappend cells {*}[launch_cone [$input getNet]]
+            }
+        }
+    }
+    return $cells
+}
+
+# Find the cells that drive a clock net, through inverters and buffers up to the first gate
+proc clock_drivers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set inputs [lmap input [$inst getITerms] { expr {[$input isInputSignal] ? $input : [continue]} }]
+        if {[llength $inputs] == 1} {
+            return [concat [list $inst] [clock_drivers [[lindex $inputs 0] getNet]]]
+        }
+        return [list $inst]
+    }
+    return {}
+}
+
+# Take the middle of a pin in x
+proc pin_x {block name} {
+    set box [[$block findBTerm $name] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2}
+}
+
+# Fence some cells in the top six rows, from x_min to x_max
+set fence_depth [ord::microns_to_dbu [expr {6 * 0.27}]]
+set core_top [[$block getCoreArea] yMax]
+set lane_groups {}
+proc fence {block name x_min x_max cells} {
+    global fence_depth core_top lane_groups
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x_min [expr {$core_top - $fence_depth}] $x_max $core_top
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    dict set lane_groups $name $group
+}
+
+# Fence each transmit lane behind its pins
+# The forwarded clock's flops and gate and the lane clock's multiplexer share one fence behind the
+# tx_clk and core_clk_tx pins, and the data flops and their inverters take one fence for each pair of
+# data pins, so that the forwarded clock and every data bit leave over short wires of like length. The
+# fences come before the rough placement, so that the scan chains are ordered inside them.
+set port_fence {}
+for {set lane 0} {$lane < 4} {incr lane} {
+    # Order the data pins along the edge
+    set placed_ports [list [list [pin_x $block tx_ctl\[$lane\]] tx_ctl\[$lane\]]]
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+        lappend placed_ports [list [pin_x $block tx_data\[$bit\]] tx_data\[$bit\]]
+    }
+    set data_ports [lmap entry [lsort -integer -index 0 $placed_ports] { lindex $entry 1 }]
+    set first_x [pin_x $block [lindex $data_ports 0]]
+    set pitch [expr {([pin_x $block [lindex $data_ports end]] - $first_x) / ([llength $data_ports] - 1)}]
+
+    # Collect the forwarded clock's cells, the drivers of their clocks and the flops that feed them
+    set clock_cells [launch_cone [[$block findBTerm tx_clk\[$lane\]] getNet]]
+    foreach inst $clock_cells {
+        if {![[$inst getMaster] isSequential]} {
+            continue
+        }
+        lappend clock_cells {*}[clock_drivers [[$inst findITerm CLK] getNet]]
+        foreach driver [[[$inst findITerm D] getNet] getITerms] {
+            if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isSequential]} {
+                lappend clock_cells [$driver getInst]
+            }
+        }
+    }
+    set clock_cells [lsort -unique $clock_cells]
+    fence $block tx_clock_$lane [expr {[pin_x $block tx_clk\[$lane\]] - 4 * $pitch}] [expr {$first_x - $pitch / 2}] $clock_cells
+    dict set port_fence tx_clk\[$lane\] tx_clock_$lane
+
+    # Give an odd last pin to the pair before it
+    set pairs [expr {[llength $data_ports] / 2}]
+    for {set pair 0} {$pair < $pairs} {incr pair} {
+        set ports [lrange $data_ports [expr {2 * $pair}] [expr {$pair == $pairs - 1 ? "end" : 2 * $pair + 1}]]
+        set cells {}
+        foreach port $ports {
+            lappend cells {*}[launch_cone [[$block findBTerm $port] getNet]]
+            dict set port_fence $port tx_data_${lane}_$pair
+        }
+        fence $block tx_data_${lane}_$pair [expr {[pin_x $block [lindex $ports 0]] - $pitch / 2}] \
+            [expr {[pin_x $block [lindex $ports end]] + $pitch / 2}] $cells
+    }
+    puts "place: transmit lane $lane in [expr {$pairs + 1}] fences, [llength $clock_cells] cells behind tx_clk\[$lane\]"
+}
+
 # Place roughly, with the pins as they stand, to order the scan chains by location
 global_placement -skip_io
 
@@ -64,6 +171,36 @@ proc serpentine {flops} {
     return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 }
 
+# Keep the flops on an inverted clock off the ends of a segment, next to where they stood
+# A lockup latch at either end of the segment would open on the edge at which such a flop takes its bit.
+proc on_inverted_clock {flop} {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match INV* [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return 0
+}
+proc inside_segment {flops} {
+    set head {}
+    while {[llength $flops] && [on_inverted_clock [lindex $flops 0]]} {
+        lappend head [lindex $flops 0]
+        set flops [lrange $flops 1 end]
+    }
+    set tail {}
+    while {[llength $flops] && [on_inverted_clock [lindex $flops end]]} {
+        set tail [linsert $tail 0 [lindex $flops end]]
+        set flops [lrange $flops 0 end-1]
+    }
+    if {![llength $head] && ![llength $tail]} {
+        return $flops
+    }
+    if {[llength $flops] < 2} {
+        error "scan: [expr {[llength $head] + [llength $tail]}] flops on an inverted clock and no segment around them"
+    }
+    return [concat [lrange $flops 0 0] $head [lrange $flops 1 end-1] $tail [lrange $flops end end]]
+}
+
 # Group the scan flops by the clock port that feeds them in functional mode
 set domains {}
 set flop_domain {}
@@ -97,7 +234,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set plan {}
     foreach domain $segments {
-        lappend plan [serpentine [dict get $domains $domain]]
+        lappend plan [inside_segment [serpentine [dict get $domains $domain]]]
         dict unset domains $domain
     }
     lappend plans $plan
@@ -152,6 +289,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     foreach flop [lindex $chains $chain] {
         if {$previous_flop ne "" && [dict get $flop_domain [$flop getName]] ne [dict get $flop_domain [$previous_flop getName]]} {
             set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+
+            # Keep the latch in the fence of the flop before it
+            if {[$previous_flop getGroup] ne "NULL"} {
+                [$previous_flop getGroup] addInst $lockup
+            }
+
             [$lockup findITerm CLK] connect [[$previous_flop findITerm CLK] getNet]
             [$lockup findITerm D] connect $previous_net
             set previous_net [output_net $block [$lockup findITerm Q]]
@@ -186,8 +329,31 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "scan: $lockups lockup latches"
 global_connect
 
-# Buffer the ports, then place for timing
+# Buffer the ports
 buffer_ports
+
+# Build every transmit path of the same inverter and port buffer, in its fence, and keep it so
+# Repair would size the data paths and leave the forwarded clock's alone, since it is a clock.
+set port_buffer [$db findMaster BUFx6f_ASAP7_75t_L]
+set data_inverter [$db findMaster INVx2_ASAP7_75t_L]
+dict for {port name} $port_fence {
+    set cone [launch_cone [[$block findBTerm $port] getNet]]
+    set buffer [lindex $cone 0]
+    $buffer swapMaster $port_buffer
+    [dict get $lane_groups $name] addInst $buffer
+    if {[string match tx_data_* $name]} {
+        set inverter [lindex $cone 1]
+        if {[llength $cone] != 3 || ![string match INV* [[$inverter getMaster] getName]]} {
+            error "place: $port is not driven by a flop through an inverter"
+        }
+        $inverter swapMaster $data_inverter
+    }
+    foreach inst $cone {
+        $inst setDoNotTouch 1
+    }
+}
+
+# Place for timing
 global_placement -timing_driven
 
 # Repair slew, load and fan-out, scan_en's too, and legalize

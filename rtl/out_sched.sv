@@ -100,7 +100,11 @@ module out_sched
   logic [7:0] unused;
   logic [7:0] release_pending;
   logic request_open;
+  logic request_started;
+  logic fresh_start;
   logic [7:0] request_candidate;
+  logic [7:0] request_pick;
+  logic request_issue;
   logic [7:0] free_pick;
   logic free_pick_disabled;
   logic [7:0] free_mask;
@@ -173,7 +177,6 @@ module out_sched
   assign abort_start = timeout | notice_abort;
 
   assign finish = (word_issue & word_last & segment_end) | (abort_issue & (abort_step == ABORT_PAYLOAD));
-  assign current_release = current_locked & ((segment_start & current_end) | abort_start);
 
   // Eligibility and grant
   logic [7:0] eligible;
@@ -216,6 +219,45 @@ module out_sched
   assign grant_next_mask = lock_first ? locked_mask : rotation_mask;
   assign start_packet = (!busy | finish) & grant_any;
 
+  // Place a granted lock
+  // The requested packet can become complete and start without its lock before the grant arrives, at the
+  // earliest in the request's own cycle. The lock then goes to that packet, which has at least two segments
+  // and so cannot start its last one before the grant, three cycles later.
+  logic [7:0] answer_input;
+  logic lock_granted;
+  logic [7:0] lock_added;
+  logic [7:0] lock_new;
+  logic [7:0] started_input;
+  logic started_request;
+  logic [7:0] lock_to_current;
+  logic [7:0] lock_unused;
+  logic current_held;
+
+  assign answer_input = 8'h01 << lk_req_input;
+  assign lock_granted = grant_seen & request_open;
+  assign lock_added = lock_granted ? answer_input : 8'h00;
+  assign lock_new = link_ok ? lock_added : 8'h00;
+  assign started_input = start_packet ? grant_pick : 8'h00;
+
+  // Note a start of the requested input, seen from the cycle after it
+  assign started_request = request_started | (fresh_start & ((current & answer_input) != 8'h00));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fresh_start <= 1'b0;
+      request_started <= 1'b0;
+    end else begin
+      fresh_start <= start_packet;
+      request_started <= !request_issue & started_request;
+    end
+  end
+
+  // A lock that reaches the current packet is released at once if its last segment starts in the same cycle.
+  assign lock_to_current = started_request ? lock_new : 8'h00;
+  assign lock_unused = started_request ? 8'h00 : (lock_new & ~started_input);
+  assign current_held = current_locked | (lock_to_current != 8'h00);
+  assign current_release = current_held & ((segment_start & current_end) | abort_start);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -230,7 +272,7 @@ module out_sched
     end else if (start_packet) begin
       busy <= 1'b1;
       current <= grant_pick;
-      current_locked <= |(grant_pick & unused);
+      current_locked <= |(grant_pick & (unused | lock_new));
       words_left <= '0;
       segment_end <= 1'b0;
       segment_bad <= 1'b0;
@@ -259,6 +301,8 @@ module out_sched
       end
       if (current_release) begin
         current_locked <= 1'b0;
+      end else if (lock_to_current != 8'h00) begin
+        current_locked <= 1'b1;
       end
     end
   end
@@ -359,16 +403,9 @@ module out_sched
   end
 
   // Locks held, unused and waiting for release
-  logic [7:0] answer_input;
-  logic lock_granted;
   logic [7:0] release_pick;
   logic [7:0] release_add;
   logic [7:0] release_below;
-  logic [7:0] lock_added;
-
-  assign answer_input = 8'h01 << lk_req_input;
-  assign lock_granted = grant_seen & request_open;
-  assign lock_added = lock_granted ? answer_input : 8'h00;
 
   // Release one lock a cycle, lowest input first
   assign release_below[0] = 1'b0;
@@ -393,19 +430,17 @@ module out_sched
       lock_held <= 1'b0;
     end else begin
       held <= (held | lock_added) & ~release_pick;
-      unused <= (unused | (link_ok ? lock_added : 8'h00)) & ~(start_packet ? grant_pick : 8'h00) & ~release_pick;
+      unused <= (unused | lock_unused) & ~started_input & ~release_pick;
       release_pending <= (release_pending | release_add) & ~release_pick;
       lk_rel_valid <= |release_pending;
       lk_rel_input <= port_index(release_pick);
-      dq_out_sync <= link_ok ? lock_added : 8'h00;
+      dq_out_sync <= lock_new;
       lock_held <= |held;
     end
   end
 
   // Request a lock for the first partly stored packet from the pointer that is ready for one
-  logic [7:0] request_pick;
   logic request_any;
-  logic request_issue;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -457,6 +492,8 @@ module out_sched
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(current) && (!busy || $onehot(current)));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(unused) && ((unused & ~held) == '0));
   assert property (@(posedge clk) disable iff (!rst_n) $countones(held) <= 2);
+  assert property (@(posedge clk) disable iff (!rst_n) (held & ~unused & ~release_pending & ~(current_locked ? current : 8'h00)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (lock_to_current != '0) |-> busy && !start_packet && (current == lock_to_current) && !segment_end && (abort_step == ABORT_NONE));
   assert property (@(posedge clk) disable iff (!rst_n) !(segment_start && current_missed));
   assert property (@(posedge clk) disable iff (!rst_n) !(segment_start && current_len < 5'd2));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0({read_valid, drop_remainder, free_go}));

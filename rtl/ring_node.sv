@@ -70,6 +70,9 @@ module ring_node (
   logic [31:0] rx_drops;
   logic [31:0] tx_segments;
   logic [31:0] aborts;
+  logic [15:0] count_low [4];
+  logic [15:0] count_high [4];
+  logic low_full [4];
 
   // Pass frames and answer in place
   ring_frame u_frame (
@@ -175,27 +178,36 @@ module ring_node (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rx_segments <= 32'h0;
-      rx_drops <= 32'h0;
-      tx_segments <= 32'h0;
-      aborts <= 32'h0;
-    end else begin
-      if (events[3]) begin
-        rx_segments <= rx_segments + 32'd1;
+  // Step each counter in two 16-bit halves
+  // The carry into the upper half is registered a step ahead, when the lower half reaches 16'hFFFF, so both
+  // halves move at the same edge and every snapshot is exact.
+  for (genvar counter = 0; counter < 4; counter++) begin : g_counter
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_low[counter] <= 16'h0;
+        count_high[counter] <= 16'h0;
+        low_full[counter] <= 1'b0;
+      end else if (events[counter]) begin
+        count_low[counter] <= count_low[counter] + 16'd1;
+        low_full[counter] <= count_low[counter] == 16'hFFFE;
+        if (low_full[counter]) begin
+          count_high[counter] <= count_high[counter] + 16'd1;
+        end
       end
-      if (events[2]) begin
-        rx_drops <= rx_drops + 32'd1;
-      end
-      if (events[1]) begin
-        tx_segments <= tx_segments + 32'd1;
-      end
-      if (events[0]) begin
-        aborts <= aborts + 32'd1;
+    end
+
+    // Check the registered carry
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (low_full[counter] == (count_low[counter] == 16'hFFFF));
       end
     end
   end
+
+  assign rx_segments = {count_high[3], count_low[3]};
+  assign rx_drops = {count_high[2], count_low[2]};
+  assign tx_segments = {count_high[1], count_low[1]};
+  assign aborts = {count_high[0], count_low[0]};
 
   // Capture a snapshot for the ring domain
   assign capture_enable = core_strobe && held_index == INDEX_SNAPSHOT[1:0];

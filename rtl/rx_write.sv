@@ -87,6 +87,10 @@ module rx_write
   logic [7:0] gap_segments;
   logic [7:0] gap_words_with_segment;
   logic [7:0] gap_segments_with_segment;
+  logic [7:0] gap_words_next;
+  logic [7:0] gap_segments_next;
+  logic gap_next;
+  logic keep_open_next;
 
   // Trailer verdict
   logic gap;
@@ -95,6 +99,7 @@ module rx_write
   logic discard;
   logic silent_discard;
   logic start_over_open;
+  logic cut_open;
   logic trailer_good;
   logic commit;
   logic trailer_abort;
@@ -222,12 +227,23 @@ module rx_write
     end
   end
 
-  // Compare sent and received counts while the payload arrives
+  // Judge the segment while its payload arrives
+  // The verdict is registered from the header's context, so it is ready from the second cycle after the header.
+  // The shortest segment brings its trailer exactly then.
+  assign gap_words_next = seg_words_sent - seg_received_words - {3'd0, seg_len};
+  assign gap_segments_next = seg_segments_sent - seg_received_segments - 8'd1;
+  assign gap_next = gap_words_next != 8'd0 || gap_segments_next != 8'd0;
+  assign keep_open_next = seg_open && !gap_next;
+
   always_ff @(posedge clk) begin
     gap_words_with_segment <= seg_words_sent - seg_received_words;
     gap_segments_with_segment <= seg_segments_sent - seg_received_segments;
-    gap_words <= seg_words_sent - seg_received_words - {3'd0, seg_len};
-    gap_segments <= seg_segments_sent - seg_received_segments - 8'd1;
+    gap_words <= gap_words_next;
+    gap_segments <= gap_segments_next;
+    gap <= gap_next;
+    gap_too_big <= gap_words_next > 8'd128 || gap_segments_next > 8'd64;
+    keep_open <= keep_open_next;
+    discard <= !seg_fits || (!seg_start && !keep_open_next);
   end
 
   // Write each stored word as it arrives
@@ -249,15 +265,12 @@ module rx_write
   end
 
   // Judge the segment at its trailer
-  assign gap = gap_words != 8'd0 || gap_segments != 8'd0;
-  assign gap_too_big = gap_words > 8'd128 || gap_segments > 8'd64;
-  assign keep_open = seg_open && !gap;
-  assign discard = !seg_fits || (!seg_start && !keep_open);
   assign silent_discard = seg_fits && !seg_start && !gap && !seg_open && seg_aborted && seg_packet_match;
   assign start_over_open = seg_fits && seg_start && keep_open;
+  assign cut_open = !seg_fits && !seg_start && keep_open;
   assign trailer_good = trailer_event && crc_good && !gap_too_big;
   assign commit = trailer_good && !discard;
-  assign trailer_abort = trailer_event && (crc_good ? !gap_too_big && ((seg_open && gap) || start_over_open) : seg_open && seg_packet_match);
+  assign trailer_abort = trailer_event && (crc_good ? !gap_too_big && ((seg_open && gap) || start_over_open || cut_open) : seg_open && seg_packet_match);
   assign trailer_error = trailer_event && (!crc_good || gap_too_big || gap || (discard && !silent_discard) || start_over_open);
   assign trailer_drop = trailer_event && (!crc_good || gap_too_big || discard);
 
@@ -497,7 +510,9 @@ module rx_write
     end
   end
 
-  // Check the notice order and the commit rule
+  // Check the notice order, the commit rule and the verdict's timing
+  assert property (@(posedge clk) disable iff (!rst_n) trailer_event |-> !$past(header_event));
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(pending_valid && !pending_abort && request_abort != '0 && request_commit));

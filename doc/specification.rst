@@ -491,8 +491,8 @@ every rising edge of the lane clock, two flops on the rising edge launch the
 forwarded clock's falling edges, two on the falling edge launch its rising
 edges, and one gate combines them, as one inverter follows each data flop.
 While the core domain is in reset the toggle stops and ``tx_clk[l]`` stays
-high, and it runs from the first rising edge of the lane clock after the
-release. In scan shift these flops are in the chains, so ``tx_clk[l]``
+high. Its first rising edge comes in the fifth core cycle after
+``core_rst_n`` rises. In scan shift these flops are in the chains, so ``tx_clk[l]``
 follows the chain data.
 
 Register ring
@@ -633,10 +633,14 @@ No port accepts a transfer while the logic behind it is in reset:
 
 A domain leaves reset at the second edge of its clock after its reset pin
 rises, when its synchronizer releases. From the next cycle on it takes every
-input, so an access in the first cycle after the release is handled as in
-any other cycle, and the links start bring-up. A ring node that leaves reset
-while a frame is passing forwards nothing until ``ring_in_valid`` has been
-low, so that frame is lost and the master retries it. The ring side sees a
+input on ``core_clk``, so an access in the first cycle after the release is
+handled as in any other cycle, and the links start bring-up. A ring node
+cannot tell whether a byte in its first cycle out of reset starts a frame or
+continues one that began during the reset, so it takes nothing until
+``ring_in_valid`` has been low in a cycle after its release. A frame that
+starts in the first ring cycle after the release, or earlier, is therefore
+lost whole, and the master retries it; from the second cycle on frames are
+answered normally. The ring side sees a
 core reset through its own synchronizer, so core register writes are refused
 from the assertion until two ring cycles after ``core_rst_n`` rises.
 

@@ -1,0 +1,519 @@
+// Reference model of the plane
+
+package plane_model_pkg;
+  import link_format_pkg::*;
+
+  // Track one packet of a flow
+  class packet_record;
+    int source;
+    int dest;
+    int number;
+    int committed;
+    int delivered;
+    bit aborted;
+    int abort_committed;
+    bit timeout_ok;
+    bit abort_seen;
+    bit may_vanish;
+
+    function new(int source, int dest, int number);
+      this.source = source;
+      this.dest = dest;
+      this.number = number;
+      committed = 0;
+      delivered = 0;
+      aborted = 0;
+      abort_committed = 0;
+      timeout_ok = 0;
+      abort_seen = 0;
+      may_vanish = 0;
+    endfunction
+  endclass
+
+  // Hold one committed segment
+  class stored_segment;
+    logic [63:0] words[$];
+    int tag;
+    int index;
+    int epoch;
+    bit start;
+    bit last;
+    bit may_vanish;
+    packet_record packet;
+  endclass
+
+  class plane_model;
+
+    // Keep flow state, indexed 8 * input + output
+    stored_segment flow[64][$];
+    packet_record open_packet[64];
+    bit follows_abort[64];
+    int aborted_number[64];
+    bit vanish_continuations[64];
+    int rx_words[64];
+    int rx_segments[64];
+    int held_words[64];
+    int held_descriptors[64];
+    int discards[64];
+
+    // Keep port state
+    bit input_up[8];
+    bit output_blocked[8];
+    bit output_window[8];
+    int epoch;
+
+    // Follow each egress link
+    packet_record egress_packet[8];
+    int egress_source[8];
+    bit round_robin[8];
+    int last_start[8];
+
+    // Predict the counters
+    int rx_commits[8];
+    int rx_drops[8];
+    int tx_segments[8];
+    int tx_started[8];
+    int aborts_sent[8];
+    bit disturbed[8];
+
+    // Bound the fm_error cycles
+    int error_min[8];
+    int error_max[8];
+    bit trace_errors;
+
+    function new();
+      epoch = 0;
+      trace_errors = 0;
+      for (int index = 0; index < 64; index++) begin
+        open_packet[index] = null;
+        follows_abort[index] = 0;
+        aborted_number[index] = -1;
+        vanish_continuations[index] = 0;
+        rx_words[index] = 0;
+        rx_segments[index] = 0;
+        held_words[index] = 0;
+        held_descriptors[index] = 0;
+        discards[index] = 0;
+      end
+      for (int port = 0; port < 8; port++) begin
+        input_up[port] = 0;
+        output_blocked[port] = 0;
+        output_window[port] = 0;
+        egress_packet[port] = null;
+        egress_source[port] = 0;
+        round_robin[port] = 0;
+        last_start[port] = -1;
+        clear_counts(port);
+      end
+    endfunction
+
+    // Clear the counters of a port
+    function void clear_counts(int port);
+      rx_commits[port] = 0;
+      rx_drops[port] = 0;
+      tx_segments[port] = 0;
+      tx_started[port] = 0;
+      aborts_sent[port] = 0;
+      disturbed[port] = 0;
+      error_min[port] = 0;
+      error_max[port] = 0;
+    endfunction
+
+    // Empty every buffer on core reset
+    function void core_reset();
+      epoch++;
+      for (int index = 0; index < 64; index++) begin
+        open_packet[index] = null;
+        follows_abort[index] = 0;
+        vanish_continuations[index] = 0;
+        held_words[index] = 0;
+        held_descriptors[index] = 0;
+      end
+      for (int port = 0; port < 8; port++) begin
+        input_up[port] = 0;
+        output_window[port] = 0;
+        egress_packet[port] = null;
+        clear_counts(port);
+      end
+    endfunction
+
+    // Abort an open packet
+    function void abort(int index);
+      packet_record record;
+      record = open_packet[index];
+      record.aborted = 1;
+      record.abort_committed = record.committed;
+      open_packet[index] = null;
+      follows_abort[index] = 1;
+      aborted_number[index] = record.number;
+    endfunction
+
+    // Restart the received counts at link up
+    function void input_link_up(int port);
+      input_up[port] = 1;
+      for (int dest = 0; dest < 8; dest++) begin
+        rx_words[8 * port + dest] = 0;
+        rx_segments[8 * port + dest] = 0;
+      end
+    endfunction
+
+    // Abort every open packet when a link goes down
+    function void input_link_down(int port);
+      int aborted;
+      if (!input_up[port]) return;
+      input_up[port] = 0;
+      aborted = 0;
+      for (int dest = 0; dest < 8; dest++) begin
+        if (open_packet[8 * port + dest] != null) begin
+          abort(8 * port + dest);
+          aborted++;
+        end
+      end
+      error_max[port] += aborted;
+    endfunction
+
+    // Take the link down after a control beat out of alignment
+    function void input_misaligned(int port);
+      if (!input_up[port]) return;
+      error_max[port] += 1;
+      input_link_down(port);
+    endfunction
+
+    // Expect one fm_error cycle for each segment that breaks a rule, or one for each rule
+    function void count_errors(int port, int rules, string rule);
+      if (rules > 0) error_min[port] += 1;
+      error_max[port] += rules;
+      if (trace_errors && rules > 0) $display("%0d: port %0d: %s, fm_error %0d to %0d", cycle, port, rule, error_min[port], error_max[port]);
+    endfunction
+
+    // Free a gap in the sent counts, returning 1 for a gap and 2 when the link goes down
+    function int judge_gap(int port, int index, int gap_words, int gap_segments);
+      if (gap_words == 0 && gap_segments == 0) return 0;
+      if (gap_words > 128 || gap_segments > 64) begin
+        input_link_down(port);
+        return 2;
+      end
+      rx_words[index] = (rx_words[index] + gap_words) & 255;
+      rx_segments[index] = (rx_segments[index] + gap_segments) & 255;
+      if (open_packet[index] != null) abort(index);
+      return 1;
+    endfunction
+
+    // Judge a segment as the receiver will
+    function void receive_segment(int port, logic [63:0] header, logic [63:0] payload[$], bit crc_good, bit timeout_ok);
+      int dest;
+      int length;
+      int index;
+      int rules;
+      int gap;
+      int number;
+      bit start;
+      bit last;
+      packet_record record;
+      stored_segment segment;
+
+      if (!input_up[port]) return;
+      dest = header_dest(header);
+      length = header_len(header);
+      index = 8 * port + dest;
+      start = header[51];
+      last = header[50];
+      rules = 0;
+
+      // Drop a segment that loses framing
+      if (length < 2) begin
+        rx_drops[port]++;
+        count_errors(port, 1, "bad length");
+        input_link_down(port);
+        return;
+      end
+
+      // Drop a segment with a bad CRC
+      if (!crc_good) begin
+        rx_drops[port]++;
+        count_errors(port, 1, $sformatf("bad CRC for output %0d", dest));
+        if (open_packet[index] != null && open_packet[index].number == header_packet(header)) abort(index);
+        return;
+      end
+
+      // Free a gap that the sent counts show
+      gap = judge_gap(port, index, (int'(header[41:34]) - rx_words[index] - length) & 255,
+                      (int'(header[33:26]) - rx_segments[index] - 1) & 255);
+      if (gap == 2) begin
+        count_errors(port, 1, "gap too large");
+        return;
+      end
+      rules += gap;
+
+      // Discard a segment with no room, aborting the packet that it continues
+      if (output_blocked[dest] && (held_words[index] + length > XPOINT_WORDS || held_descriptors[index] >= XPOINT_DESCRIPTORS)) begin
+        rx_words[index] = (rx_words[index] + length) & 255;
+        rx_segments[index] = (rx_segments[index] + 1) & 255;
+        rx_drops[port]++;
+        discards[index]++;
+        if (!start && open_packet[index] != null) abort(index);
+        count_errors(port, rules + 1, $sformatf("no room at output %0d", dest));
+        return;
+      end
+      rx_words[index] = (rx_words[index] + length) & 255;
+      rx_segments[index] = (rx_segments[index] + 1) & 255;
+
+      // Discard a continuation with no open packet, silently when its own packet was aborted
+      if (!start && open_packet[index] == null) begin
+        rx_drops[port]++;
+        discards[index]++;
+        if (!(follows_abort[index] && aborted_number[index] == header_packet(header))) rules++;
+        count_errors(port, rules, $sformatf("continuation to output %0d discarded", dest));
+        return;
+      end
+
+      // Abort an open packet on a new start
+      if (start && open_packet[index] != null) begin
+        abort(index);
+        rules++;
+      end
+      count_errors(port, rules, $sformatf("gap or new start at output %0d", dest));
+
+      // Commit the segment
+      rx_commits[port]++;
+      if (output_blocked[dest]) begin
+        held_words[index] += length;
+        held_descriptors[index]++;
+      end
+      if (start) begin
+        // Pass the number through a variable: Verilator 5.046 gives 0 for a function call as a constructor argument.
+        number = header_packet(header);
+        record = new(port, dest, number);
+        record.timeout_ok = timeout_ok;
+        record.may_vanish = output_window[dest];
+        follows_abort[index] = 0;
+        vanish_continuations[index] = 0;
+        open_packet[index] = last ? null : record;
+      end else begin
+        record = open_packet[index];
+        if (last) open_packet[index] = null;
+      end
+      segment = new();
+      segment.words.push_back({header[63:16], 16'h0});
+      foreach (payload[word]) segment.words.push_back(payload[word]);
+      segment.tag = int'(header[22:16]);
+      segment.index = record.committed;
+      segment.epoch = epoch;
+      segment.start = start;
+      segment.last = last;
+      segment.may_vanish = output_window[dest] || record.may_vanish || (!start && vanish_continuations[index]);
+      segment.packet = record;
+      record.committed++;
+      flow[index].push_back(segment);
+    endfunction
+
+    // Judge a sent count from an IDLE beat
+    function void receive_side_word(int port, logic [15:0] word);
+      int index;
+      int gap;
+      if (!input_up[port] || !side_valid(word)) return;
+      index = 8 * port + int'(word[12:10]);
+      if (word[14:13] == 2'(SIDE_WORDS_SENT)) gap = judge_gap(port, index, (int'(word[9:2]) - rx_words[index]) & 255, 0);
+      else if (word[14:13] == 2'(SIDE_SEGMENTS_SENT)) gap = judge_gap(port, index, 0, (int'(word[9:2]) - rx_segments[index]) & 255);
+      else gap = 0;
+      if (gap != 0) count_errors(port, 1, $sformatf("sent count gap at output %0d", int'(word[12:10])));
+    endfunction
+
+    // Block or release an output
+    function void set_blocked(int dest, bit blocked);
+      output_blocked[dest] = blocked;
+      if (!blocked) begin
+        for (int port = 0; port < 8; port++) begin
+          held_words[8 * port + dest] = 0;
+          held_descriptors[8 * port + dest] = 0;
+        end
+      end
+    endfunction
+
+    // Let a disabled output free its column
+    function void output_disabled(int dest, bit window);
+      output_window[dest] = window;
+      if (!window) return;
+      disturbed[dest] = 1;
+      error_max[dest] += 8;
+      for (int port = 0; port < 8; port++) begin
+        for (int entry = 0; entry < flow[8 * port + dest].size(); entry++) flow[8 * port + dest][entry].may_vanish = 1;
+        if (open_packet[8 * port + dest] != null) open_packet[8 * port + dest].may_vanish = 1;
+        vanish_continuations[8 * port + dest] = 1;
+      end
+    endfunction
+
+    // Let a downed link drop the packet in progress
+    function void egress_link_down(int dest, bit was_up);
+      stored_segment segment;
+      bit closed;
+      egress_packet[dest] = null;
+      if (was_up) disturbed[dest] = 1;
+      for (int port = 0; port < 8; port++) begin
+        int index;
+        index = 8 * port + dest;
+        while (flow[index].size() > 0 && flow[index][0].epoch != epoch) void'(flow[index].pop_front());
+        closed = 0;
+        for (int entry = 0; entry < flow[index].size(); entry++) begin
+          if (closed) break;
+          if (entry > 0 && flow[index][entry].start) break;
+          flow[index][entry].may_vanish = 1;
+          if (flow[index][entry].last) closed = 1;
+        end
+        if (!closed) vanish_continuations[index] = 1;
+      end
+    endfunction
+
+    // Check a segment on an egress link
+    function void egress_segment(int dest, logic [63:0] header, logic [63:0] payload[$], bit inverted);
+      int source;
+      int tag;
+      int index;
+      int found;
+      bit start;
+      bit last;
+      stored_segment segment;
+      packet_record record;
+
+      start = header[51];
+      last = header[50];
+      tx_segments[dest]++;
+
+      // Check an abort segment
+      if (inverted && last) begin
+        aborts_sent[dest]++;
+        if (start || header_len(header) != 2 || payload.size() != 1 || payload[0] != 64'h0)
+          bench_fail($sformatf("egress %0d: abort segment malformed, header %h", dest, header));
+        record = egress_packet[dest];
+        if (record == null) begin
+          bench_fail($sformatf("egress %0d: abort segment with no packet in progress", dest));
+          return;
+        end
+        if (header_packet(header) != record.number)
+          bench_fail($sformatf("egress %0d: abort segment for packet %0d, packet %0d from input %0d in progress",
+                               dest, header_packet(header), record.number, record.source));
+        if (record.aborted && record.delivered == record.abort_committed) begin
+        end else if (record.timeout_ok) begin
+          index = 8 * record.source + dest;
+          for (int entry = 0; entry < flow[index].size(); entry++) begin
+            if (flow[index][entry].start) break;
+            flow[index][entry].may_vanish = 1;
+          end
+          if (open_packet[index] == record) vanish_continuations[index] = 1;
+        end else begin
+          bench_fail($sformatf("egress %0d: abort segment for packet %0d from input %0d, which was not aborted (%0d of %0d segments sent)",
+                               dest, record.number, record.source, record.delivered, record.committed));
+        end
+        record.abort_seen = 1;
+        egress_packet[dest] = null;
+        return;
+      end
+
+      // Find the segment in its flow
+      source = int'(header[25:23]);
+      tag = int'(header[22:16]);
+      index = 8 * source + dest;
+      if (header_dest(header) != dest)
+        bench_fail($sformatf("egress %0d: header names output %0d", dest, header_dest(header)));
+      found = -1;
+      for (int entry = 0; entry < flow[index].size(); entry++) begin
+        if (flow[index][entry].tag == tag) begin
+          found = entry;
+          break;
+        end
+      end
+      if (found < 0) begin
+        bench_fail($sformatf("egress %0d: segment from input %0d tag %0d was never committed (header %h)", dest, source, tag, header));
+        egress_packet[dest] = null;
+        return;
+      end
+      for (int entry = 0; entry < found; entry++) begin
+        if (!flow[index][0].may_vanish)
+          bench_fail($sformatf("egress %0d: segment %0d of packet %0d from input %0d is missing",
+                               dest, flow[index][0].index, flow[index][0].packet.number, source));
+        void'(flow[index].pop_front());
+      end
+      segment = flow[index].pop_front();
+      record = segment.packet;
+
+      // Compare the words
+      if (header[63:16] != segment.words[0][63:16])
+        bench_fail($sformatf("egress %0d: header %h, expected %h", dest, header[63:16], segment.words[0][63:16]));
+      if (payload.size() + 1 != segment.words.size()) begin
+        bench_fail($sformatf("egress %0d: %0d payload words, expected %0d", dest, payload.size(), segment.words.size() - 1));
+      end else begin
+        foreach (payload[word]) begin
+          if (payload[word] != segment.words[word + 1]) begin
+            bench_fail($sformatf("egress %0d: input %0d packet %0d segment %0d word %0d is %h, expected %h",
+                                 dest, source, record.number, segment.index, word + 1, payload[word], segment.words[word + 1]));
+            break;
+          end
+        end
+      end
+
+      // Check packet contiguity and, where every input is eligible, strict rotation
+      if (start) begin
+        if (round_robin[dest] && last_start[dest] >= 0 && source != (last_start[dest] + 1) % 8)
+          bench_fail($sformatf("egress %0d: packet from input %0d follows one from input %0d while every input was eligible",
+                               dest, source, last_start[dest]));
+        last_start[dest] = source;
+        if (egress_packet[dest] != null)
+          bench_fail($sformatf("egress %0d: packet %0d from input %0d starts inside packet %0d from input %0d",
+                               dest, record.number, source, egress_packet[dest].number, egress_packet[dest].source));
+      end else if (egress_packet[dest] != record) begin
+        bench_fail($sformatf("egress %0d: segment %0d of packet %0d from input %0d arrives outside its packet",
+                             dest, segment.index, record.number, source));
+      end
+      if (segment.index != record.delivered)
+        bench_fail($sformatf("egress %0d: packet %0d from input %0d sends segment %0d after %0d segments",
+                             dest, record.number, source, segment.index, record.delivered));
+      record.delivered = segment.index + 1;
+
+      // End the packet
+      if (inverted) begin
+        aborts_sent[dest]++;
+        if (!(record.aborted && segment.index == record.abort_committed - 1))
+          bench_fail($sformatf("egress %0d: segment %0d of packet %0d from input %0d has an inverted CRC but was not the last of an aborted packet",
+                               dest, segment.index, record.number, source));
+        record.abort_seen = 1;
+        egress_packet[dest] = null;
+      end else if (last) begin
+        egress_packet[dest] = null;
+      end else begin
+        egress_packet[dest] = record;
+      end
+    endfunction
+
+    // Count segments still to leave
+    function int pending(int dest);
+      int count;
+      count = 0;
+      for (int port = 0; port < 8; port++)
+        for (int entry = 0; entry < flow[8 * port + dest].size(); entry++)
+          if (!flow[8 * port + dest][entry].may_vanish) count++;
+      return count;
+    endfunction
+
+    // Check that every segment has left
+    function void check_drained(int dest, string phase);
+      int missing;
+      missing = 0;
+      for (int port = 0; port < 8; port++) begin
+        for (int entry = 0; entry < flow[8 * port + dest].size(); entry++) begin
+          if (!flow[8 * port + dest][entry].may_vanish) begin
+            if (missing < 3)
+              bench_fail($sformatf("%s: segment %0d of packet %0d from input %0d to output %0d never left",
+                                   phase, flow[8 * port + dest][entry].index, flow[8 * port + dest][entry].packet.number, port, dest));
+            missing++;
+          end
+        end
+        flow[8 * port + dest].delete();
+      end
+      if (egress_packet[dest] != null)
+        bench_fail($sformatf("%s: packet %0d from input %0d left open on egress %0d",
+                             phase, egress_packet[dest].number, egress_packet[dest].source, dest));
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,1318 @@
+// Fragaria-XBAR testbench
+
+`timescale 1ns/1ps
+
+module xbar_tb;
+  import link_format_pkg::*;
+  import plane_model_pkg::*;
+  import line_card_pkg::*;
+
+  // Connect the plane
+  logic core_clk = 0;
+  logic core_rst_n = 1;
+  logic ring_clk = 0;
+  logic ring_rst_n = 1;
+  logic test_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [35:0] scan_in = '0;
+  wire [35:0] scan_out;
+  logic [31:0] rx_clk = '0;
+  wire [511:0] rx_data;
+  wire [31:0] rx_ctl;
+  wire [31:0] tx_clk;
+  wire [511:0] tx_data;
+  wire [31:0] tx_ctl;
+  logic [7:0] fm_enable = 8'hFF;
+  wire [7:0] fm_link_up;
+  wire [7:0] fm_error;
+  wire ring_in_valid;
+  wire [7:0] ring_in_data;
+  wire ring_out_valid;
+  wire [7:0] ring_out_data;
+
+  fragaria_xbar dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .test_clk(test_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx_clk(rx_clk),
+    .rx_data(rx_data),
+    .rx_ctl(rx_ctl),
+    .tx_clk(tx_clk),
+    .tx_data(tx_data),
+    .tx_ctl(tx_ctl),
+    .fm_enable(fm_enable),
+    .fm_link_up(fm_link_up),
+    .fm_error(fm_error),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  ring_master u_ring (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // Read run settings
+  string test_name = "workload";
+  real period = 1.0;
+  real ring_period = 10.0;
+  real test_period = 10.0;
+  int seed = 1;
+  longint watchdog_cycles = 60000;
+
+  // Build model and line cards
+  plane_model model;
+  line_card cards[8];
+  bit bench_running = 0;
+  bit core_in_reset = 1;
+  int reset_age = 0;
+  int release_age = 0;
+  longint running_cycles = 0;
+
+  // Track core register values
+  int partial_words[8];
+  int lock_timeout[8];
+
+  // Generate clocks
+  // The ring and test clocks are offset from the core clock so that no edges coincide. The ring runs at its own
+  // 100 MHz in the workload and resets runs, and four times faster in the others to shorten their register reads.
+  initial begin
+    string run_name;
+    run_name = "workload";
+    void'($value$plusargs("period_ns=%f", period));
+    void'($value$plusargs("test=%s", run_name));
+    ring_period = run_name == "workload" || run_name == "resets" ? 10.0 * period : 2.5 * period;
+    test_period = 10.0 * period;
+    fork
+      forever #(period / 2.0) core_clk = ~core_clk;
+      begin
+        #(0.3 * period);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+      begin
+        #(0.1 * period);
+        forever #(test_period / 2.0) test_clk = ~test_clk;
+      end
+    join_none
+  end
+
+  // Set lane phases and delays
+  real lane_phase[32];
+  real lane_step[32];
+  int lane_delay[32];
+  bit lane_stopped[32];
+  logic [16:0] lane_queue[32][$];
+  bit lanes_ready = 0;
+  logic [511:0] lane_data = '0;
+  logic [31:0] lane_ctl = '0;
+  assign rx_data = lane_data;
+  assign rx_ctl = lane_ctl;
+
+  // Drive the lane clocks and data
+  // One process serves all 32 lanes to keep the simulator's event count low. Data changes at each
+  // lane clock's falling edge, and a queue in front of each lane sets its delay in whole cycles.
+  initial begin
+    real next_edge[32];
+    real soonest;
+    logic [16:0] word;
+    wait (lanes_ready);
+    for (int lane = 0; lane < 32; lane++) next_edge[lane] = $realtime + lane_phase[lane];
+    forever begin
+      soonest = $realtime + period;
+      for (int lane = 0; lane < 32; lane++) begin
+        if (lane_stopped[lane]) next_edge[lane] = $realtime + period / 2.0;
+        else if (next_edge[lane] < soonest) soonest = next_edge[lane];
+      end
+      #(soonest - $realtime);
+      for (int lane = 0; lane < 32; lane++) begin
+        if (lane_stopped[lane]) begin
+          rx_clk[lane] = 0;
+          continue;
+        end
+        if (next_edge[lane] > $realtime + 0.0001) continue;
+        if (!rx_clk[lane]) begin
+          rx_clk[lane] = 1;
+          next_edge[lane] += period / 2.0;
+        end else begin
+          rx_clk[lane] = 0;
+          next_edge[lane] += period / 2.0 + lane_step[lane];
+          lane_step[lane] = 0.0;
+          if (lane_queue[lane].size() > 0) begin
+            word = lane_queue[lane].pop_front();
+            lane_data[16 * lane +: 16] = word[15:0];
+            lane_ctl[lane] = word[16];
+          end else begin
+            bench_fail($sformatf("bench: lane %0d queue ran empty", lane));
+          end
+        end
+      end
+    end
+  end
+
+  // Refill a port's lane queues
+  function automatic void restart_lanes(int port);
+    for (int lane = 4 * port; lane < 4 * port + 4; lane++) begin
+      lane_queue[lane].delete();
+      for (int fill = 0; fill < lane_delay[lane]; fill++) lane_queue[lane].push_back('0);
+    end
+  endfunction
+
+  // Sample each transmit lane on its clock
+  logic [16:0] tx_word[32];
+  int tx_edges[32];
+  int tx_edges_seen[32];
+  logic [31:0] tx_clk_before = '0;
+
+  initial begin
+    for (int lane = 0; lane < 32; lane++) begin
+      tx_word[lane] = '0;
+      tx_edges[lane] = 0;
+      tx_edges_seen[lane] = 0;
+    end
+  end
+
+  always @(tx_clk) begin
+    for (int lane = 0; lane < 32; lane++) begin
+      if (tx_clk[lane] === 1'b1 && tx_clk_before[lane] !== 1'b1) begin
+        tx_word[lane] = {tx_ctl[lane], tx_data[16 * lane +: 16]};
+        tx_edges[lane]++;
+      end
+    end
+    tx_clk_before = tx_clk;
+  end
+
+  // Count the cycles that each output has been disabled or down
+  int output_down_cycles[8] = '{default: 0};
+
+  // Run the line cards each cycle
+  always @(posedge core_clk) begin
+    logic [67:0] beat;
+    cycle++;
+
+    // Stop a hung run
+    if (cycle == watchdog_cycles) begin
+      bench_fail($sformatf("watchdog: run %s still going after %0d cycles", test_name, watchdog_cycles));
+      $display("BENCH FAIL %0d failures", failures);
+      $finish;
+    end
+
+    if (bench_running) begin
+      running_cycles++;
+      if (core_in_reset) reset_age++;
+      for (int dest = 0; dest < 8; dest++) begin
+        if (fm_enable[dest] && fm_link_up[dest] === 1'b1) output_down_cycles[dest] = 0;
+        else if (output_down_cycles[dest] < 1000) output_down_cycles[dest]++;
+        foreach (cards[port]) cards[port].output_down_cycles[dest] = output_down_cycles[dest];
+      end
+      if (!core_in_reset && release_age < 1000) release_age++;
+
+      // Check the forwarded clocks and take a beat from each port whose clocks rose
+      // In core reset every forwarded clock stays high and the lanes hold zero. The clocks restart in the cycle before
+      // TX_CLOCK_START or in that cycle, and from then on rise once in every cycle. The kit's own cell models start
+      // them a cycle earlier in Verilator than the sign-off cell models do.
+      for (int port = 0; port < 8; port++) begin
+        bit ticked;
+        ticked = 1;
+        for (int lane = 4 * port; lane < 4 * port + 4; lane++) begin
+          int rises;
+          rises = tx_edges[lane] - tx_edges_seen[lane];
+          tx_edges_seen[lane] = tx_edges[lane];
+          if (core_in_reset) begin
+            if (reset_age > 4 && (rises != 0 || tx_clk[lane] !== 1'b1 || tx_ctl[lane] !== 1'b0 || tx_data[16 * lane +: 16] !== 16'h0))
+              bench_fail($sformatf("port %0d: lane %0d not held in core reset (tx_clk rose %0d times, now %b, lane %b %h)",
+                                   port, lane, rises, tx_clk[lane], tx_ctl[lane], tx_data[16 * lane +: 16]));
+          end else if (release_age == TX_CLOCK_START - 1 ? rises > 1 : rises != (release_age >= TX_CLOCK_START ? 1 : 0)) begin
+            bench_fail($sformatf("port %0d: tx_clk[%0d] rose %0d times in cycle %0d after the core reset release", port, lane, rises, release_age));
+          end
+          if (rises == 0) ticked = 0;
+        end
+        for (int lane = 0; lane < 4; lane++) begin
+          beat[64 + lane] = tx_word[4 * port + lane][16];
+          beat[16 * lane +: 16] = tx_word[4 * port + lane][15:0];
+        end
+        cards[port].plane_in_reset = core_in_reset;
+        if (core_in_reset) begin
+          if (reset_age > 3 && (fm_link_up[port] !== 1'b0 || fm_error[port] !== 1'b0))
+            bench_fail($sformatf("port %0d: fm_link_up or fm_error high in core reset", port));
+        end else begin
+          if (ticked) cards[port].receive(beat);
+          cards[port].status(fm_link_up[port], fm_error[port]);
+        end
+      end
+      for (int port = 0; port < 8; port++) begin
+        beat = cards[port].transmit();
+        if (lane_stopped[4 * port]) continue;
+        for (int lane = 0; lane < 4; lane++)
+          lane_queue[4 * port + lane].push_back({beat[64 + lane], beat[16 * lane +: 16]});
+      end
+    end
+  end
+
+  // Wait for cycles
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // Wait for links and credits
+  function automatic bit links_ready(bit [7:0] ports);
+    for (int port = 0; port < 8; port++) if (ports[port] && !cards[port].link_ready()) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_links(bit [7:0] ports, string phase);
+    int waited;
+    waited = 0;
+    while (!links_ready(ports) && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!links_ready(ports)) bench_fail($sformatf("%s: links %b not up after 400 cycles", phase, ports));
+    else $display("%0d: %s: links %b up", cycle, phase, ports);
+  endtask
+
+  // Assert the core reset
+  task automatic core_reset_start();
+    core_rst_n = 0;
+    core_in_reset = 1;
+    reset_age = 0;
+    model.core_reset();
+    for (int port = 0; port < 8; port++) begin
+      cards[port].error_pulses = 0;
+      partial_words[port] = 32;
+      lock_timeout[port] = 1024;
+    end
+    wait_cycles(3);
+    for (int port = 0; port < 8; port++) cards[port].plane_reset();
+  endtask
+
+  // Release the core reset
+  // Release at a falling edge, so that the next rising edge is the first cycle out of reset.
+  task automatic core_reset_end();
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_in_reset = 0;
+    release_age = 0;
+  endtask
+
+  // Check that every credit is back
+  function automatic bit credits_settled(bit [7:0] ports, bit [7:0] dests);
+    for (int port = 0; port < 8; port++) begin
+      if (!ports[port]) continue;
+      for (int dest = 0; dest < 8; dest++) begin
+        if (!dests[dest] || cards[port].unannounced[dest]) continue;
+        if (!cards[port].word_credit_known[dest] || !cards[port].desc_credit_known[dest]) return 0;
+        if (cards[port].words_free(dest) != XPOINT_WORDS || cards[port].descriptors_free(dest) != XPOINT_DESCRIPTORS) return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // Wait up to 300 cycles for the credits to come back
+  task automatic wait_settled(bit [7:0] ports, bit [7:0] dests);
+    int waited;
+    waited = 0;
+    do begin
+      wait_cycles(10);
+      waited += 10;
+    end while (!credits_settled(ports, dests) && waited < 300);
+  endtask
+
+  // Name every credit that is not back
+  task automatic report_credits(string phase, bit [7:0] ports, bit [7:0] dests);
+    for (int port = 0; port < 8; port++) begin
+      if (!ports[port]) continue;
+      for (int dest = 0; dest < 8; dest++)
+        if (dests[dest] && (cards[port].words_free(dest) != XPOINT_WORDS || cards[port].descriptors_free(dest) != XPOINT_DESCRIPTORS))
+          bench_fail($sformatf("%s: line card %0d has %0d words and %0d descriptors of credit for output %0d",
+                               phase, port, cards[port].words_free(dest), cards[port].descriptors_free(dest), dest));
+    end
+  endtask
+
+  // Drain and check credits
+  task automatic drain(string phase, bit [7:0] ports, bit [7:0] dests);
+    int waited;
+    int left;
+    for (int port = 0; port < 8; port++) cards[port].generate_on = 0;
+    waited = 0;
+    forever begin
+      left = 0;
+      for (int port = 0; port < 8; port++) if (ports[port] && !cards[port].queues_empty()) left++;
+      for (int dest = 0; dest < 8; dest++) if (dests[dest]) left += model.pending(dest);
+      if (left == 0 && credits_settled(ports, dests)) break;
+      if (waited >= 4000) break;
+      wait_cycles(10);
+      waited += 10;
+    end
+    wait_cycles(30);
+    if (left != 0 || !credits_settled(ports, dests)) begin
+      bench_fail($sformatf("%s: traffic did not drain in %0d cycles (%0d items left)", phase, waited, left));
+      report_credits(phase, ports, dests);
+    end
+    for (int dest = 0; dest < 8; dest++) if (dests[dest]) model.check_drained(dest, phase);
+    check_errors(phase);
+    $display("%0d: %s: drained", cycle, phase);
+  endtask
+
+  // Compare fm_error counts with the model
+  task automatic check_errors(string phase);
+    for (int port = 0; port < 8; port++) begin
+      if (cards[port].error_pulses < model.error_min[port] || cards[port].error_pulses > model.error_max[port])
+        bench_fail($sformatf("%s: port %0d gave %0d fm_error cycles, expected %0d to %0d",
+                             phase, port, cards[port].error_pulses, model.error_min[port], model.error_max[port]));
+    end
+  endtask
+
+  // Check ring answers and write registers
+  task automatic expect_status(string what, logic [7:0] status, logic [7:0] expected);
+    if (status !== expected) bench_fail($sformatf("ring: %s answered %h, expected %h", what, status, expected));
+  endtask
+
+  task automatic write_register(int node, int index, int value, string what);
+    logic [7:0] status;
+    u_ring.write(node, index, 32'(value), status);
+    expect_status(what, status, 8'h01);
+  endtask
+
+  task automatic set_partial_words(int port, int value);
+    write_register(port, 1, value, $sformatf("PARTIAL_WORDS of port %0d", port));
+    partial_words[port] = value & 127;
+  endtask
+
+  task automatic set_lock_timeout(int port, int value);
+    write_register(port, 2, value, $sformatf("LOCK_TIMEOUT of port %0d", port));
+    lock_timeout[port] = value & 65535;
+  endtask
+
+  // Select registers, one bit per index
+  localparam bit [9:0] REG_ID = 10'h001;
+  localparam bit [9:0] REG_PARTIAL_WORDS = 10'h002;
+  localparam bit [9:0] REG_LOCK_TIMEOUT = 10'h004;
+  localparam bit [9:0] REG_RX_SEGMENTS = 10'h010;
+  localparam bit [9:0] REG_RX_DROPS = 10'h020;
+  localparam bit [9:0] REG_TX_SEGMENTS = 10'h040;
+  localparam bit [9:0] REG_ABORTS = 10'h080;
+  localparam bit [9:0] REG_STATUS = 10'h100;
+  localparam bit [9:0] REG_LOCK_STATE = 10'h200;
+
+  // Expect held locks, nibble i for input i
+  logic [31:0] held_locks = '0;
+
+  // Snapshot and compare registers
+  task automatic check_registers(string phase, bit [7:0] ports, bit [9:0] registers);
+    int ids[$];
+    int nodes[$];
+    int indices[$];
+    logic [7:0] status;
+    logic [31:0] value;
+    int node;
+    int index;
+    int lower;
+    int upper;
+    bit lock_held;
+
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      bit busy;
+      busy = 0;
+      ids.delete();
+      nodes.delete();
+      indices.delete();
+      for (int port = 0; port <= 8; port++) begin
+        if (port < 8 ? !ports[port] : !registers[9]) continue;
+        ids.push_back(u_ring.submit(2'b10, port, 3, 32'h0));
+        nodes.push_back(port);
+        indices.push_back(3);
+      end
+      for (int port = 0; port < 8; port++) begin
+        if (!ports[port]) continue;
+        for (int reg_index = 0; reg_index <= 8; reg_index++) begin
+          if (reg_index == 3 || !registers[reg_index]) continue;
+          ids.push_back(u_ring.submit(2'b01, port, reg_index, 32'h0));
+          nodes.push_back(port);
+          indices.push_back(reg_index);
+        end
+      end
+      if (registers[0]) begin
+        ids.push_back(u_ring.submit(2'b01, 8, 0, 32'h0));
+        nodes.push_back(8);
+        indices.push_back(0);
+      end
+      if (registers[9]) begin
+        ids.push_back(u_ring.submit(2'b01, 8, 9, 32'h0));
+        nodes.push_back(8);
+        indices.push_back(9);
+      end
+      foreach (ids[item]) begin
+        u_ring.await(ids[item], status, value);
+        if (indices[item] == 3 && status == 8'h02) busy = 1;
+      end
+      if (!busy) break;
+    end
+
+    foreach (ids[item]) begin
+      u_ring.await(ids[item], status, value);
+      node = nodes[item];
+      index = indices[item];
+      expect_status($sformatf("%s node %0d index %0d", phase, node, index), status, 8'h01);
+      if (node == 8) begin
+        if (index == 0 && value !== 32'h58420100) bench_fail($sformatf("%s: top ID is %h", phase, value));
+        if (index == 9) begin
+          for (int input_index = 0; input_index < 8; input_index++) begin
+            if (held_locks[4 * input_index + 3] ? value[4 * input_index +: 4] !== held_locks[4 * input_index +: 4] : value[4 * input_index + 3] !== 1'b0) begin
+              bench_fail($sformatf("%s: LOCK_STATE is %h, expected locks %h", phase, value, held_locks));
+              break;
+            end
+          end
+        end
+        continue;
+      end
+      case (index)
+        0: if (value !== (32'h58420000 | node)) bench_fail($sformatf("%s: port %0d ID is %h", phase, node, value));
+        1: if (value !== partial_words[node]) bench_fail($sformatf("%s: port %0d PARTIAL_WORDS is %0d, expected %0d", phase, node, value, partial_words[node]));
+        2: if (value !== lock_timeout[node]) bench_fail($sformatf("%s: port %0d LOCK_TIMEOUT is %0d, expected %0d", phase, node, value, lock_timeout[node]));
+        4: if (value !== model.rx_commits[node]) bench_fail($sformatf("%s: port %0d RX_SEGMENTS is %0d, expected %0d", phase, node, value, model.rx_commits[node]));
+        5: if (value !== model.rx_drops[node]) bench_fail($sformatf("%s: port %0d RX_DROPS is %0d, expected %0d", phase, node, value, model.rx_drops[node]));
+        6: begin
+          lower = model.tx_segments[node];
+          upper = model.tx_started[node];
+          if (int'(value) < lower || int'(value) > upper)
+            bench_fail($sformatf("%s: port %0d TX_SEGMENTS is %0d, expected %0d to %0d", phase, node, value, lower, upper));
+        end
+        7: begin
+          if (model.disturbed[node] ? int'(value) < model.aborts_sent[node] : value !== model.aborts_sent[node])
+            bench_fail($sformatf("%s: port %0d ABORTS is %0d, expected %0d", phase, node, value, model.aborts_sent[node]));
+        end
+        8: begin
+          lock_held = 0;
+          for (int input_index = 0; input_index < 8; input_index++)
+            if (held_locks[4 * input_index + 3] && held_locks[4 * input_index +: 3] == 3'(node)) lock_held = 1;
+          if (value[31:4] != 0 || value[3] !== fm_enable[node] || value[2] !== lock_held || value[1] !== fm_link_up[node] ||
+              (fm_link_up[node] && value[0] !== 1'b1))
+            bench_fail($sformatf("%s: port %0d STATUS is %b with fm_enable %b and fm_link_up %b", phase, node, value[3:0],
+                                 fm_enable[node], fm_link_up[node]));
+        end
+        default: ;
+      endcase
+    end
+    $display("%0d: %s: registers checked", cycle, phase);
+  endtask
+
+  // Read LOCK_STATE and fail on a lock that the given output holds
+  task automatic check_no_lock_of(int dest, string phase);
+    logic [7:0] status;
+    logic [31:0] value;
+    u_ring.write(8, 3, 32'h0, status);
+    expect_status($sformatf("%s: top SNAPSHOT", phase), status, 8'h01);
+    u_ring.read(8, 9, value, status);
+    expect_status($sformatf("%s: LOCK_STATE", phase), status, 8'h01);
+    for (int input_index = 0; input_index < 8; input_index++)
+      if (value[4 * input_index + 3] && value[4 * input_index +: 3] == 3'(dest))
+        bench_fail($sformatf("%s: output %0d holds the lock on input %0d (LOCK_STATE %h)", phase, dest, input_index, value));
+  endtask
+
+  // Pick lane phases and delays
+  task automatic set_lanes(bit equal_in_port);
+    int phase;
+    phase = 0;
+    for (int lane = 0; lane < 32; lane++) begin
+      if (!equal_in_port || lane % 4 == 0) phase = int'($urandom_range(3));
+      lane_phase[lane] = period * phase / 4.0;
+      lane_step[lane] = 0.0;
+      lane_delay[lane] = 1 + int'($urandom_range(1));
+      lane_stopped[lane] = 0;
+    end
+  endtask
+
+  // Reset the plane and start the line cards
+  task automatic start_bench();
+    model = new();
+    model.trace_errors = $test$plusargs("trace_errors");
+    for (int port = 0; port < 8; port++) begin
+      cards[port] = new(port, model);
+      partial_words[port] = 32;
+      lock_timeout[port] = 1024;
+    end
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_queue[lane].delete();
+      for (int fill = 0; fill < lane_delay[lane]; fill++) lane_queue[lane].push_back('0);
+    end
+    lanes_ready = 1;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+    wait_cycles(2);
+    bench_running = 1;
+    wait_cycles(3);
+    for (int port = 0; port < 8; port++) cards[port].plane_reset();
+    wait_cycles(40);
+    @(negedge ring_clk);
+    ring_rst_n = 1;
+    core_reset_end();
+    $display("%0d: reset released", cycle);
+  endtask
+
+  // Send every input to one output
+  function automatic void permutation_traffic(int segments_low, int segments_high, int length_low, int length_high);
+    for (int port = 0; port < 8; port++) begin
+      cards[port].set_traffic(8'(1 << ((5 * port + 2) % 8)), -1, segments_low, segments_high, length_low, length_high);
+      cards[port].queue_target = 3;
+    end
+  endfunction
+
+  // Start or stop the egress measurement
+  function automatic void measure(bit on);
+    for (int port = 0; port < 8; port++) cards[port].measure = on;
+  endfunction
+
+  // Find the least busy egress
+  function automatic real least_egress_pct();
+    real least;
+    real share;
+    least = 100.0;
+    for (int port = 0; port < 8; port++) begin
+      share = cards[port].measured_cycles == 0 ? 0.0 : 100.0 * cards[port].busy_beats / cards[port].measured_cycles;
+      $display("%0d: egress %0d carries segment beats in %0.2f%% of %0d cycles", cycle, port, share, cards[port].measured_cycles);
+      if (share < least) least = share;
+    end
+    return least;
+  endfunction
+
+  // Wait for a line card's queues to empty
+  task automatic wait_queue(int port, bit [7:0] dests, string phase);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = dests == 8'hFF && cards[port].beats.size() > 0;
+      for (int dest = 0; dest < 8; dest++) if (dests[dest] && cards[port].voq[dest].size() > 0) busy = 1;
+      if (busy) wait_cycles(10);
+      waited += 10;
+    end while (busy && waited < 3000);
+    if (busy) bench_fail($sformatf("%s: line card %0d still holds packets after 3000 cycles", phase, port));
+  endtask
+
+  // Wait until no line card has a packet open to the given outputs
+  task automatic wait_closed(bit [7:0] dests, string phase);
+    int waited;
+    bit open;
+    waited = 0;
+    do begin
+      open = 0;
+      foreach (cards[port]) for (int dest = 0; dest < 8; dest++) if (dests[dest] && cards[port].packet_open(dest)) open = 1;
+      if (open) wait_cycles(10);
+      waited += 10;
+    end while (open && waited < 2000);
+    if (open) bench_fail($sformatf("%s: packets to outputs %b still open after 2000 cycles", phase, dests));
+  endtask
+
+  // Wait for segments sent
+  task automatic wait_sent(card_packet packet, int segments, string phase);
+    int waited;
+    waited = 0;
+    while (packet.sent < segments && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (packet.sent < segments)
+      bench_fail($sformatf("%s: packet to output %0d stuck at %0d of %0d segments", phase, packet.dest, packet.sent, segments));
+  endtask
+
+  // Wait for a synchronization request
+  task automatic wait_sync(int port, int dest, int baseline, int limit, string phase);
+    int waited;
+    waited = 0;
+    while (cards[port].syncs_seen[dest] == baseline && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (cards[port].syncs_seen[dest] == baseline)
+      bench_fail($sformatf("%s: output %0d never synchronized input %0d", phase, dest, port));
+  endtask
+
+  // Run the workload
+  task automatic run_workload();
+    real least;
+    real window_start;
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "workload");
+    permutation_traffic(1, 8, 2, 31);
+    wait_cycles(1500);
+    measure(1);
+    window_start = $realtime;
+    $display("%0d: workload: steady window starts", cycle);
+    wait_cycles(4000);
+    measure(0);
+    least = least_egress_pct();
+    $display("FIGURE egress_rate_pct %0.2f", least);
+    $display("FIGURE window_start_ns %0.1f", window_start);
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    drain("workload", 8'hFF, 8'hFF);
+    check_registers("workload", 8'hFF, REG_RX_SEGMENTS | REG_TX_SEGMENTS | REG_LOCK_STATE);
+  endtask
+
+  // Run back-to-back 64 B segments
+  task automatic run_short();
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "short segments");
+    permutation_traffic(1, 1, 9, 9);
+    wait_cycles(800);
+    measure(1);
+    $display("%0d: short segments: steady window starts", cycle);
+    wait_cycles(2000);
+    measure(0);
+    void'(least_egress_pct());
+    for (int port = 0; port < 8; port++)
+      if (cards[port].credit_stalls != 0)
+        bench_fail($sformatf("short segments: line card %0d waited %0d cycles for credits", port, cards[port].credit_stalls));
+    $display("%0d: short segments: packets of 64 B segments", cycle);
+    permutation_traffic(2, 4, 9, 9);
+    wait_cycles(1500);
+    drain("short segments", 8'hFF, 8'hFF);
+
+    // Time the descriptor credits of single segments on a quiet plane
+    // Every input sends one segment to a different output, so each transmitter has one changed descriptor credit,
+    // which goes ahead of the unchanged credits and reaches the line card soon after the segment reaches its egress.
+    $display("%0d: short segments: credit return on a quiet plane", cycle);
+    for (int round = 1; round < 4; round++) begin
+      longint sent_at;
+      sent_at = cycle;
+      foreach (cards[port]) void'(cards[port].add_packet((port + round) % 8, '{9}));
+      wait_cycles(120);
+      foreach (cards[port]) begin
+        int dest;
+        longint late;
+        dest = (port + round) % 8;
+        late = cards[port].desc_freed_cycle[dest] - cards[dest].header_seen_cycle[port];
+        if (cards[port].desc_freed_cycle[dest] < sent_at || cards[dest].header_seen_cycle[port] < sent_at)
+          bench_fail($sformatf("short segments: segment from input %0d to output %0d or its credit did not arrive", port, dest));
+        else if (late > CREDIT_LATE_CYCLES)
+          bench_fail($sformatf("short segments: descriptor credit for output %0d reached line card %0d %0d cycles after the segment left",
+                               dest, port, late));
+      end
+    end
+    drain("credit return", 8'hFF, 8'hFF);
+    check_registers("short segments", 8'hFF, REG_ABORTS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  // Run contention
+  task automatic run_contention();
+    card_packet packet;
+    card_packet words_packet;
+    card_packet free_packet;
+    card_packet descriptor_packet;
+    int baseline[3];
+    int waited;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "contention");
+
+    // Send oversized packets from input 0
+    $display("%0d: contention: partly stored packets from input 0 to every output", cycle);
+    for (int dest = 0; dest < 8; dest++) void'(cards[0].add_packet(dest, '{31, 31, 31, 31, 31, 31}));
+    for (int port = 1; port < 8; port++) begin
+      cards[port].set_traffic(8'hFF, 40, 1, 2, 2, 16);
+      cards[port].queue_target = 2;
+    end
+    waited = 0;
+    while (!cards[0].queues_empty() && waited < 8000) begin
+      wait_cycles(10);
+      waited += 10;
+    end
+    drain("locks", 8'hFF, 8'hFF);
+    for (int dest = 0; dest < 8; dest++)
+      if (cards[0].syncs_seen[dest] == 0) bench_fail($sformatf("locks: output %0d sent input 0's packet without a lock", dest));
+
+    // Check rotation on a hot spot
+    $display("%0d: contention: hot spot of single-segment packets on output 3", cycle);
+    for (int port = 0; port < 8; port++) cards[port].set_traffic(8'b0000_1000, -1, 1, 1, 2, 31);
+    wait_cycles(400);
+    model.round_robin[3] = 1;
+    wait_cycles(1200);
+    model.round_robin[3] = 0;
+    drain("hot spot", 8'hFF, 8'hFF);
+
+    // Send a hot spot of packets
+    $display("%0d: contention: hot spot of packets on output 5", cycle);
+    for (int port = 0; port < 8; port++) cards[port].set_traffic(8'b0010_0000, -1, 1, 4, 2, 31);
+    wait_cycles(1000);
+    drain("hot spot packets", 8'hFF, 8'hFF);
+
+    // Test the lock thresholds
+    // Input 1 to output 2 tests the word threshold, 6 to 4 the free words, 5 to 0 the descriptors.
+    $display("%0d: contention: lock thresholds", cycle);
+    set_partial_words(2, 20);
+    set_partial_words(4, 127);
+    set_lock_timeout(0, 20000);
+    set_lock_timeout(2, 20000);
+    set_lock_timeout(4, 20000);
+    words_packet = cards[1].add_packet(2, '{5, 5, 5, 5, 5, 5});
+    free_packet = cards[6].add_packet(4, '{31, 31, 31, 31, 31, 31});
+    descriptor_packet = cards[5].add_packet(0, '{2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2});
+    words_packet.hold_at = 3;
+    free_packet.hold_at = 3;
+    descriptor_packet.hold_at = 11;
+    baseline[0] = cards[1].syncs_seen[2];
+    baseline[1] = cards[6].syncs_seen[4];
+    baseline[2] = cards[5].syncs_seen[0];
+    wait_sent(words_packet, 3, "thresholds");
+    wait_sent(free_packet, 3, "thresholds");
+    wait_sent(descriptor_packet, 11, "thresholds");
+    wait_cycles(80);
+    if (cards[1].syncs_seen[2] != baseline[0]) bench_fail("thresholds: output 2 locked 15 words under PARTIAL_WORDS 20");
+    if (cards[6].syncs_seen[4] != baseline[1]) bench_fail("thresholds: output 4 locked with 35 words free");
+    if (cards[5].syncs_seen[0] != baseline[2]) bench_fail("thresholds: output 0 locked with 11 descriptors");
+    words_packet.hold_at = 4;
+    free_packet.hold_at = 4;
+    descriptor_packet.hold_at = 12;
+    wait_sync(1, 2, baseline[0], 150, "thresholds: 20 words");
+    wait_sync(6, 4, baseline[1], 150, "thresholds: 4 words free");
+    wait_sync(5, 0, baseline[2], 150, "thresholds: 12 descriptors");
+    held_locks = 32'h0C80_00A0;
+    check_registers("thresholds: locks held", 8'b0001_0101, REG_STATUS | REG_LOCK_STATE);
+    held_locks = '0;
+    words_packet.hold_at = -1;
+    free_packet.hold_at = -1;
+    descriptor_packet.hold_at = -1;
+    drain("thresholds", 8'hFF, 8'hFF);
+    check_registers("contention", 8'hFF, REG_PARTIAL_WORDS | REG_RX_DROPS | REG_LOCK_STATE);
+  endtask
+
+  // Run the line card faults
+  task automatic run_errors();
+    card_packet packet;
+    card_packet overrun_packet;
+    packet_record overrun_record;
+    int waited;
+    int overrun_lengths[$] = '{30, 30, 30, 30, 8, 2, 31};
+
+    set_lanes(0);
+    for (int lane = 28; lane < 32; lane++) lane_stopped[lane] = 1;
+    start_bench();
+    model.set_blocked(7, 1);
+    wait_links(8'h7F, "errors");
+    for (int port = 1; port < 7; port++) begin
+      cards[port].set_traffic(8'h7F, -1, 1, 4, 2, 31);
+      cards[port].queue_target = 2;
+    end
+
+    // Corrupt each segment position
+    $display("%0d: errors: bad CRC at each segment position", cycle);
+    for (int position = 0; position < 4; position++) begin
+      packet = cards[0].add_packet(2, '{8, 8, 8, 8});
+      packet.faults[position] = FAULT_CRC;
+      void'(cards[0].add_packet(2, '{6, 6}));
+    end
+    packet = cards[0].add_packet(2, '{12});
+    packet.faults[0] = FAULT_CRC;
+    void'(cards[0].add_packet(2, '{7}));
+
+    // Corrupt a destination field
+    $display("%0d: errors: corrupted destination field", cycle);
+    packet = cards[0].add_packet(3, '{10, 10, 10});
+    packet.faults[1] = FAULT_DEST;
+    void'(cards[0].add_packet(3, '{9, 9}));
+    wait_queue(0, 8'hFF, "errors: faults");
+
+    // Overrun the credits
+    // Input 0 fills crosspoint (0, 7) to exactly 128 words and input 1 fills (1, 7) to exactly 12 descriptors;
+    // the segments sent beyond those must be discarded. Input 2 overruns in the fifth segment of a packet, which
+    // aborts the packet, so its sixth segment is discarded too although it fits.
+    $display("%0d: errors: credit overflow", cycle);
+    cards[0].oversend[7] = 1;
+    cards[1].oversend[7] = 1;
+    cards[2].oversend[7] = 1;
+    foreach (overrun_lengths[item]) void'(cards[0].add_packet(7, '{overrun_lengths[item]}));
+    for (int count = 0; count < 13; count++) void'(cards[1].add_packet(7, '{2}));
+    overrun_packet = cards[2].add_packet(7, '{30, 30, 30, 30, 20, 5});
+    void'(cards[3].add_packet(7, '{20}));
+    void'(cards[3].add_packet(7, '{25}));
+    wait_sent(overrun_packet, 1, "errors: overrun in mid-packet");
+    overrun_record = model.open_packet[8 * 2 + 7];
+    wait_queue(0, 8'hFF, "errors: credit overflow");
+    wait_queue(1, 8'h80, "errors: credit overflow");
+    wait_queue(2, 8'h80, "errors: credit overflow");
+    cards[0].oversend[7] = 0;
+    cards[1].oversend[7] = 0;
+    cards[2].oversend[7] = 0;
+    void'(cards[2].add_packet(7, '{8, 8}));
+    wait_cycles(100);
+    if (model.discards[8 * 0 + 7] != 2 || model.discards[8 * 1 + 7] != 1 || model.discards[8 * 2 + 7] != 2)
+      bench_fail($sformatf("errors: bench expected %0d, %0d and %0d discards", model.discards[7], model.discards[15], model.discards[23]));
+    if (overrun_record == null || !overrun_record.aborted) bench_fail("errors: bench did not abort the packet cut by a discard");
+    if (fm_link_up[7] !== 1'b0) bench_fail("errors: port 7 came up with its lane clocks stopped");
+
+    // Hold a partly stored packet of 62 words for output 7, which must not take its lock while its link is down
+    $display("%0d: errors: partly stored packet for output 7 with its link down", cycle);
+    packet = cards[4].add_packet(7, '{31, 31, 31});
+    packet.hold_at = 2;
+    wait_sent(packet, 2, "errors: packet for output 7");
+    for (int read = 0; read < 3; read++) begin
+      wait_cycles(40);
+      check_no_lock_of(7, "errors: output 7 down");
+    end
+    packet.hold_at = -1;
+    wait_queue(4, 8'h80, "errors: packet for output 7");
+
+    // Lose framing on the even ports and alignment on the odd ones, and corrupt one lane of the first INIT_ACK beats
+    // The link must not come up on the eight corrupted beats. Longer runs of them overflow the lane FIFOs, because
+    // the other three lanes then hold and discard their heads in turn.
+    $display("%0d: errors: bad length and control beat out of alignment", cycle);
+    for (int port = 0; port < 7; port++) begin
+      cards[port].drop_allowed = 1;
+      cards[port].ack_faults = 8;
+      if (port % 2 == 0) begin
+        packet = cards[port].add_packet((port + 1) % 7, '{6});
+        packet.faults[0] = FAULT_LENGTH;
+      end else begin
+        cards[port].misaligned = 1;
+      end
+    end
+    waited = 0;
+    while (waited < 1000) begin
+      int down;
+      down = 0;
+      for (int port = 0; port < 7; port++) if (cards[port].link_downs > 0) down++;
+      if (down == 7) break;
+      wait_cycles(10);
+      waited += 10;
+    end
+    for (int port = 0; port < 7; port++)
+      if (cards[port].link_downs == 0)
+        bench_fail($sformatf("errors: %s on port %0d left the link up", port % 2 ? "a control beat with c = 0111" : "a header with len 1", port));
+    wait_links(8'h7F, "errors: after bad length and alignment loss");
+    wait_cycles(200);
+    for (int port = 0; port < 7; port++) cards[port].drop_allowed = 0;
+
+    // Start the stopped lanes
+    $display("%0d: errors: port 7 lane clocks start", cycle);
+    model.set_blocked(7, 0);
+    restart_lanes(7);
+    for (int lane = 28; lane < 32; lane++) lane_stopped[lane] = 0;
+    cards[7].bringup_start = cycle;
+    wait_links(8'hFF, "errors: port 7");
+    wait_cycles(300);
+    drain("errors", 8'hFF, 8'hFF);
+    if (overrun_record != null && !overrun_record.abort_seen)
+      bench_fail("errors: the packet cut by a discard in mid-packet did not reach egress 7 as bad");
+    check_registers("errors", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_ABORTS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  // Run the aborts
+  task automatic run_aborts();
+    card_packet timeout_packet;
+    card_packet tail_packet;
+    card_packet disable_packet;
+    packet_record record;
+    int baseline;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "aborts");
+    set_lock_timeout(4, 300);
+    foreach (cards[port]) begin
+      if (port != 0 && port != 6 && port != 7) continue;
+      cards[port].set_traffic(8'hFF, -1, 1, 3, 2, 24);
+      cards[port].queue_target = 2;
+    end
+
+    // Time out a lock
+    $display("%0d: aborts: lock timeout", cycle);
+    baseline = cards[2].syncs_seen[4];
+    timeout_packet = cards[2].add_packet(4, '{20, 20, 20, 20, 20});
+    timeout_packet.hold_at = 2;
+    timeout_packet.timeout_ok = 1;
+    wait_sync(2, 4, baseline, 600, "aborts: lock timeout");
+    record = model.open_packet[8 * 2 + 4];
+    wait_cycles(600);
+    if (record == null || !record.abort_seen) bench_fail("aborts: the lock timeout did not abort the packet");
+    timeout_packet.hold_at = -1;
+    void'(cards[2].add_packet(4, '{10, 10}));
+
+    // Corrupt a locked tail
+    $display("%0d: aborts: corrupted tail under a lock", cycle);
+    baseline = cards[3].syncs_seen[6];
+    tail_packet = cards[3].add_packet(6, '{16, 16, 16, 16, 16});
+    tail_packet.hold_at = 3;
+    wait_sync(3, 6, baseline, 600, "aborts: corrupted tail");
+    record = model.open_packet[8 * 3 + 6];
+    wait_cycles(60);
+    tail_packet.faults[4] = FAULT_CRC;
+    tail_packet.hold_at = -1;
+    wait_cycles(300);
+    if (record == null || !record.abort_seen) bench_fail("aborts: the packet with a corrupted tail was not aborted");
+
+    // Disable a locked input
+    $display("%0d: aborts: port disabled in mid-packet under a lock", cycle);
+    baseline = cards[1].syncs_seen[5];
+    disable_packet = cards[1].add_packet(5, '{16, 16, 16, 16, 16, 16});
+    disable_packet.hold_at = 3;
+    wait_sync(1, 5, baseline, 600, "aborts: disable");
+    record = model.open_packet[8 * 1 + 5];
+    wait_cycles(80);
+    cards[1].drop_allowed = 1;
+    fm_enable[1] = 0;
+    model.input_link_down(1);
+    model.output_disabled(1, 1);
+    wait_cycles(300);
+    if (record == null || !record.abort_seen) bench_fail("aborts: the packet of the disabled port was not aborted");
+    foreach (cards[port]) cards[port].paused[1] = 1;
+    wait_closed(8'b0000_0010, "aborts");
+    wait_settled(8'b1111_1101, 8'b0000_0010);
+    if (!credits_settled(8'b1111_1101, 8'b0000_0010)) begin
+      bench_fail("aborts: disabled output 1 kept segments of its column");
+      report_credits("aborts", 8'b1111_1101, 8'b0000_0010);
+    end
+    fm_enable[1] = 1;
+    cards[1].bringup_start = cycle;
+    wait_links(8'hFF, "aborts: port 1 enabled again");
+    wait_cycles(60);
+    model.output_disabled(1, 0);
+    foreach (cards[port]) cards[port].paused[1] = 0;
+    cards[1].drop_allowed = 0;
+    wait_cycles(500);
+    drain("aborts", 8'hFF, 8'hFF);
+    check_registers("aborts", 8'hFF, REG_LOCK_TIMEOUT | REG_TX_SEGMENTS | REG_ABORTS | REG_LOCK_STATE);
+  endtask
+
+  // Reset the ring with the pin rising a quarter period after an edge, and return that edge's number
+  task automatic ring_reset_pulse(int cycles, output longint release_edge);
+    @(posedge ring_clk);
+    #(ring_period / 4.0);
+    ring_rst_n = 0;
+    repeat (cycles) @(posedge ring_clk);
+    #(ring_period / 4.0);
+    release_edge = u_ring.ring_edges;
+    ring_rst_n = 1;
+  endtask
+
+  // Check the holding registers that a ring reset clears
+  task automatic check_holding_cleared(string phase);
+    logic [7:0] status;
+    logic [31:0] value;
+    for (int index = 1; index <= 9; index++) begin
+      if (index == 3) continue;
+      u_ring.read(index == 9 ? 8 : index - 1, index, value, status);
+      expect_status($sformatf("%s index %0d", phase, index), status, 8'h01);
+      if (value !== 32'h0) bench_fail($sformatf("%s: holding register %0d is %h", phase, index, value));
+    end
+  endtask
+
+  // Run the resets
+  task automatic run_resets();
+    logic [7:0] status;
+    logic [31:0] value;
+    int ids[$];
+    int lost;
+    longint release_edge;
+
+    set_lanes(0);
+    start_bench();
+
+    // Read before any snapshot
+    $display("%0d: resets: register access", cycle);
+    u_ring.read(8, 0, value, status);
+    expect_status("top ID", status, 8'h01);
+    if (value !== 32'h58420100) bench_fail($sformatf("resets: top ID is %h", value));
+    u_ring.read(5, 0, value, status);
+    expect_status("port 5 ID", status, 8'h01);
+    if (value !== 32'h58420005) bench_fail($sformatf("resets: port 5 ID is %h", value));
+    u_ring.read(3, 1, value, status);
+    expect_status("PARTIAL_WORDS holding", status, 8'h01);
+    if (value !== 32'h0) bench_fail($sformatf("resets: PARTIAL_WORDS holding register is %h before any snapshot", value));
+    u_ring.read(0, 12, value, status);
+    expect_status("port 0 index 12", status, 8'h03);
+    u_ring.write(0, 0, 32'h1234, status);
+    expect_status("write to port 0 ID", status, 8'h03);
+    u_ring.write(1, 4, 32'h1, status);
+    expect_status("write to port 1 RX_SEGMENTS", status, 8'h03);
+    u_ring.read(8, 1, value, status);
+    expect_status("top index 1", status, 8'h03);
+    u_ring.read(9, 0, value, status);
+    expect_status("absent node 9", status, 8'h00);
+    set_partial_words(3, 40);
+    set_lock_timeout(6, 2000);
+    wait_links(8'hFF, "resets");
+    check_registers("resets: registers", 8'b0100_1000, REG_ID | REG_PARTIAL_WORDS | REG_LOCK_TIMEOUT | REG_STATUS);
+
+    // Reset the core in mid-traffic
+    // Every node's last write before the reset sets a core register, which must not reach the core after the reset.
+    foreach (cards[port]) begin
+      cards[port].set_traffic(8'hFF, -1, 1, 4, 2, 31);
+      cards[port].queue_target = 3;
+    end
+    for (int port = 0; port < 8; port++) begin
+      if (port % 2 == 0) set_partial_words(port, 20 + port);
+      else set_lock_timeout(port, 1500 + port);
+    end
+    wait_cycles(600);
+    $display("%0d: resets: core reset in mid-traffic", cycle);
+    foreach (cards[port]) cards[port].paused[5] = 1;
+    core_reset_start();
+    fm_enable[6] = 0;
+    wait_cycles(4);
+
+    // Access the ring in core reset
+    for (int port = 0; port < 8; port++) ids.push_back(u_ring.submit(2'b10, port, 1 + port % 2, 32'(50 + port)));
+    foreach (ids[item]) begin
+      u_ring.await(ids[item], status, value);
+      expect_status($sformatf("write to port %0d in core reset", item), status, 8'h02);
+    end
+    ids.delete();
+    u_ring.single(2'b10, 2, 3, 32'h0, status, value);
+    expect_status("SNAPSHOT write in core reset", status, 8'h02);
+    u_ring.single(2'b10, 8, 3, 32'h0, status, value);
+    expect_status("top SNAPSHOT write in core reset", status, 8'h02);
+    u_ring.read(4, 0, value, status);
+    expect_status("port 4 ID in core reset", status, 8'h01);
+    if (value !== 32'h58420004) bench_fail($sformatf("resets: port 4 ID is %h in core reset", value));
+    u_ring.read(6, 2, value, status);
+    expect_status("LOCK_TIMEOUT read in core reset", status, 8'h01);
+    if (value !== 32'd2000) bench_fail($sformatf("resets: LOCK_TIMEOUT holding register is %0d in core reset", value));
+
+    // Time two writes around the core reset release
+    // The status byte of the write to port 4 (ring slot 8) passes its node at the second ring edge after core_rst_n
+    // rises, which still refuses it, and that of the write to port 0 (slot 1) at the third, the first that accepts.
+    $display("%0d: resets: core register writes at the core reset release", cycle);
+    @(negedge ring_clk);
+    u_ring.launch_at = u_ring.ring_edges + 3;
+    ids.push_back(u_ring.submit(2'b10, 4, 1, 32'd99));
+    ids.push_back(u_ring.submit(2'b10, 0, 1, 32'd24));
+    while (u_ring.ring_edges < u_ring.launch_at + 12) @(negedge ring_clk);
+    core_reset_end();
+
+    // Change fm_enable in the first cycle
+    // Port 6 was disabled through the reset and port 5 enabled, and both change at the first edge that takes inputs.
+    @(posedge core_clk);
+    @(posedge core_clk);
+    @(negedge core_clk);
+    fm_enable[6] = 1;
+    fm_enable[5] = 0;
+    $display("%0d: resets: core reset released", cycle);
+    u_ring.await(ids[0], status, value);
+    expect_status("write to port 4 at the second ring edge after the core reset", status, 8'h02);
+    u_ring.await(ids[1], status, value);
+    expect_status("write to port 0 at the third ring edge after the core reset", status, 8'h01);
+    partial_words[0] = 24;
+    ids.delete();
+    u_ring.launch_at = 0;
+    wait_links(8'hDF, "resets: after core reset");
+    check_registers("resets: writes in core reset", 8'h55, REG_PARTIAL_WORDS);
+    check_registers("resets: writes in core reset", 8'hAA, REG_LOCK_TIMEOUT);
+    if (fm_link_up[5] !== 1'b0) bench_fail("resets: port 5 came up though disabled from the first cycle");
+    fm_enable[5] = 1;
+    cards[5].bringup_start = cycle;
+    wait_links(8'hFF, "resets: port 5");
+    foreach (cards[port]) cards[port].paused[5] = 0;
+
+    // Pulse the core reset four times, with releases 100 cycles apart
+    // Each release finds the lane FIFOs' write pointers four places further on, so a write side that missed its
+    // reset would hold its lane back by up to 15 words at one of them, which the bring-up bound catches.
+    $display("%0d: resets: four core reset pulses", cycle);
+    for (int pulse = 0; pulse < 4; pulse++) begin
+      longint released;
+      core_reset_start();
+      core_reset_end();
+      released = cycle;
+      wait_links(8'hFF, "resets: core reset pulse");
+      while (cycle < released + 96) wait_cycles(1);
+    end
+    wait_cycles(300);
+
+    // Reset the ring in mid-traffic
+    $display("%0d: resets: ring reset in mid-traffic", cycle);
+    for (int count = 0; count < 4; count++) ids.push_back(u_ring.submit(2'b01, count, 4, 32'h0));
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    @(negedge ring_clk);
+    #(ring_period / 4.0);
+    ring_rst_n = 0;
+    foreach (ids[item]) begin
+      u_ring.await(ids[item], status, value);
+      if (status != 8'hFF && status != 8'h01) bench_fail($sformatf("resets: frame across the ring reset answered %h", status));
+    end
+    ids.delete();
+
+    // Lose a frame that starts while the nodes are in reset, then send it again
+    repeat (5) @(posedge ring_clk);
+    lost = u_ring.lost_frames;
+    ids.push_back(u_ring.submit(2'b01, 8, 0, 32'h0));
+    @(posedge ring_clk);
+    #(ring_period / 4.0);
+    ring_rst_n = 1;
+    u_ring.await(ids[0], status, value);
+    expect_status("frame starting in ring reset", status, u_ring.STATUS_LOST);
+    ids.delete();
+    u_ring.read(8, 0, value, status);
+    expect_status("top ID after ring reset", status, 8'h01);
+    if (value !== 32'h58420100) bench_fail($sformatf("resets: top ID is %h after ring reset", value));
+    if (u_ring.lost_frames != lost + 1)
+      bench_fail($sformatf("resets: %0d frames lost across the ring reset release, expected 1", u_ring.lost_frames - lost));
+    check_holding_cleared("resets: after ring reset");
+
+    // Start a frame at the first edge out of ring reset
+    // The nodes have not yet seen ring_in_valid low out of reset, so they must lose it whole.
+    $display("%0d: resets: frame at the first ring edge out of reset", cycle);
+    lost = u_ring.lost_frames;
+    ring_reset_pulse(3, release_edge);
+    u_ring.launch_at = release_edge + 3;
+    u_ring.read(8, 0, value, status);
+    expect_status("top ID at the first ring edge out of reset", status, 8'h01);
+    if (value !== 32'h58420100) bench_fail($sformatf("resets: top ID is %h", value));
+    if (u_ring.lost_frames != lost + 1)
+      bench_fail($sformatf("resets: %0d frames lost from the first ring edge out of reset, expected 1", u_ring.lost_frames - lost));
+
+    // Write in the first ring cycle after the idle one
+    $display("%0d: resets: write at the second ring edge out of reset", cycle);
+    lost = u_ring.lost_frames;
+    ring_reset_pulse(3, release_edge);
+    u_ring.launch_at = release_edge + 4;
+    set_partial_words(3, 16);
+    if (u_ring.lost_frames != lost)
+      bench_fail($sformatf("resets: %0d frames lost from the second ring edge out of reset, expected none", u_ring.lost_frames - lost));
+    u_ring.launch_at = 0;
+    wait_cycles(300);
+    drain("resets", 8'hFF, 8'hFF);
+    check_registers("resets", 8'hFF, REG_RX_SEGMENTS | REG_LOCK_STATE);
+    check_registers("resets: write after ring reset", 8'h08, REG_PARTIAL_WORDS);
+  endtask
+
+  // Run mixed traffic with faults
+  task automatic run_mixed();
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "mixed");
+    for (int port = 0; port < 8; port++) set_partial_words(port, 8 + int'($urandom_range(32)));
+    foreach (cards[port]) begin
+      cards[port].set_traffic(8'hFF, -1, 1, 6, 2, 31);
+      cards[port].queue_target = 3;
+      cards[port].fault_one_in = 40;
+    end
+    wait_cycles(1500);
+
+    // Disable two ports at a time once their line cards are quiet, while the others keep sending to them
+    for (int round = 0; round < 4; round++) begin
+      bit [7:0] pair;
+      pair = 8'(8'h11 << round);
+      $display("%0d: mixed: ports %b disabled", cycle, pair);
+      foreach (cards[port]) if (pair[port]) cards[port].silent = 1;
+      wait_cycles(60);
+
+      // Disable each port just after its egress starts a long segment, so that the output is reading it
+      foreach (cards[port]) begin
+        int waited;
+        if (!pair[port]) continue;
+        waited = 0;
+        while (cards[port].segment_left < 26 && waited < 300) begin
+          wait_cycles(1);
+          waited++;
+        end
+        cards[port].drop_allowed = 1;
+        model.input_link_down(port);
+        model.output_disabled(port, 1);
+        fm_enable[port] = 0;
+      end
+      wait_cycles(200);
+      foreach (cards[port]) foreach (pair[dest]) if (pair[dest]) cards[port].paused[dest] = 1;
+      wait_closed(pair, "mixed");
+      wait_settled(~pair, pair);
+      if (!credits_settled(~pair, pair)) begin
+        bench_fail($sformatf("mixed: disabled outputs %b kept segments of their columns", pair));
+        report_credits("mixed", ~pair, pair);
+      end
+      fm_enable = 8'hFF;
+      foreach (cards[port]) begin
+        if (!pair[port]) continue;
+        cards[port].silent = 0;
+        cards[port].bringup_start = cycle;
+      end
+      wait_links(8'hFF, "mixed: ports enabled again");
+      wait_cycles(60);
+      foreach (cards[port]) begin
+        foreach (pair[dest]) if (pair[dest]) cards[port].paused[dest] = 0;
+        if (!pair[port]) continue;
+        model.output_disabled(port, 0);
+        cards[port].drop_allowed = 0;
+      end
+      wait_cycles(300);
+    end
+    foreach (cards[port]) cards[port].fault_one_in = 0;
+    drain("mixed", 8'hFF, 8'hFF);
+    check_registers("mixed", 8'hFF, REG_PARTIAL_WORDS | REG_RX_SEGMENTS | REG_RX_DROPS | REG_LOCK_STATE);
+  endtask
+
+  // Run lane skew and phase steps
+  task automatic run_skew();
+    set_lanes(1);
+    for (int port = 0; port < 8; port++) begin
+      lane_delay[4 * port] = 1;
+      lane_delay[4 * port + 1] = 3;
+      lane_delay[4 * port + 2] = 2;
+      lane_delay[4 * port + 3] = 3;
+    end
+    start_bench();
+    wait_links(8'hFF, "skew");
+    foreach (cards[port]) begin
+      cards[port].set_traffic(8'hFF, -1, 1, 4, 2, 31);
+      cards[port].queue_target = 3;
+    end
+    wait_cycles(1200);
+    $display("%0d: skew: lane 0 later and lane 1 earlier by a period, in quarters", cycle);
+    for (int step = 0; step < 4; step++) begin
+      for (int port = 0; port < 8; port++) begin
+        lane_step[4 * port] = period / 4.0;
+        lane_step[4 * port + 1] = -period / 4.0;
+      end
+      wait_cycles(100);
+    end
+    wait_cycles(300);
+    $display("%0d: skew: lanes swept back", cycle);
+    for (int step = 0; step < 4; step++) begin
+      for (int port = 0; port < 8; port++) begin
+        lane_step[4 * port] = -period / 4.0;
+        lane_step[4 * port + 1] = period / 4.0;
+      end
+      wait_cycles(100);
+    end
+    wait_cycles(300);
+    drain("skew", 8'hFF, 8'hFF);
+    check_registers("skew", 8'hFF, REG_ID | REG_RX_SEGMENTS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  initial begin
+    crc_setup();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    #(0.01);
+    $display("run %s, core period %0.3f ns", test_name, period);
+    case (test_name)
+      "workload": run_workload();
+      "contention": run_contention();
+      "short": run_short();
+      "errors": run_errors();
+      "aborts": run_aborts();
+      "resets": run_resets();
+      "skew": run_skew();
+      "mixed": run_mixed();
+      default: bench_fail($sformatf("no run named %s", test_name));
+    endcase
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+endmodule

@@ -77,7 +77,7 @@ read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
 
 # Drop core_clk_tx's source latency, since the core registers have no insertion before the tree either
 if {$level eq "port"} {
-    unset_clock_latency -source [get_clocks core_clk_tx]
+    unset_clock_latency -source [get_clocks core_clk_tx_*]
 }
 
 # Leave the transmit lane outputs untimed

@@ -19,3 +19,7 @@ PNR_CMD = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # Equivalence of a placed netlist with its RTL: $(EQUIV_CMD) TOP SYNTHESIS_FOLDER NETLIST OUTPUT_FOLDER
 EQUIV_CMD = THREADS=$(THREADS) tools/equiv.sh
+
+# Open tools for the GDS merge and the layout pictures
+GDS_CMD = klayout -zz -r
+PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit scripts/picture.tcl

@@ -21,12 +21,20 @@ set_clock_uncertainty -hold 10 [get_clocks core_clk]
 
 # Core clock at the transmit lane pins
 # The top's tree delivers these pins later than core_clk by this partition's own insertion, so they
-# carry a clock of their own with that source latency, timed synchronously with core_clk.
-create_clock -name core_clk_tx -period $core_period [get_ports {core_clk_tx[*]}]
-set_clock_latency -source -early [expr {$tx_insertion - $tx_insertion_spread}] [get_clocks core_clk_tx]
-set_clock_latency -source -late [expr {$tx_insertion + $tx_insertion_spread}] [get_clocks core_clk_tx]
-set_clock_uncertainty -setup 30 [get_clocks core_clk_tx]
-set_clock_uncertainty -hold 10 [get_clocks core_clk_tx]
+# carry clocks of their own with that source latency, timed synchronously with core_clk. Each pin has
+# its own clock, so that the timing views relate every lane's outputs to its own pin. Once the tree is
+# built, a session that times one corner takes the insertion of that corner, which the top's tree
+# matches at every corner. Sessions with several corners keep the planned figure.
+if {[info exists ::clock_tree_built] && $::clock_tree_built && ![catch {mean_clock_arrival core_clk} arrival] && $arrival > 0} {
+    set tx_insertion $arrival
+}
+foreach lane {0 1 2 3} {
+    create_clock -name core_clk_tx_$lane -period $core_period [get_ports core_clk_tx\[$lane\]]
+    set_clock_latency -source -early [expr {$tx_insertion - $tx_insertion_spread}] [get_clocks core_clk_tx_$lane]
+    set_clock_latency -source -late [expr {$tx_insertion + $tx_insertion_spread}] [get_clocks core_clk_tx_$lane]
+}
+set_clock_uncertainty -setup 30 [get_clocks core_clk_tx_*]
+set_clock_uncertainty -hold 10 [get_clocks core_clk_tx_*]
 
 # Receive lane clocks
 foreach lane {0 1 2 3} {
@@ -41,7 +49,7 @@ set_clock_uncertainty -hold 10 [get_clocks rx_clk_*]
 # flops on the rising edge and the rising edge's through those on the falling edge. With -divide_by 1
 # -invert it mixes the two through the output gate and loses the credit for the common clock path.
 foreach lane {0 1 2 3} {
-    create_generated_clock -name tx_clk_$lane -source [get_ports core_clk_tx\[$lane\]] -master_clock core_clk_tx \
+    create_generated_clock -name tx_clk_$lane -source [get_ports core_clk_tx\[$lane\]] -master_clock core_clk_tx_$lane \
         -edges {2 3 4} [get_ports tx_clk\[$lane\]]
 }
 set_clock_uncertainty -setup 30 [get_clocks tx_clk_*]
@@ -54,6 +62,9 @@ set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
 # Functional mode holds test_mode low, so every clock root takes its functional clock.
 set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds test_clk low as well. Each clock multiplexer is built with a consensus term that
+# passes test_clk whatever test_mode is, and a toggling test_clk would gate the functional clock there.
+set_case_analysis 0 [get_ports test_clk]
 # Functional mode holds scan_en low, so every scan flop takes its functional data.
 set_case_analysis 0 [get_ports scan_en]
 

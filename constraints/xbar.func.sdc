@@ -13,10 +13,12 @@ set_clock_uncertainty -setup 30 [get_clocks rx_clk_*]
 set_clock_uncertainty -hold 10 [get_clocks rx_clk_*]
 
 # Forwarded transmit clocks
-# Each leaves its partition as core_clk_tx[l] inverted, so its master is the top's core clock.
+# Each leaves its partition as core_clk_tx[l] inverted, so its master is the top's core clock. The
+# edges name the master edge behind each edge of tx_clk, as in the partition's constraints, so that
+# flat timing takes each edge's latency through the flops that launch it.
 for {set lane 0} {$lane < 32} {incr lane} {
   create_generated_clock -name tx_clk_$lane -source [get_ports core_clk] -master_clock core_clk \
-    -divide_by 1 -invert [get_ports "tx_clk\[$lane\]"]
+    -edges {2 3 4} [get_ports "tx_clk\[$lane\]"]
 }
 set_clock_uncertainty -setup 30 [get_clocks tx_clk_*]
 set_clock_uncertainty -hold 10 [get_clocks tx_clk_*]

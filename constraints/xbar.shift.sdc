@@ -14,6 +14,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports core_rst_n]
 # The ring reset is held high while the chains shift.
 set_case_analysis 1 [get_ports ring_rst_n]
+# The functional clocks are held low while the chains shift, since every clock root takes test_clk.
+set_case_analysis 0 [get_ports {core_clk ring_clk rx_clk[*]}]
 
 # On-chip variation
 set_timing_derate -early 0.95

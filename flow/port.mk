@@ -15,7 +15,10 @@ PORT_FLOORPLAN_KEY := $(call port_key,$(PORT_SYNTH_KEY),flow/common.tcl flow/por
 PORT_PDN_KEY := $(call port_key,$(PORT_FLOORPLAN_KEY),flow/port/pdn.tcl)
 PORT_SCAN_KEY := $(call port_key,$(PORT_PDN_KEY),flow/port/scan.tcl)
 PORT_PLACE_KEY := $(call port_key,$(PORT_SCAN_KEY),flow/port/place.tcl)
-PORT_VIEWS_KEY := $(call port_key,$(PORT_PLACE_KEY),flow/port/views.tcl)
+PORT_CTS_KEY := $(call port_key,$(PORT_PLACE_KEY),flow/port/cts.tcl)
+PORT_ROUTE_KEY := $(call port_key,$(PORT_CTS_KEY),flow/port/route.tcl)
+PORT_GDS_KEY := $(call port_key,$(PORT_ROUTE_KEY),flow/port/gds.py scripts/picture.tcl)
+PORT_VIEWS_KEY := $(call port_key,$(PORT_ROUTE_KEY),flow/port/views.tcl)
 PORT_EQUIV_KEY := $(call port_key,$(PORT_PLACE_KEY) $(PORT_SYNTH_KEY),tools/equiv.sh)
 
 PORT_STAMP := $(PORT_DIR)/stamp
@@ -32,15 +35,20 @@ define port_stage
 	@echo "port: $(1) done"
 endef
 
-.PHONY: synth-port floorplan-port pdn-port scan-port place-port views-port equiv-port place
+.PHONY: synth-port floorplan-port pdn-port scan-port place-port cts-port route-port gds-port views-port equiv-port \
+	layout-port place
 
 synth-port: $(PORT_STAMP)/synth.$(PORT_SYNTH_KEY)
 floorplan-port: $(PORT_STAMP)/floorplan.$(PORT_FLOORPLAN_KEY)
 pdn-port: $(PORT_STAMP)/pdn.$(PORT_PDN_KEY)
 scan-port: $(PORT_STAMP)/scan.$(PORT_SCAN_KEY)
 place-port: $(PORT_STAMP)/place.$(PORT_PLACE_KEY)
+cts-port: $(PORT_STAMP)/cts.$(PORT_CTS_KEY)
+route-port: $(PORT_STAMP)/route.$(PORT_ROUTE_KEY)
+gds-port: $(PORT_STAMP)/gds.$(PORT_GDS_KEY)
 views-port: $(PORT_STAMP)/views.$(PORT_VIEWS_KEY)
 equiv-port: $(PORT_STAMP)/equiv.$(PORT_EQUIV_KEY)
+layout-port: gds-port views-port
 place: place-port
 
 $(PORT_STAMP)/synth.$(PORT_SYNTH_KEY):
@@ -60,8 +68,25 @@ $(PORT_STAMP)/place.$(PORT_PLACE_KEY): | $(PORT_STAMP)/scan.$(PORT_SCAN_KEY)
 	$(call port_stage,place,$(PNR_CMD) flow/port/place.tcl)
 	@grep -E '^(Design area|worst slack|tns)' $(PORT_LOG)/place.log
 
+# Build the clock trees and repair timing against them
+$(PORT_STAMP)/cts.$(PORT_CTS_KEY): | $(PORT_STAMP)/place.$(PORT_PLACE_KEY)
+	$(call port_stage,cts,$(PNR_CMD) flow/port/cts.tcl)
+	@grep -E '^(cts:|Design area|tns)' $(PORT_LOG)/cts.log
+
+# Route, then time the routed partition at each corner in a session of its own
+$(PORT_STAMP)/route.$(PORT_ROUTE_KEY): | $(PORT_STAMP)/cts.$(PORT_CTS_KEY)
+	$(call port_stage,route,$(PNR_CMD) flow/port/route.tcl && REPORT_CORNER=slow $(PNR_CMD) flow/port/route.tcl \
+		&& REPORT_CORNER=fast $(PNR_CMD) flow/port/route.tcl)
+	@grep -E '^(route:|Design area|tns|Total +[0-9])' $(PORT_LOG)/route.log
+
+# Stream the routed partition into GDS with the cells' own layout, and draw it
+$(PORT_STAMP)/gds.$(PORT_GDS_KEY): | $(PORT_STAMP)/route.$(PORT_ROUTE_KEY)
+	$(call port_stage,gds,$(GDS_CMD) flow/port/gds.py -rd def_file=$(PORT_DIR)/final.def -rd gds_file=$(PORT_DIR)/final.gds \
+		-rd top=xbar_port && PICTURE_DEF=$(PORT_DIR)/final.def PICTURE_PNG=$(PORT_DIR)/final.png $(PICTURE_CMD))
+	@grep -E '^(gds|picture):' $(PORT_LOG)/gds.log
+
 # Write each corner's view in a session of its own
-$(PORT_STAMP)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMP)/place.$(PORT_PLACE_KEY)
+$(PORT_STAMP)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMP)/route.$(PORT_ROUTE_KEY)
 	$(call port_stage,views,VIEW_CORNER=slow $(PNR_CMD) flow/port/views.tcl && VIEW_CORNER=typical $(PNR_CMD) flow/port/views.tcl && VIEW_CORNER=fast $(PNR_CMD) flow/port/views.tcl)
 
 $(PORT_STAMP)/equiv.$(PORT_EQUIV_KEY): | $(PORT_STAMP)/place.$(PORT_PLACE_KEY)

@@ -15,9 +15,9 @@ sdc = ["constraints/port.func.sdc"]
 name = "shift"
 sdc = ["constraints/port.shift.sdc"]
 
-# Transmit lane pins: the core clock as the top delivers it to the transmit lane flops
+# Transmit lane pins: the core clock as the top delivers it to each lane's flops, one clock a pin
 [[timing.clock]]
-name = ["core_clk_tx"]
+name = ["core_clk_tx_*"]
 modes = ["func"]
 period_ns = 1.0
 uncertainty_ns = [0.010, 0.030]

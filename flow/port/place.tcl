@@ -9,7 +9,7 @@ set_routing_layers -signal M2-M5 -clock M2-M5
 # Drop core_clk_tx's source latency until the tree is built
 # With ideal clocks the core registers have no insertion either, so the transmit lane pins are timed
 # as they will be once the top balances them, at the same time as core_clk.
-unset_clock_latency -source [get_clocks core_clk_tx]
+unset_clock_latency -source [get_clocks core_clk_tx_*]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

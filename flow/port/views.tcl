@@ -6,19 +6,34 @@ set view_corner $::env(VIEW_CORNER)
 set flow_corners [list $view_corner]
 source flow/common.tcl
 
-read_db build/port/place.odb
+read_db build/port/route.odb
+set ::clock_tree_built 1
 
-# Read the constraints without port drivers, which the top's own nets replace
+# Extract the routed wires before the constraints, whose port budgets follow the tree
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Read the functional constraints without port drivers, which the top's own nets replace
 set port_drivers 0
 read_sdc constraints/port.func.sdc
+set_propagated_clock [all_clocks]
+
+# Add the tester clock and free the mode pins, so that one view serves both modes of the top
+# Every clock multiplexer then passes its functional clock and test_clk alike, and the view carries
+# the shift arcs of scan_in, scan_en and scan_out on test_clk beside the functional arcs. The two never
+# run together, so the groups keep the timer from pairing them.
+unset_case_analysis [get_ports {test_mode test_clk scan_en}]
+unset_input_delay -clock core_clk [get_ports test_clk]
+create_clock -name test_clk -period 10000 [get_ports test_clk]
+set_propagated_clock [get_clocks test_clk]
+set_clock_groups -physically_exclusive -group [get_clocks test_clk] \
+    -group [get_clocks {core_clk core_clk_tx_* rx_clk_* tx_clk_* ring_clk}]
 
 # Drop the derates, since the top derates the partition's arcs as a whole
 unset_timing_derate
 
-# Drop core_clk_tx's source latency, which the top's own tree supplies
-unset_clock_latency -source [get_clocks core_clk_tx]
+# Drop the transmit lane pins' source latency, which the top's own tree supplies
+unset_clock_latency -source [get_clocks core_clk_tx_*]
 
-estimate_parasitics -placement
 file mkdir build/port/views
 write_timing_model -corner $view_corner -library_name xbar_port_$view_corner build/port/views/xbar_port_$view_corner.lib
 

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of the flow or of sign-off. Slacks are at SS (0.63 V,
+100 C) with 5% OCV and the locked uncertainties, in ps; hold is at FF. Before
+the clock tree the clocks are ideal, and figures that rest on the crosspoint
+macro's typical-only model are estimates. A dash means the stage does not
+give the figure.
+
+==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
+Run                 Commit   Level  Stage       WNS         TNS         Hold   Overflow  DRC    Area
+==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
+port-synth-trial    25075ca  port   synthesis   -19 (est.)  -125        --     --        --     18,694 cells, 3,279 um2
+port-place-1        79c3ef9  port   placement   +19.4       0           --     --        --     20,398 cells, 61%
+xbar-place-1        84bda4c  xbar   placement   +50.3       0           --     --        --     14,433 cells, 487 x 201 um
+port-place-txclk    0aca58f  port   placement   -10.9 (tx)  see record  --     --        --     placed, 61%
+port-place-2        626eb05  port   placement   +55.8       0           --     --        --     placed, 61%
+port-first-pass     6d633a3  port   sign-off    +0.3        0           -0.9   0         0      25,573 cells, 4,637 um2, 67%
+==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
+
+The WNS and TNS of the placement rows are those of the ``core_clk`` paths.
+The sign-off row is the full sign-off of the routed partition, whose worst
+setup and hold are both on transmit lane 2 at SS. Its layout was built before
+commit e7cf10b corrected the transmit clocks' name in synthesis and
+placement, so the next build differs from it there.
+The transmit lane windows are listed apart in each record, because before
+the clock tree they measure the forwarded clock's balance, not the logic.

@@ -134,3 +134,35 @@ Port                   Dir   Width  Function
 
 A commit notice has one bit of ``cm_out_valid`` set. An abort notice may have
 several, one for each output whose open packet is aborted.
+
+Where requests meet
+-------------------
+
+=============================================  ==============================================
+Requests in one cycle                          Outcome
+=============================================  ==============================================
+Two or more outputs ask for the lock on one    Granted to the first at or after that input's
+free input                                     round-robin pointer, denied to the others
+An output asks for a lock that is held         Denied
+A release and a request for one input          The release acts first, so the request is
+                                               judged on a free lock
+A grant arrives as its packet starts, or       The lock belongs to that packet and is
+after the packet started as a complete one     released when its last segment starts to leave
+A disabled output holds or asks for a lock     The arbiter frees its locks and denies it
+A commit and an abort notice from one input    Never in one cycle: the abort is sent first
+to one output                                  and the commit one cycle later
+Free reports from several outputs to one       Each output has its own report lines, and
+input                                          every report counts
+A free report and a segment's trailer for one  Both count in that cycle; the room check of
+crosspoint                                     the segment was made at its header
+A synchronization request and a changed        The synchronization request takes the next
+credit waiting for one side word               side word
+A ring write to a core register while the      Answered ``8'h02``, with no effect
+node's handshake is busy
+A ring write to a core register during a core  Answered ``8'h02``, with no effect
+reset or in the two ring cycles after it
+A ring read during a handshake or a core       Answered ``8'h01`` from the holding registers
+reset
+A ``SNAPSHOT`` and a counter event in one      The order is free: the snapshot may or may
+core cycle                                     not include that event
+=============================================  ==============================================

@@ -49,6 +49,11 @@ The first synthesis counted the partition at 17,918 cells with 8 egress FIFO
 entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below
 the planned 22,000, so the FIFO has 24 entries, the depth that comes nearest.
 
+The protocol models (`make model`, outside CI) find seven counterexamples
+against the specification as it stands, each with a proposed rule; with all
+proposed rules on, both models find no error. The rules are not yet in the
+specification, the RTL or the bench (`model/README.rst`).
+
 What is not yet checked by the project's own scripts: the scan shift
 simulation through every chain, the four-state reset simulation, flat timing
 across the hierarchy, the insertion and skew of the whole plane, and the lane

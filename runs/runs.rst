@@ -15,10 +15,13 @@ port-place-1        79c3ef9  port   placement   +19.4       0           --     -
 xbar-place-1        84bda4c  xbar   placement   +50.3       0           --     --        --     14,433 cells, 487 x 201 um
 port-place-txclk    0aca58f  port   placement   -10.9 (tx)  see record  --     --        --     placed, 61%
 port-place-2        626eb05  port   placement   +55.8       0           --     --        --     placed, 61%
+bench-first         d7dd355  xbar   bench       --          --          --     --        --     egress 99.8%, mutants 29/30
 port-first-pass     6d633a3  port   sign-off    +0.3        0           -0.9   0         0      25,573 cells, 4,637 um2, 67%
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
-The WNS and TNS of the placement rows are those of the ``core_clk`` paths.
+The synthesis trial has no record of its own; its counts and the egress
+FIFO depth that they decided are in port-place-1. The WNS and TNS of the
+placement rows are those of the ``core_clk`` paths.
 The sign-off row is the full sign-off of the routed partition, whose worst
 setup and hold are both on transmit lane 2 at SS. Its layout was built before
 commit e7cf10b corrected the transmit clocks' name in synthesis and

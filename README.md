@@ -37,11 +37,11 @@ typical-only model are estimates.
 | Top channel width | 12 um | 11.08 um widest | xbar-place-1 (84bda4c) | met |
 | Static IR drop | 1% partition, 2% top | 0.62% (VDD) in the partition | port-first-pass (6d633a3) | met in the partition; top not run |
 | Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M1 to M5 | port-first-pass (6d633a3) | met in the partition |
-| Egress rate, workload | at least 99.5% | 99.8% | bench, d7dd355 | met |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench, d7dd355 | met |
+| Egress rate, workload | at least 99.5% | 99.8% | bench-first (d7dd355) | met |
+| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench-first (d7dd355) | met |
 | Partition cells | 22,000 planned | 19,580 synthesized (24 egress entries), 25,573 routed | port-first-pass (6d633a3) | |
 | Top cells | 10,000 planned | 1,549 synthesized, 14,433 placed | xbar-place-1 (84bda4c) | |
-| All levels | 186,000 planned | 158,189 synthesized (8 x 19,580 + 1,549) | | |
+| All levels | 186,000 planned | 158,189 synthesized (8 x 19,580 + 1,549) | port-first-pass (6d633a3), xbar-place-1 (84bda4c) | below plan |
 | Sign-off, `port` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed, 5 failed | port-first-pass (6d633a3) | open |
 | Sign-off, `xbar` | SIGNOFF PASS | not run in full | | open |
 

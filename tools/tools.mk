@@ -23,3 +23,8 @@ EQUIV_CMD = THREADS=$(THREADS) tools/equiv.sh
 # Open tools for the GDS merge and the layout pictures
 GDS_CMD = klayout -zz -r
 PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit scripts/picture.tcl
+
+# Simulation runs of the scan shift and reset checks
+# The scripts fill in {files}, a file list in which "-v FILE" marks a cell library, {top}, the bench, and {args},
+# its plusargs. Timing checks and specify paths stay off, since both checks run the cells at zero delay.
+SIM_RUN = $(SIM) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps -f {files} --top {top} {args}

@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/port.mk
 -include flow/xbar.mk
+include scripts/sim_checks.mk
 
 SIGNOFF := signoff
 

@@ -1,0 +1,77 @@
+# Scan shift and four-state reset simulations
+
+SIM_CHECKS_DIR := build/simchecks
+PYTHON ?= python3
+
+# The partition's routed netlist, or its placed one until routing has written it
+SCAN_PORT_NETLIST ?= $(if $(wildcard build/port/final.v),build/port/final.v,build/port/place.v)
+SCAN_XBAR_NETLIST ?= build/xbar/final.v
+SCAN_XBAR_PARTITION ?= build/port/final.v
+
+SCAN_SHIFT = SIM_RUN='$(SIM_RUN)' $(PYTHON) scripts/scan_shift.py
+RESET_CHECK = SIM_RUN='$(SIM_RUN)' $(PYTHON) scripts/reset_check.py
+
+.PHONY: scan-shift-port scan-shift-xbar test-scan-shift reset-x test-reset-x probe-reset-x sim-checks
+
+sim-checks: scan-shift-port reset-x
+
+scan-shift-port:
+	@$(SCAN_SHIFT) --level port --netlist $(SCAN_PORT_NETLIST) --out $(SIM_CHECKS_DIR)/scan_port
+
+scan-shift-xbar:
+	@$(SCAN_SHIFT) --level xbar --netlist $(SCAN_XBAR_NETLIST) --partition $(SCAN_XBAR_PARTITION) \
+		--out $(SIM_CHECKS_DIR)/scan_xbar
+
+# Each broken copy of the partition must fail, for the reason that its case gives
+# $(call scan_case,CASE,MESSAGE) writes the copy, runs the check on it and looks for MESSAGE in its log.
+scan_case = echo "scan_shift: case $(1), expected to fail"; \
+	$(PYTHON) tests/cases/scan_break.py $(1) $(SCAN_PORT_NETLIST) $(SIM_CHECKS_DIR)/scan_case_$(1).v || exit 1; \
+	if $(SCAN_SHIFT) --level port --netlist $(SIM_CHECKS_DIR)/scan_case_$(1).v --out $(SIM_CHECKS_DIR)/scan_case_$(1) \
+		> $(SIM_CHECKS_DIR)/scan_case_$(1).log 2>&1; then \
+		echo "scan_shift: case $(1) passed"; exit 1; \
+	fi; \
+	grep -E '$(2)' $(SIM_CHECKS_DIR)/scan_case_$(1).log || \
+		{ tail -n 5 $(SIM_CHECKS_DIR)/scan_case_$(1).log; echo "scan_shift: case $(1) failed for another reason"; exit 1; }; \
+	echo "scan_shift: case $(1) failed as it must"
+
+test-scan-shift:
+	@mkdir -p $(SIM_CHECKS_DIR)
+	@echo "scan_shift: intact partition, expected to pass"
+	@$(SCAN_SHIFT) --level port --netlist $(SCAN_PORT_NETLIST) --out $(SIM_CHECKS_DIR)/scan_port
+	@$(call scan_case,swap,FAIL: port: chain 1 from scan_in\[1\] ends at scan_out\[2\])
+	@$(call scan_case,tie,FAIL: port: chain 2 is broken after)
+	@$(call scan_case,enable,port chain 3: FAIL)
+	@$(call scan_case,lockup,FAIL: port: chain 0 changes from .* with no lockup latch)
+
+reset-x:
+	@$(RESET_CHECK) --out $(SIM_CHECKS_DIR)/reset_x
+
+# Each RTL copy with one reset removed must leave an output unknown in the run that its case names
+# $(call reset_case,CASE,RUN,MESSAGE)
+reset_case = echo "reset_x: case $(1), expected to fail in run $(2)"; \
+	$(PYTHON) tests/cases/reset_drop.py $(1) $(SIM_CHECKS_DIR)/reset_case_$(1)/rtl || exit 1; \
+	if $(RESET_CHECK) --out $(SIM_CHECKS_DIR)/reset_case_$(1) --rtl-dir $(SIM_CHECKS_DIR)/reset_case_$(1)/rtl \
+		--scenario $(2) > $(SIM_CHECKS_DIR)/reset_case_$(1).log 2>&1; then \
+		echo "reset_x: case $(1) passed"; exit 1; \
+	fi; \
+	grep -E '$(3)' $(SIM_CHECKS_DIR)/reset_case_$(1).log || \
+		{ tail -n 5 $(SIM_CHECKS_DIR)/reset_case_$(1).log; echo "reset_x: case $(1) failed for another reason"; exit 1; }; \
+	echo "reset_x: case $(1) failed as it must"
+
+test-reset-x:
+	@mkdir -p $(SIM_CHECKS_DIR)
+	@$(call reset_case,tx-init-seq,stopped-port,UNKNOWN tx_data)
+	@$(call reset_case,ring-node-counter,stopped-port,UNKNOWN dut.u_port0.ring_out_data)
+	@$(call reset_case,rx-held-desc,links-up,UNKNOWN tx_data)
+
+# A removed reset that the idle runs cannot see, kept as a listed miss
+# The request flag is only read together with a partly stored packet, which idle line cards never send.
+probe-reset-x:
+	@mkdir -p $(SIM_CHECKS_DIR)
+	@$(PYTHON) tests/cases/reset_drop.py sched-request-open $(SIM_CHECKS_DIR)/reset_case_sched-request-open/rtl
+	@if $(RESET_CHECK) --out $(SIM_CHECKS_DIR)/reset_case_sched-request-open \
+		--rtl-dir $(SIM_CHECKS_DIR)/reset_case_sched-request-open/rtl > $(SIM_CHECKS_DIR)/reset_case_sched-request-open.log 2>&1; then \
+		echo "reset_x: case sched-request-open survives, a listed miss"; \
+	else \
+		echo "reset_x: case sched-request-open is now caught; move it to test-reset-x"; \
+	fi

@@ -14,7 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set muxes {}
 foreach port {core_clk ring_clk rx_clk[0] rx_clk[1] rx_clk[2] rx_clk[3] core_clk_tx[0] core_clk_tx[1] core_clk_tx[2] core_clk_tx[3]} {
     set loads [lsort -unique [lmap iterm [[[$block findBTerm $port] getNet] getITerms] { $iterm getInst }]]
-    if {[llength $loads] != 1 || ![string match OA222* [[[lindex $loads 0] getMaster] getName]]} {
+    if {[llength $loads] != 1 || ![string match AO22* [[[lindex $loads 0] getMaster] getName]]} {
         error "cts: $port does not drive one clock multiplexer"
     }
     dict set muxes $port [lindex $loads 0]
@@ -220,9 +220,12 @@ repair_timing -hold -hold_margin $hold_margin
 # In shift every domain takes test_clk through its multiplexer, and the chains, the lockup latches and
 # the paths between domains are timed as one clock. Buffers on test_clk ahead of each multiplexer bring
 # that domain's mean arrival of test_clk up to the core registers'. The tester clock is defined here
-# for the measurement alone.
+# for the measurement alone, test_mode is freed so that both clocks pass the multiplexers, and the
+# port's input delay is dropped, because its reference pins behind test_clk make a loop that the timer
+# cuts at a multiplexer.
 set_case_analysis 0 [get_ports scan_en]
-unset_case_analysis [get_ports test_clk]
+unset_case_analysis [get_ports {test_clk test_mode}]
+unset_input_delay -clock core_clk [get_ports test_clk]
 create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_propagated_clock [get_clocks test_clk]
 proc test_arrival {clock} {
@@ -243,29 +246,38 @@ proc test_arrival {clock} {
 }
 set test_buffer BUFx2_ASAP7_75t_R
 set target [test_arrival core_clk]
-set test_net [[[dict get $port_buffers test_clk] findITerm Y] getNet]
 foreach {port clock} {ring_clk ring_clk rx_clk[0] rx_clk_0 rx_clk[1] rx_clk_1 rx_clk[2] rx_clk_2 rx_clk[3] rx_clk_3
         core_clk_tx[0] core_clk_tx_0 core_clk_tx[1] core_clk_tx_1 core_clk_tx[2] core_clk_tx_2 core_clk_tx[3] core_clk_tx_3} {
     set mux [dict get $muxes $port]
-    set loads [lmap iterm [$mux getITerms] { expr {[$iterm getNet] eq $test_net ? [sta::db_to_sta_pin $iterm] : [continue]} }]
+
+    # The wrapper takes test_clk on the gate's A2 pin
+    set loads [list [sta::db_to_sta_pin [$mux findITerm A2]]]
     lassign [centre [list $mux]] x y
     if {[$mux getGroup] ne "NULL"} {
         set y $pad_y
     }
+
+    # Stop where a buffer gains under 3 ps, because some lane domains' means follow the delay at the
+    # multiplexer only in part, and a longer line there would only make the shift hold repair pad the
+    # lane inputs
     set added 0
-    while {[set gap [expr {$target - [test_arrival $clock]}]] > 10} {
-        if {[incr added] > 12} {
-            error "cts: test_clk still reaches $clock [format %.1f $gap] ps ahead of the core registers"
-        }
+    set gap [expr {$target - [test_arrival $clock]}]
+    while {$gap > 10 && $added < 12} {
         set buffer [insert_buffer -buffer_cell $test_buffer -load_pins $loads -location [list $x $y] \
             -buffer_name test_clock -net_name test_clock]
         set loads [get_pins [get_name $buffer]/A]
+        incr added
         estimate_parasitics -placement
+        set last $gap
+        set gap [expr {$target - [test_arrival $clock]}]
+        if {$last - $gap < 3.0} {
+            break
+        }
     }
     puts [format "cts: test_clk to %s through %d buffers, %.1f ps from the core registers" $clock $added $gap]
 }
 delete_clock [get_clocks test_clk]
-set_case_analysis 0 [get_ports test_clk]
+set_case_analysis 0 [get_ports {test_clk test_mode}]
 
 detailed_placement
 check_placement

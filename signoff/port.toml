@@ -50,6 +50,12 @@ modes = ["func"]
 input_ns = [0.0, 4.5]
 output_ns = [0.0, 5.0]
 
+# Port number, tied at the top
+[[timing.port]]
+name = ["port_id*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
 # Inner ports: the top keeps 550 ps of each boundary-to-boundary path for its wires
 [[timing.port]]
 name = ["*"]
@@ -78,3 +84,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after placement"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches that placement inserts wherever a scan chain passes from one clock domain to another"

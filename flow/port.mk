@@ -17,8 +17,9 @@ PORT_SCAN_KEY := $(call port_key,$(PORT_PDN_KEY),flow/port/scan.tcl)
 PORT_PLACE_KEY := $(call port_key,$(PORT_SCAN_KEY),flow/port/place.tcl)
 PORT_CTS_KEY := $(call port_key,$(PORT_PLACE_KEY),flow/port/cts.tcl)
 PORT_ROUTE_KEY := $(call port_key,$(PORT_CTS_KEY),flow/port/route.tcl)
-PORT_GDS_KEY := $(call port_key,$(PORT_ROUTE_KEY),flow/port/gds.py scripts/picture.tcl)
-PORT_VIEWS_KEY := $(call port_key,$(PORT_ROUTE_KEY),flow/port/views.tcl)
+PORT_ECO_KEY := $(call port_key,$(PORT_ROUTE_KEY),flow/port/eco.tcl)
+PORT_GDS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/gds.py scripts/picture.tcl)
+PORT_VIEWS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/views.tcl)
 PORT_EQUIV_KEY := $(call port_key,$(PORT_PLACE_KEY) $(PORT_SYNTH_KEY),tools/equiv.sh)
 
 PORT_STAMP := $(PORT_DIR)/stamp
@@ -35,7 +36,7 @@ define port_stage
 	@echo "port: $(1) done"
 endef
 
-.PHONY: synth-port floorplan-port pdn-port scan-port place-port cts-port route-port gds-port views-port equiv-port \
+.PHONY: synth-port floorplan-port pdn-port scan-port place-port cts-port route-port eco-port gds-port views-port equiv-port \
 	layout-port place
 
 synth-port: $(PORT_STAMP)/synth.$(PORT_SYNTH_KEY)
@@ -45,6 +46,7 @@ scan-port: $(PORT_STAMP)/scan.$(PORT_SCAN_KEY)
 place-port: $(PORT_STAMP)/place.$(PORT_PLACE_KEY)
 cts-port: $(PORT_STAMP)/cts.$(PORT_CTS_KEY)
 route-port: $(PORT_STAMP)/route.$(PORT_ROUTE_KEY)
+eco-port: $(PORT_STAMP)/eco.$(PORT_ECO_KEY)
 gds-port: $(PORT_STAMP)/gds.$(PORT_GDS_KEY)
 views-port: $(PORT_STAMP)/views.$(PORT_VIEWS_KEY)
 equiv-port: $(PORT_STAMP)/equiv.$(PORT_EQUIV_KEY)
@@ -79,14 +81,20 @@ $(PORT_STAMP)/route.$(PORT_ROUTE_KEY): | $(PORT_STAMP)/cts.$(PORT_CTS_KEY)
 		&& REPORT_CORNER=fast $(PNR_CMD) flow/port/route.tcl)
 	@grep -E '^(route:|Design area|tns|Total +[0-9])' $(PORT_LOG)/route.log
 
+# Trim the transmit window on the routed database, then check it at both corners
+$(PORT_STAMP)/eco.$(PORT_ECO_KEY): | $(PORT_STAMP)/route.$(PORT_ROUTE_KEY)
+	$(call port_stage,eco,ECO_STEP=decide $(PNR_CMD) flow/port/eco.tcl && ECO_STEP=apply $(PNR_CMD) flow/port/eco.tcl \
+		&& ECO_STEP=check ECO_CORNER=slow $(PNR_CMD) flow/port/eco.tcl && ECO_STEP=check ECO_CORNER=fast $(PNR_CMD) flow/port/eco.tcl)
+	@grep -E '^eco:' $(PORT_LOG)/eco.log
+
 # Stream the routed partition into GDS with the cells' own layout, and draw it
-$(PORT_STAMP)/gds.$(PORT_GDS_KEY): | $(PORT_STAMP)/route.$(PORT_ROUTE_KEY)
+$(PORT_STAMP)/gds.$(PORT_GDS_KEY): | $(PORT_STAMP)/eco.$(PORT_ECO_KEY)
 	$(call port_stage,gds,$(GDS_CMD) flow/port/gds.py -rd def_file=$(PORT_DIR)/final.def -rd gds_file=$(PORT_DIR)/final.gds \
 		-rd top=xbar_port && PICTURE_DEF=$(PORT_DIR)/final.def PICTURE_PNG=$(PORT_DIR)/final.png $(PICTURE_CMD))
 	@grep -E '^(gds|picture):' $(PORT_LOG)/gds.log
 
 # Write each corner's view in a session of its own
-$(PORT_STAMP)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMP)/route.$(PORT_ROUTE_KEY)
+$(PORT_STAMP)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMP)/eco.$(PORT_ECO_KEY)
 	$(call port_stage,views,VIEW_CORNER=slow $(PNR_CMD) flow/port/views.tcl && VIEW_CORNER=typical $(PNR_CMD) flow/port/views.tcl && VIEW_CORNER=fast $(PNR_CMD) flow/port/views.tcl)
 
 $(PORT_STAMP)/equiv.$(PORT_EQUIV_KEY): | $(PORT_STAMP)/place.$(PORT_PLACE_KEY)

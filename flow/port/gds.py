@@ -1,4 +1,4 @@
-# Partition GDS from the routed DEF
+# GDS from a routed DEF
 
 import os
 
@@ -19,6 +19,10 @@ options.lefdef_config.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.l
 options.lefdef_config.read_lef_with_def = False
 
 # Take the DEF, the output and the top cell's name from KLayout's -rd settings def_file, gds_file and top
+# A level above the partition also names the blocks' GDS files in blocks and the macros that have no
+# layout in black_boxes, each a comma-separated list.
+blocks = [path for path in globals().get("blocks", "").split(",") if path]
+black_boxes = [name for name in globals().get("black_boxes", "").split(",") if name]
 layout = pya.Layout()
 print(f"gds: reading {def_file}")
 layout.read(def_file, options)
@@ -36,14 +40,17 @@ for cell in layout.each_cell():
 
 for vt in ("L", "R", "SL"):
     layout.read(os.path.join(gds_dir, f"asap7sc7p5t_28_{vt}_220121a.gds"))
+for path in blocks:
+    print(f"gds: reading block {path}")
+    layout.read(path)
 
 # Stop on any cell that the GDS left empty
 # KLayout ends a script that calls sys.exit with status 0, so every stop raises.
-empty = [name for name in standard_cells if layout.cell(name).is_empty()]
+empty = [name for name in standard_cells if layout.cell(name).is_empty() and name not in black_boxes]
 if empty:
     raise RuntimeError(f"gds: {len(empty)} cells have no layout, {' '.join(sorted(empty)[:10])}")
 
-# Keep the partition and what it instantiates, as instances
+# Keep the level and what it instantiates, as instances
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(top_cell)

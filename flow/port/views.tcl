@@ -6,7 +6,7 @@ set view_corner $::env(VIEW_CORNER)
 set flow_corners [list $view_corner]
 source flow/common.tcl
 
-read_db build/port/route.odb
+read_db build/port/eco.odb
 set ::clock_tree_built 1
 
 # Extract the routed wires before the constraints, whose port budgets follow the tree
@@ -34,7 +34,20 @@ unset_timing_derate
 # Drop the transmit lane pins' source latency, which the top's own tree supplies
 unset_clock_latency -source [get_clocks core_clk_tx_*]
 
+# Record the mean core and tester clock insertion of this corner, which the top's trees add at the
+# transmit lane pins, the macros and its own flops
 file mkdir build/port/views
+set insertion [mean_clock_arrival core_clk]
+set file [open build/port/views/xbar_port_$view_corner.insertion w]
+puts $file [format %.1f $insertion]
+close $file
+puts [format "views: mean core_clk insertion at %s %.1f ps" $view_corner $insertion]
+set insertion [mean_clock_arrival test_clk]
+set file [open build/port/views/xbar_port_$view_corner.test_insertion w]
+puts $file [format %.1f $insertion]
+close $file
+puts [format "views: mean test_clk insertion at %s %.1f ps" $view_corner $insertion]
+
 write_timing_model -corner $view_corner -library_name xbar_port_$view_corner build/port/views/xbar_port_$view_corner.lib
 
 # Write the abstract once, with the slow view

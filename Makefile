@@ -7,6 +7,7 @@ include tools/tools.mk
 include flow/port.mk
 -include flow/xbar.mk
 include scripts/sim_checks.mk
+include scripts/timing_checks.mk
 
 SIGNOFF := signoff
 

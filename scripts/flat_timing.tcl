@@ -1,0 +1,274 @@
+# Flat timing across the hierarchy
+
+# Read the session's settings
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "flat_timing: $name is not set"
+    }
+    return $default
+}
+
+set level [setting FLAT_LEVEL]
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set out [setting FLAT_OUT]
+set netlist [setting FLAT_NETLIST]
+set spef [setting FLAT_SPEF]
+set reports [setting FLAT_REPORTS timing]
+set strict [setting FLAT_STRICT 0]
+set setup_margin [setting FLAT_SETUP_MARGIN 0]
+set hold_margin [setting FLAT_HOLD_MARGIN 0]
+set unannotated_limit [setting FLAT_UNANNOTATED_LIMIT 0]
+set path_count [setting FLAT_PATH_COUNT 10]
+
+if {$level ni {port xbar}} {
+    error "flat_timing: unknown level $level"
+}
+if {$mode ni {func shift}} {
+    error "flat_timing: unknown mode $mode"
+}
+if {$corner ni {slow typical fast}} {
+    error "flat_timing: unknown corner $corner"
+}
+foreach report $reports {
+    if {$report ni {timing clocks lanes}} {
+        error "flat_timing: unknown report $report"
+    }
+}
+if {$mode ne "func" && ("clocks" in $reports || "lanes" in $reports)} {
+    error "flat_timing: clock and lane reports are made in the functional mode only"
+}
+set inputs [list $netlist $spef constraints/$level.$mode.sdc]
+if {$level eq "xbar"} {
+    set port_netlist [setting FLAT_PORT_NETLIST]
+    set port_spef [setting FLAT_PORT_SPEF]
+    lappend inputs $port_netlist $port_spef
+}
+foreach input $inputs {
+    if {![file isfile $input] || [file size $input] == 0} {
+        error "flat_timing: $input is missing or empty"
+    }
+}
+file mkdir $out
+set started [clock seconds]
+puts "flat_timing: $level, $mode mode, $corner corner, reports: $reports"
+
+# Load one corner's cells and the crosspoint macro
+set flow_corners [list $corner]
+source flow/common.tcl
+
+# Link the top over the partition's own netlist, so that every copy is timed cell by cell
+if {$level eq "xbar"} {
+    read_verilog $port_netlist
+    read_verilog $netlist
+    link_design -hier fragaria_xbar
+    set partitions {}
+    for {set port 0} {$port < 8} {incr port} {
+        set inst [get_cells -quiet u_port$port]
+        # Linking gives each copy after the first a module name of its own, xbar_port_u_port<p>
+        if {[llength $inst] != 1 || ![get_property $inst is_hierarchical] ||
+            ![string match xbar_port* [get_property $inst ref_name]]} {
+            error "flat_timing: u_port$port is not a linked copy of xbar_port"
+        }
+        lappend partitions u_port$port
+    }
+} else {
+    read_verilog $netlist
+    link_design xbar_port
+    set partitions {}
+}
+puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances, [llength $partitions] partitions"
+
+# Read the parasitics, the partition's once for each copy
+read_spef $spef
+foreach inst $partitions {
+    read_spef -path $inst $port_spef
+}
+
+# Count the drivers of loaded nets that lack parasitics, since outputs that drive nothing have none
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "flat_timing: cannot read the parasitic annotation report"
+}
+set bare {}
+foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+        lappend bare $name
+    }
+}
+puts "flat_timing: $unannotated drivers without parasitics, $partial partly without, [llength $bare] of them loaded"
+if {[llength $bare] > $unannotated_limit} {
+    error "flat_timing: [llength $bare] loaded drivers lack parasitics, such as [lrange $bare 0 4]"
+}
+
+# Read the mode's constraints against the built trees
+# The constraints set the 5% derates and the port budgets from the mean clock arrival, which needs the
+# parasitics in place first.
+set ::clock_tree_built 1
+read_sdc constraints/$level.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Bound each receive lane's crossing into core_clk as the partition's own constraints do
+# The top's constraints see a partition through its timing view, which holds no path from a lane clock
+# to core_clk, so they carry no exception for the lane FIFOs. Flat, the Gray write pointer reaches its
+# two-flop synchronizer on core_clk, and without these lines it would be timed as a synchronous path.
+if {$level eq "xbar" && $mode eq "func"} {
+    for {set lane 0} {$lane < 32} {incr lane} {
+        set_max_delay 1000 -ignore_clock_latency -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
+        set_false_path -hold -from [get_clocks rx_clk_$lane] -to [get_clocks core_clk]
+    }
+    puts "flat_timing: the partitions' lane crossings bounded to one core period, as in the partition's constraints"
+}
+
+# Keep the constraints as read, and name the registers that the port budgets count from
+# The constraints' helper picks the register nearest the mean clock arrival in each session, so the pin
+# may differ from the one that another timer picks for the same layout.
+write_sdc -no_timestamp $out/effective.sdc
+set file [open $out/effective.sdc]
+set references [lsort -unique [regexp -all -inline -- {-reference_pin \[get_pins \{[^\}]*\}\]} [read $file]]]
+close $file
+foreach reference $references {
+    regexp {\{(.*)\}} $reference -> pin
+    puts "flat_timing: port budgets count from $pin"
+}
+puts "flat_timing: loaded in [expr {[clock seconds] - $started}] s"
+
+# Convert a time of the JSON reports, in seconds, to ps
+proc ps {seconds} {
+    expr {$seconds * 1e12}
+}
+
+# Find the worst of the checks that report_checks gives, as {slack start end count}
+proc worst_check {args} {
+    with_output_to_variable text {report_checks {*}$args -format json -digits 3}
+    set slacks [regexp -all -inline {"slack": ([-+0-9.eE]+)} $text]
+    set points [regexp -all -inline {"startpoint": "((?:[^"\\]|\\.)*)",\s*"endpoint": "((?:[^"\\]|\\.)*)"} $text]
+    set checks [regexp -all {"type": "} $text]
+    if {[llength $slacks] / 2 != $checks || [llength $points] / 3 != $checks} {
+        error "flat_timing: cannot read the JSON of report_checks $args"
+    }
+    if {!$checks} {
+        return [list "" "" "" 0]
+    }
+    set worst ""
+    foreach {match slack} $slacks {match start end} $points {
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $start $end]
+        }
+    }
+    list [ps [lindex $worst 0]] [lindex $worst 1] [lindex $worst 2] $checks
+}
+
+# Count the endpoints whose slack lies below a margin
+proc endpoints_below {side margin args} {
+    with_output_to_variable text {report_checks -path_delay $side -slack_max $margin -group_path_count 1000000 \
+        -endpoint_path_count 1 -format end -digits 3 {*}$args}
+    set count 0
+    foreach line [split $text \n] {
+        if {[regexp {^\s*\S+.*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
+            if {$slack < $margin} {
+                incr count
+            }
+        } elseif {[regexp {\((MET|VIOLATED)\)} $line]} {
+            error "flat_timing: cannot read the endpoint line '$line'"
+        }
+    }
+    return $count
+}
+
+# Sum the negative slacks on one side
+proc total_negative {side} {
+    with_output_to_variable text {report_tns -$side -digits 3}
+    if {![regexp "tns $side (\\S+)" $text -> total]} {
+        error "flat_timing: cannot read report_tns -$side: $text"
+    }
+    return $total
+}
+
+set summary [dict create level $level mode $mode corner $corner netlist $netlist spef $spef]
+if {$level eq "xbar"} {
+    dict set summary port_netlist $port_netlist
+    dict set summary port_spef $port_spef
+}
+dict set summary loaded_drivers_without_parasitics [llength $bare]
+set violations 0
+
+if {"timing" in $reports} {
+    # Report the worst setup and hold of the whole plane
+    foreach {side label margin} [list max setup $setup_margin min hold $hold_margin] {
+        lassign [worst_check -path_delay $side -group_path_count 1] slack start end checks
+        if {!$checks} {
+            error "flat_timing: no $label check found"
+        }
+        set total [total_negative $side]
+        set below [endpoints_below $side $margin]
+        dict set summary ${label}_slack_ps [format %.1f $slack]
+        dict set summary ${label}_tns_ps [format %.1f $total]
+        dict set summary ${label}_endpoints_below_margin $below
+        dict set summary ${label}_worst_path "$start -> $end"
+        puts [format "flat_timing: %s worst %.1f ps (%s to %s), TNS %.1f ps, %d endpoints below %s ps" \
+            $label $slack $start $end $total $below $margin]
+        if {$slack < $margin} {
+            incr violations
+        }
+        report_checks -path_delay $side -group_path_count $path_count -sort_by_slack -format full_clock -digits 1 \
+            > $out/${label}_paths.txt
+        report_checks -path_delay $side -slack_max $margin -group_path_count 1000 -sort_by_slack -format end \
+            -digits 1 > $out/${label}_endpoints.txt
+    }
+
+    # Report the paths through the partitions' pins on their own
+    if {[llength $partitions]} {
+        set boundary [get_pins [lmap inst $partitions { string cat $inst /* }]]
+        puts "flat_timing: [llength $boundary] partition pins"
+        foreach {side label margin} [list max setup $setup_margin min hold $hold_margin] {
+            lassign [worst_check -path_delay $side -through $boundary -group_path_count 1] slack start end checks
+            if {!$checks} {
+                error "flat_timing: no $label check crosses a partition's boundary"
+            }
+            dict set summary crossing_${label}_slack_ps [format %.1f $slack]
+            dict set summary crossing_${label}_worst_path "$start -> $end"
+            puts [format "flat_timing: crossing %s worst %.1f ps (%s to %s)" $label $slack $start $end]
+            if {$slack < $margin} {
+                incr violations
+            }
+            report_checks -path_delay $side -through $boundary -group_path_count $path_count -sort_by_slack \
+                -format full_clock -digits 1 > $out/crossing_${label}_paths.txt
+        }
+    }
+}
+
+if {"clocks" in $reports || "lanes" in $reports} {
+    source scripts/clock_report.tcl
+}
+
+# Write the summary, whatever the verdict
+if {"timing" in $reports} {
+    dict set summary setup_margin_ps $setup_margin
+    dict set summary hold_margin_ps $hold_margin
+    dict set summary timing [expr {$violations ? "FAIL" : "PASS"}]
+}
+set file [open $out/summary.txt w]
+dict for {key value} $summary {
+    puts $file "$key\t$value"
+}
+close $file
+puts "flat_timing: summary in $out/summary.txt, [expr {[clock seconds] - $started}] s in all"
+
+if {"timing" in $reports} {
+    puts "flat_timing: [dict get $summary timing] $level $mode $corner, $violations of the worst slacks below margin"
+    if {$violations && $strict} {
+        exit 1
+    }
+}
+if {[info exists clock_failures] && $clock_failures} {
+    exit 1
+}

@@ -3,7 +3,7 @@ Fragaria-XBAR interfaces
 
 This page lists every port of both levels and says what happens where two
 requests meet on one resource. The link format, the ring frames and the
-registers are in the specification (``doc/specification.rst``).
+registers are in the *Fragaria-XBAR specification*.
 
 Top level (``fragaria_xbar``)
 -----------------------------
@@ -42,6 +42,12 @@ Port                     Dir   Width  Clock        Function
 ``fm_enable`` is registered at the top and again at the partition, so a change
 acts three cycles later. ``fm_link_up`` and ``fm_error`` are registered in the
 partition and at the top.
+
+Each receive and transmit lane carries 16 data bits and one control bit of the
+link's beats (*Fragaria-XBAR specification*, "Link format"). In the lane words
+of INIT and INIT_ACK beats, bit 8 (``rx_data[16n+8]`` and ``tx_data[16n+8]``)
+is the link's epoch. The plane sends its own in INIT and aligns only on
+INIT_ACK words that return it.
 
 Port partition (``xbar_port``)
 ------------------------------
@@ -148,7 +154,16 @@ A release and a request for one input          The release acts first, so the re
                                                judged on a free lock
 A grant arrives as its packet starts, or       The lock belongs to that packet and is
 after the packet started as a complete one     released when its last segment starts to leave
+A grant arrives after its packet's last        The output sends no synchronization request
+segment started                                and releases the lock when the packet ends
+A grant arrives for an input with nothing      The output sends no synchronization request
+queued                                         and gives the lock back in the next cycle
 A disabled output holds or asks for a lock     The arbiter frees its locks and denies it
+An output holds or asks for the lock on a      The arbiter frees the lock and denies the
+disabled input                                 request, and the output forgets a held lock
+                                               when ``lk_busy`` shows it free
+An abort notice and the read of that           The notice acts on the queue after the read, so
+input's only queued descriptor at one output   the output ends the packet after that segment
 A commit and an abort notice from one input    Never in one cycle: the abort is sent first
 to one output                                  and the commit one cycle later
 Free reports from several outputs to one       Each output has its own report lines, and

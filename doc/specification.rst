@@ -87,6 +87,11 @@ Wrappers hold every cell that is not plain logic: ``xpoint_ram`` around
 ``clock_forward``, ``sync_cell`` (two-flop synchronizer) and ``reset_sync``
 (reset synchronizer).
 
+``clock_mux`` is one AND-OR gate (AO22) with an inverter on the select, so
+each clock enters it on one pin. A synthesized multiplexer takes each clock on
+two pins of a consensus gate, and the partition's timing view then carries
+both arcs into every transmit lane window at the top.
+
 Link format
 -----------
 
@@ -164,10 +169,12 @@ purpose (see `Aborted packets`_).
 INIT and INIT_ACK
 ~~~~~~~~~~~~~~~~~
 
-Every lane word of an INIT or INIT_ACK beat is ``{kind[3:0], 4'h0,
+Every lane word of an INIT or INIT_ACK beat is ``{kind[3:0], 3'b000, epoch,
 seq[3:0], 2'b00, l[1:0]}``, with ``c[l] = 1``. ``seq`` counts beats modulo 16
-and is the same on all four lanes of one beat. The receiver uses these words
-to align the lanes.
+and is the same on all four lanes of one beat. ``epoch`` (bit 8 of the lane
+word, ``d[16l+8]``) is the same on all four lanes as well. INIT carries the
+plane's epoch for the link, and INIT_ACK returns the epoch of the INIT that it
+answers. The receiver uses these words to align the lanes.
 
 Side words
 ~~~~~~~~~~
@@ -229,18 +236,26 @@ A link is *down* after a core reset, while its port is disabled
 (``fm_enable`` low), and after a loss of alignment. While a link is down:
 
 - the plane's transmitter sends INIT beats;
-- the plane's receiver discards every beat and aligns its lanes on INIT_ACK.
+- the plane's receiver discards every beat and aligns its lanes on INIT_ACK
+  of the current epoch.
 
 A line card that receives INIT stops sending segments, sets its words-sent and
 segments-sent counts to zero, forgets every synchronization request, takes its
 credits for every output to be *unknown*, and sends INIT_ACK for as long as it
-receives INIT. A line card never sends a segment to an output whose credits are
-unknown.
+receives INIT, each with the epoch of the last INIT received. A line card never
+sends a segment to an output whose credits are unknown.
 
-The receiver aligns once every lane has an INIT_ACK word at the head of its
-FIFO with the same ``seq``. The link then comes *up*: the transmitter stops
-sending INIT and starts with a credit side word for every output, and the
-receiver accepts segments. Because the line card sends INIT_ACK only after it
+The plane toggles a link's epoch each time the link goes down, and a core reset
+sets it to 0. INIT_ACK words left in the lanes or on the link from the previous
+bring-up carry the old epoch and are discarded. Without the epoch, a link that
+goes down again within a round trip of coming up could align on them before the
+line card has seen the new INIT, and store a segment that the line card sent
+between the two INIT bursts and then left out of its reset counts.
+
+The receiver aligns once every lane has an INIT_ACK word of the current epoch
+at the head of its FIFO with the same ``seq``. The link then comes *up*: the
+transmitter stops sending INIT and starts with a credit side word for every
+output, and the receiver accepts segments. Because the line card sends INIT_ACK only after it
 has reset its counts, no segment that was sent before the reset of the counts
 is stored.
 
@@ -254,8 +269,8 @@ Deskew
 
 The lanes of a port may differ by up to two cycles. Each lane FIFO is read on
 ``core_clk``. While the link is down, the deskew logic discards lane words that
-are not INIT_ACK words, holds a lane whose head is an INIT_ACK word, and, when
-all four heads are INIT_ACK words, discards one word from each lane whose
+are not INIT_ACK words of the current epoch, holds a lane whose head is such a
+word, and, when all four heads are, discards one word from each lane whose
 ``seq`` is behind the newest. When all four ``seq`` are equal the lanes are
 aligned, and from then on the four FIFOs are read together, one word each per
 cycle, whenever all four hold data. A lane that holds an INIT_ACK word for
@@ -263,7 +278,13 @@ more than four cycles without alignment discards it.
 
 A lane counts as empty until its reset release has come back to ``core_clk``
 through a synchronizer, so a lane whose clock is stopped never delivers a
-word.
+word. Before the first edges of its clock after a core reset, a lane's capture
+flops, FIFO entries and write pointer keep whatever they held. The lane's reset
+synchronizer holds the write side in reset from the assertion of
+``core_rst_n``, the first two edges of the lane clock clear the write pointer,
+and the release reaches ``core_clk`` only after that. The first word read is
+therefore the one captured at the second edge, and nothing captured or stored
+while the lane clock was stopped reaches the core.
 
 Receive rules
 -------------
@@ -344,10 +365,19 @@ Output ``j`` keeps, for each input ``i``, a queue of up to 12 descriptors
 yet read, and the number of queued descriptors whose ``end`` is set
 (*complete packets*).
 
-An abort notice for input ``i`` marks the newest queued descriptor with
-``end`` and ``abort`` if that descriptor has ``end`` clear. Otherwise the
-packet's segments have all left the queue, so the output is already sending
-that packet, and the scheduler ends it (see `Aborted packets`_).
+An abort notice for input ``i`` acts on the queue as it stands after that
+cycle's read, and is handled in this order:
+
+#. If the newest descriptor still queued has ``end`` clear, the notice marks it
+   with ``end`` and ``abort``.
+#. Otherwise, if the output is sending a packet of input ``i`` whose last
+   segment has not started, that packet's segments have all left the queue,
+   and the scheduler ends it after the segment being read (see `Aborted
+   packets`_). This is also the case when the notice meets the read of the
+   input's only queued descriptor.
+#. Otherwise nothing of the packet is queued or being sent, because the output
+   has already ended or dropped it (lock timeout, link down, port disabled),
+   and the notice is ignored.
 
 Eligibility
 ~~~~~~~~~~~
@@ -378,15 +408,37 @@ served first. It then reads that input's segments until the one whose
 descriptor has ``end`` set, and moves its pointer to the next input when that
 segment's last word is read.
 
-The output requests a lock for the first input, from its pointer, whose head
-packet is partly stored, whose lock is not busy, and which meets the word or
-descriptor condition above. It requests while idle and also while busy, so
-that the lock for the next packet is held by the time the current one ends.
-It keeps at most one request outstanding and at most one unused lock.
+The output requests a lock only for the input that round-robin order serves
+next. That is the first input, counting from the one after the input being
+sent, or from the pointer while the output is idle, whose head packet is
+complete, or partly stored and meeting the word or descriptor condition above.
+The output requests the lock only if that head packet is partly stored, the
+lock is not busy and the output does not hold it already. It requests while
+idle and also while busy, so that the lock for the next packet is held by the
+time the current one ends, and it keeps at most one request outstanding and at
+most one unused lock. Because the lock goes to the input that is next in turn,
+serving an unused lock first never passes over another input.
 
 An output that holds an unused lock whose head packet became complete serves
 it as a complete packet and releases the lock when the packet's last segment
 starts to leave.
+
+A grant that reaches a packet of its input while that packet is being sent
+belongs to it and is released when its last segment starts to leave. An abort
+can cut the requested packet short, so that it becomes complete and starts its
+last segment, or leaves altogether, before the grant arrives. If the last
+segment had already started, the grant sends no synchronization request, and
+the lock is released when the packet ends. A grant that finds its input with
+nothing queued is given back in the next cycle, also with no synchronization
+request. Because the descriptors of a locked packet leave the queue only when
+it is served, or when the port is disabled or the link goes down, an unused
+lock otherwise always has its packet queued.
+
+When the port of input ``i`` is disabled, the arbiter frees the lock on input
+``i`` and denies every request for it (see `Lock arbiter`_). An output that
+sees in the busy mask that a lock it holds is free forgets the lock without a
+release. The input's link goes down with its port, and its open packets are
+aborted, so no partly stored packet of a disabled input remains to be locked.
 
 A lock is released when the last segment of its packet starts to leave, when
 the packet is aborted, and when the output's port is disabled or its link
@@ -396,8 +448,11 @@ the packet to it.
 
 When a lock is granted, the output sends a synchronization request to input
 ``i`` at once. The transmitter of port ``i`` sends it to the line card ahead of
-credits, and the line card then sends the rest of that packet for output ``j``
-before any other segment.
+credits. The line card then sends the rest of that packet for output ``j``
+before any other segment, but only while it has credits for the packet's next
+segment. Without them it sends to other outputs, so that a crosspoint that
+stays full (behind an output whose link stays down with its port enabled) does
+not stop the line card.
 
 While it is busy with a partly stored packet and has no committed word left to
 read, the output counts cycles. At ``LOCK_TIMEOUT`` cycles it aborts the
@@ -422,6 +477,8 @@ A release and a request for one input       The release acts first, so the
                                             request is judged on a free lock
 An output is disabled                       Every lock that it holds is freed,
                                             and its requests are denied
+An input is disabled                        The lock on it is freed, and
+                                            requests for it are denied
 ==========================================  ================================
 
 The arbiter answers each request with a grant or a deny, and broadcasts a busy
@@ -452,12 +509,20 @@ Disabled ports and links that are down
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When the link of port ``j`` goes down, output ``j`` drops the packet it is
-sending (the downstream line card drops it as well, on INIT), releases its
-locks, empties the egress FIFO and skips the rest of that packet as after a
-lock timeout. While port ``j`` is disabled, output ``j`` frees every committed
-segment of its column as it arrives, without sending it, so that line cards
-sending to it do not stall. While port ``j`` is enabled and its link is down,
-output ``j`` keeps its segments.
+reading, releases its locks, empties the egress FIFO and skips the rest of that
+packet as after a lock timeout. The downstream line card drops the packet it
+is receiving, on INIT. These can be two packets, of one input or of two,
+because the egress FIFO can hold the end of one packet and the start of the
+next. Every packet of which a segment was read and not yet sent whole is
+therefore lost.
+
+While port ``j`` is disabled, output ``j`` frees every committed segment of its
+column as it arrives, without sending it, so that line cards sending to it do
+not stall. When port ``j`` is enabled again, output ``j`` skips, for every
+input, the descriptors with ``start`` clear up to the next one with ``start``
+set, because they continue packets whose start it freed. Their words and
+descriptors are freed and credited like those of any dropped segment. While
+port ``j`` is enabled and its link is down, output ``j`` keeps its segments.
 
 Output pipeline
 ~~~~~~~~~~~~~~~
@@ -756,6 +821,30 @@ insertion. The partition's constraints give these pins a source latency of
 that insertion with early and late bounds of 60 ps either side, which the
 top's tree must meet at every one of the 32 pins. Paths from the core pipeline
 to the transmit lane flops are closed against both bounds.
+
+The top's core tree is a trunk of its own. The clock runs from the west pin
+along the spine to the die centre, then as an H-tree through two half
+centres to the four column nodes, each at the centre of a column on the
+spine. Every path to a column node has the same length, so the eight
+partitions' ``core_clk`` pins see one insertion. Each column node drives the
+``core_clk`` pins of its north and south partition and the heads of two
+delay lines, one for each partition's four ``core_clk_tx`` pins. The centre
+node also feeds the top's clock multiplexer, whose output runs through a
+delay line of its own into a tree to the 64 macros and the top's flops. The
+flow lengthens each delay line, a buffer at a time, until its sinks trail the
+partitions' ``core_clk`` pins by the partition's mean insertion at the slow
+corner, which the views record. The ring and tester clocks reach the
+partitions and the multiplexers over H-trees of the same shape.
+
+Power
+-----
+
+The top's grid has rails on M1 and M2, straps on M5 in the channels, on M6
+and M7 over the whole die, and a mesh on M8 and M9. It is fed from a bump
+array: rows 50 um apart, with a bump on every other VDD strap of M9 and VDD
+and VSS alternating like a checkerboard, each bump feeding the M9 strap of its
+net under it. The partitions join the top's M6 straps from their M5 supply
+pins, and the crosspoint macros their M5 straps from their M4 rails.
 
 Interface timing
 ----------------

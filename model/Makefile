@@ -59,20 +59,20 @@ model:
 protocol scheduler:
 	$(call check,$@,$@,$(FIXES),,)
 
-# Each counterexample against the specification, shown by its model with
-# every other fix in place. Each run must still fail as listed.
-others = $(filter-out $(1),$(ALL_FIXES))
+# Each counterexample that the specification's rules now prevent, shown by its
+# model with that one rule taken out again. Each run must still fail as listed.
+without = -e 's/^(  FIX_$(1)): true;/\1: false;/'
 
 findings:
-	$(call check,protocol,protocol_stale_ack,$(call others,STALE_ACK),,segment sent before the line card reset its counts is stored)
-	$(call check,protocol,protocol_abort_ended,$(call others,ABORT_ENDED),,abort notice for a packet that the output is not sending)
-	$(call check,protocol,protocol_sync_credit,$(call others,SYNC_CREDIT),,deadlock)
-	$(call check,protocol,protocol_unused_lock,$(call others,UNUSED_LOCK),,deadlock)
-	$(call check,protocol,protocol_enable_skip,$(call others,ENABLE_SKIP),,continuation segment leaves without its packet start)
-	$(call check,scheduler,scheduler_abort_ended,$(call others,ABORT_ENDED),,abort notice for a packet that the output is not sending)
-	$(call check,scheduler,scheduler_lookahead,$(call others,LOOKAHEAD),,input starved: bypassed twice while first in turn)
-	$(call check,scheduler,scheduler_abort_bypass,$(call others,ABORT_BYPASS),,output starts a packet while another is open)
-	$(call check,scheduler,scheduler_enable_skip,$(call others,ENABLE_SKIP),,continuation segment leaves without its packet start)
+	$(call check,protocol,protocol_stale_ack,,$(call without,STALE_ACK),segment sent before the line card reset its counts is stored)
+	$(call check,protocol,protocol_abort_ended,,$(call without,ABORT_ENDED),abort notice for a packet that the output is not sending)
+	$(call check,protocol,protocol_sync_credit,,$(call without,SYNC_CREDIT),deadlock)
+	$(call check,protocol,protocol_unused_lock,,$(call without,UNUSED_LOCK),deadlock)
+	$(call check,protocol,protocol_enable_skip,,$(call without,ENABLE_SKIP),continuation segment leaves without its packet start)
+	$(call check,scheduler,scheduler_abort_ended,,$(call without,ABORT_ENDED),abort notice for a packet that the output is not sending)
+	$(call check,scheduler,scheduler_lookahead,,$(call without,LOOKAHEAD),input starved: bypassed twice while first in turn)
+	$(call check,scheduler,scheduler_abort_bypass,,$(call without,ABORT_BYPASS),output starts a packet while another is open)
+	$(call check,scheduler,scheduler_enable_skip,,$(call without,ENABLE_SKIP),continuation segment leaves without its packet start)
 
 # Seeded faults in the fixed models. Each must be caught by the check named.
 # One thread keeps the search breadth first, so the same check reports.

@@ -16,13 +16,13 @@ const
   UP_DEPTH: 2;
   NOTE_DEPTH: 2;
 
-  -- proposed fixes, off while the specification is as written
-  FIX_STALE_ACK: false;
-  FIX_ABORT_ENDED: false;
-  FIX_SYNC_CREDIT: false;
-  FIX_UNUSED_LOCK: false;
-  FIX_ENABLE_SKIP: false;
-  FIX_LOOKAHEAD: false;
+  -- fixes that the specification has taken, all on
+  FIX_STALE_ACK: true;
+  FIX_ABORT_ENDED: true;
+  FIX_SYNC_CREDIT: true;
+  FIX_UNUSED_LOCK: true;
+  FIX_ENABLE_SKIP: true;
+  FIX_LOOKAHEAD: true;
 
 type
   Port: 0..PORTS-1;

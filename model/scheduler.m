@@ -13,12 +13,12 @@ const
   STALLS: 1;
   EVENTS: 2;
 
-  -- proposed fixes, off while the specification is as written
-  FIX_ABORT_ENDED: false;
-  FIX_UNUSED_LOCK: false;
-  FIX_LOOKAHEAD: false;
-  FIX_ABORT_BYPASS: false;
-  FIX_ENABLE_SKIP: false;
+  -- fixes that the specification has taken, all on
+  FIX_ABORT_ENDED: true;
+  FIX_UNUSED_LOCK: true;
+  FIX_LOOKAHEAD: true;
+  FIX_ABORT_BYPASS: true;
+  FIX_ENABLE_SKIP: true;
 
 type
   Input: 0..INPUTS-1;

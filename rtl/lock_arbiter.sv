@@ -27,18 +27,20 @@ module lock_arbiter
   logic [PORTS-1:0] grant_next;
 
   for (genvar lock = 0; lock < PORTS; lock++) begin : g_lock
-    // Collect the enabled outputs that ask for this input
+    // Collect the enabled outputs that ask for this input, while the input is enabled
     for (genvar requester_port = 0; requester_port < PORTS; requester_port++) begin : g_request
       assign requester[lock][requester_port] = req_valid[requester_port]
           & port_enable[requester_port]
+          & port_enable[lock]
           & (req_input[3*requester_port +: 3] == 3'(lock));
     end
 
-    // Free the lock when its owner releases it or is disabled
+    // Free the lock when its owner releases it, or when its owner or its input is disabled
     // A release from an output that does not own the lock is ignored.
     assign released[lock] = busy[lock]
         & ((rel_valid[owner[lock]] & (rel_input[3*owner[lock] +: 3] == 3'(lock)))
-        | !port_enable[owner[lock]]);
+        | !port_enable[owner[lock]]
+        | !port_enable[lock]);
 
     round_robin_pick #(
       .WIDTH(PORTS)

@@ -102,7 +102,9 @@ module out_sched
   logic request_open;
   logic request_started;
   logic fresh_start;
-  logic [7:0] request_candidate;
+  logic [7:0] request_ready;
+  logic [7:0] request_partial;
+  logic [7:0] request_mask;
   logic [7:0] request_pick;
   logic request_issue;
   logic [7:0] free_pick;
@@ -221,12 +223,15 @@ module out_sched
 
   // Place a granted lock
   // The requested packet can become complete and start without its lock before the grant arrives, at the
-  // earliest in the request's own cycle. The lock then goes to that packet, which has at least two segments
-  // and so cannot start its last one before the grant, three cycles later.
+  // earliest in the request's own cycle. The lock then goes to that packet while it is being sent. One that an
+  // abort cut short can start its last segment before the grant, three cycles later, so a lock that reaches a
+  // packet after that is released when the packet ends.
   logic [7:0] answer_input;
   logic lock_granted;
   logic [7:0] lock_added;
   logic [7:0] lock_new;
+  logic [7:0] lock_lost;
+  logic [7:0] lock_idle;
   logic [7:0] started_input;
   logic started_request;
   logic [7:0] lock_to_current;
@@ -239,7 +244,13 @@ module out_sched
   assign lock_new = link_ok ? lock_added : 8'h00;
   assign started_input = start_packet ? grant_pick : 8'h00;
 
-  // Note a start of the requested input, seen from the cycle after it
+  // Give back an unused lock whose input has nothing queued, which happens only to a grant that came too late
+  assign lock_idle = unused & ~queue_nonempty;
+
+  // Forget a lock that the arbiter has freed because its input was disabled
+  assign lock_lost = held & ~busy_seen;
+
+  // Note a start of the requested input, seen from the cycle after it and while that packet is sent
   assign started_request = request_started | (fresh_start & ((current & answer_input) != 8'h00));
 
   always_ff @(posedge clk) begin
@@ -248,7 +259,7 @@ module out_sched
       request_started <= 1'b0;
     end else begin
       fresh_start <= start_packet;
-      request_started <= !request_issue & started_request;
+      request_started <= !request_issue & !drop & !finish & started_request;
     end
   end
 
@@ -272,7 +283,7 @@ module out_sched
     end else if (start_packet) begin
       busy <= 1'b1;
       current <= grant_pick;
-      current_locked <= |(grant_pick & (unused | lock_new));
+      current_locked <= |(grant_pick & ((unused & ~lock_lost) | (started_request ? 8'h00 : lock_new)));
       words_left <= '0;
       segment_end <= 1'b0;
       segment_bad <= 1'b0;
@@ -299,7 +310,7 @@ module out_sched
       end else if (abort_issue) begin
         abort_step <= ABORT_PAYLOAD;
       end
-      if (current_release) begin
+      if (current_release | ((current & lock_lost) != 8'h00)) begin
         current_locked <= 1'b0;
       end else if (lock_to_current != 8'h00) begin
         current_locked <= 1'b1;
@@ -319,17 +330,16 @@ module out_sched
   end
 
   // Skip the rest of a packet that was cut off
-  // While the port is disabled, a freed segment without end leaves the rest of its packet to skip.
+  // Every input skips from the time its port is disabled, because the start of a packet freed then can be
+  // followed by its later segments once the port is enabled again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       skip <= '0;
     end else begin
       for (int source = 0; source < PORTS; source++) begin
-        if (current[source] & (timeout | (drop & (abort_step == ABORT_NONE) & !segment_end))) begin
+        if (port_disabled | (current[source] & (timeout | (drop & (abort_step == ABORT_NONE) & !segment_end)))) begin
           skip[source] <= 1'b1;
-        end else if (free_go & free_pick[source] & port_disabled) begin
-          skip[source] <= !head_end[source];
-        end else if (!port_disabled & queue_nonempty[source] & head_start[source]) begin
+        end else if (queue_nonempty[source] & head_start[source]) begin
           skip[source] <= 1'b0;
         end
       end
@@ -416,8 +426,8 @@ module out_sched
 
   assign release_pick = release_pending & ~release_below;
 
-  // Free every lock while the link is down, including one granted meanwhile
-  assign release_add = (link_ok ? 8'h00 : (held | lock_added)) | (current_release ? current : 8'h00);
+  // Free every lock while the link is down, including one granted meanwhile, and every lock that no packet needs
+  assign release_add = (link_ok ? 8'h00 : (held | lock_added)) | (current_release | (finish & current_held) ? current : 8'h00) | lock_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -429,41 +439,44 @@ module out_sched
       dq_out_sync <= '0;
       lock_held <= 1'b0;
     end else begin
-      held <= (held | lock_added) & ~release_pick;
-      unused <= (unused | lock_unused) & ~started_input & ~release_pick;
-      release_pending <= (release_pending | release_add) & ~release_pick;
+      held <= (held | lock_added) & ~release_pick & ~lock_lost;
+      unused <= (unused | lock_unused) & ~started_input & ~release_pick & ~lock_lost & ~lock_idle;
+      release_pending <= (release_pending | release_add) & ~release_pick & ~lock_lost;
       lk_rel_valid <= |release_pending;
       lk_rel_input <= port_index(release_pick);
-      dq_out_sync <= lock_new;
+      dq_out_sync <= lock_new & (started_request ? {8{!segment_end & (abort_step == ABORT_NONE)}} : queue_nonempty);
       lock_held <= |held;
     end
   end
 
-  // Request a lock for the first partly stored packet from the pointer that is ready for one
-  logic request_any;
-
+  // Find the input that round-robin order serves next, and request its lock if its packet is partly stored
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_candidate <= '0;
+      request_ready <= '0;
+      request_partial <= '0;
     end else begin
-      request_candidate <= {8{link_ok}} & ~skip & queue_partial & ~queue_complete & ~busy_seen;
+      request_ready <= ~skip & (queue_complete | queue_partial);
+      request_partial <= {8{link_ok}} & queue_partial & ~queue_complete & ~busy_seen;
     end
   end
+
+  // Look from the input after the one being sent, or from the pointer while idle
+  assign request_mask = busy ? after_mask : pointer_mask;
 
   // A request leaves the pointer where it is, so the pick's next mask stays open.
   /* verilator lint_off PINCONNECTEMPTY */
   round_robin_pick #(
     .WIDTH(PORTS)
   ) u_request_pick (
-    .request(request_candidate & ~held),
-    .mask(pointer_mask),
+    .request(request_ready),
+    .mask(request_mask),
     .grant(request_pick),
     .next_mask(),
-    .any(request_any)
+    .any()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign request_issue = request_any & !request_open & (unused == 8'h00) & link_ok;
+  assign request_issue = ((request_pick & request_partial & ~held) != 8'h00) & !request_open & (unused == 8'h00) & link_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -493,7 +506,7 @@ module out_sched
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(unused) && ((unused & ~held) == '0));
   assert property (@(posedge clk) disable iff (!rst_n) $countones(held) <= 2);
   assert property (@(posedge clk) disable iff (!rst_n) (held & ~unused & ~release_pending & ~(current_locked ? current : 8'h00)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) (lock_to_current != '0) |-> busy && !start_packet && (current == lock_to_current) && !segment_end && (abort_step == ABORT_NONE));
+  assert property (@(posedge clk) disable iff (!rst_n) (lock_to_current != '0) |-> busy && (current == lock_to_current));
   assert property (@(posedge clk) disable iff (!rst_n) !(segment_start && current_missed));
   assert property (@(posedge clk) disable iff (!rst_n) !(segment_start && current_len < 5'd2));
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0({read_valid, drop_remainder, free_go}));

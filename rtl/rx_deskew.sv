@@ -18,7 +18,8 @@ module rx_deskew
   output logic [3:0] beat_ctl,
   output logic port_enabled,
   output logic lanes_aligned,
-  output logic fm_link_up
+  output logic fm_link_up,
+  output logic link_epoch
 );
 
   localparam logic [2:0] HOLD_LIMIT = 3'd4;
@@ -116,14 +117,16 @@ module rx_deskew
   assign link_lost = framing_lost || alignment_lost || gap_lost;
   assign link_drop = fm_link_up && (link_lost || !port_enabled);
 
-  // Keep the alignment and the link state
+  // Keep the alignment and the link state, and start a new epoch each time the link goes down
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lanes_aligned <= 1'b0;
       fm_link_up <= 1'b0;
+      link_epoch <= 1'b0;
     end else begin
       lanes_aligned <= align_now || (lanes_aligned && !link_drop && !check_failed);
       fm_link_up <= lanes_aligned && port_enabled && !link_lost && !check_failed;
+      link_epoch <= link_epoch ^ link_drop;
     end
   end
 

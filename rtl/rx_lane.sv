@@ -12,6 +12,7 @@ module rx_lane
   input logic [15:0] rx_data,
   input logic rx_ctl,
   input logic pop,
+  input logic epoch,
   output logic head_valid,
   output logic [15:0] head_data,
   output logic head_ctl,
@@ -39,6 +40,8 @@ module rx_lane
   logic [16:0] read_word;
   logic fifo_valid;
   logic load;
+  logic head_ack_even;
+  logic head_ack_odd;
 
   // Reset the write side from the core reset on the lane clock
   reset_sync u_lane_reset (
@@ -126,9 +129,14 @@ module rx_lane
     if (load) begin
       head_data <= read_word[15:0];
       head_ctl <= read_word[16];
-      head_init_ack <= read_word[16] && read_word[15:8] == {KIND_INIT_ACK, 4'h0} && read_word[3:0] == {2'b00, 2'(LANE)};
+      head_ack_even <= read_word[16] && read_word[15:8] == {KIND_INIT_ACK, 4'h0} && read_word[3:0] == {2'b00, 2'(LANE)};
+      head_ack_odd <= read_word[16] && read_word[15:8] == {KIND_INIT_ACK, 4'h1} && read_word[3:0] == {2'b00, 2'(LANE)};
     end
   end
+
+  // Flag an INIT_ACK word of the current epoch
+  // Both epochs are decoded at the load, because a word can wait at the head while its link goes down.
+  assign head_init_ack = epoch ? head_ack_odd : head_ack_even;
 
   // Check that the writer never catches up with the reader
   always_ff @(posedge rx_clk) begin

@@ -6,6 +6,7 @@ module tx_lane
   input logic rst_n,
   input logic [LANES-1:0] clk_tx,
   input logic link_up,
+  input logic link_epoch,
   input logic eg_valid,
   input logic [63:0] eg_data,
   input logic eg_first,
@@ -355,8 +356,9 @@ module tx_lane
     beat_data = 64'd0;
     beat_ctl = 4'h0;
     if (t3_init) begin
+      // The epoch changes only as the link goes down, so every INIT in the pipeline carries the current one.
       for (int l = 0; l < LANES; l++) begin
-        beat_data[16*l +: 16] = {KIND_INIT, 4'h0, t3_seq, 2'b00, 2'(l)};
+        beat_data[16*l +: 16] = {KIND_INIT, 3'h0, link_epoch, t3_seq, 2'b00, 2'(l)};
       end
       beat_ctl = 4'hF;
     end else if (t3_idle) begin

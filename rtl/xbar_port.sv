@@ -79,6 +79,7 @@ module xbar_port
   // Link status
   logic port_enabled;
   logic link_up;
+  logic link_epoch;
   logic lanes_aligned;
   logic framing_lost;
   logic alignment_lost;
@@ -206,6 +207,7 @@ module xbar_port
       .rx_data(rx_data[16 * lane +: 16]),
       .rx_ctl(rx_ctl[lane]),
       .pop(lane_pop[lane]),
+      .epoch(link_epoch),
       .head_valid(lane_valid[lane]),
       .head_data(lane_data[16 * lane +: 16]),
       .head_ctl(lane_ctl[lane]),
@@ -230,7 +232,8 @@ module xbar_port
     .beat_ctl(beat_ctl),
     .port_enabled(port_enabled),
     .lanes_aligned(lanes_aligned),
-    .fm_link_up(link_up)
+    .fm_link_up(link_up),
+    .link_epoch(link_epoch)
   );
 
   assign fm_link_up = link_up;
@@ -398,6 +401,7 @@ module xbar_port
     .rst_n(rst_n),
     .clk_tx(tx_lane_clk),
     .link_up(link_up),
+    .link_epoch(link_epoch),
     .eg_valid(eg_valid),
     .eg_data(eg_data),
     .eg_first(eg_first),

@@ -78,7 +78,10 @@
    "+test=aborts",
    "+test=resets",
    "+test=skew",
-   "+test=mixed"
+   "+test=mixed",
+   "+test=relink",
+   "+test=locks",
+   "+test=abort_race"
   ]
  },
  "spec": "doc/specification.rst",

@@ -77,7 +77,10 @@
    "+test=aborts",
    "+test=resets",
    "+test=skew",
-   "+test=mixed"
+   "+test=mixed",
+   "+test=relink",
+   "+test=locks",
+   "+test=abort_race"
   ]
  },
  "spec": "doc/specification.rst",

@@ -115,6 +115,14 @@ package line_card_pkg;
     int ack_fault_count;
     bit ack_corrupted;
     longint bringup_start;
+    bit init_epoch;
+    bit ack_lane_fault;
+    bit relink_pending;
+    longint relink_up_cycle;
+    longint relink_ack_start;
+    int relink_faults;
+    int relink_segments;
+    int segments_from[8];
     int link_mismatch;
     longint error_pulses;
     longint link_downs;
@@ -160,6 +168,13 @@ package line_card_pkg;
       ack_fault_count = 0;
       ack_corrupted = 0;
       bringup_start = 0;
+      init_epoch = 0;
+      ack_lane_fault = 0;
+      relink_pending = 0;
+      relink_up_cycle = 0;
+      relink_ack_start = -1;
+      relink_faults = 0;
+      relink_segments = 0;
       link_mismatch = 0;
       error_pulses = 0;
       link_downs = 0;
@@ -175,6 +190,7 @@ package line_card_pkg;
         syncs_seen[dest] = 0;
         header_seen_cycle[dest] = 0;
         desc_freed_cycle[dest] = 0;
+        segments_from[dest] = 0;
       end
       foreach (credit_seen_at[slot]) credit_seen_at[slot] = 0;
       forget_link();
@@ -300,13 +316,24 @@ package line_card_pkg;
       refill();
 
       if (tx_state == TX_ACK) begin
-        beat = training_beat(KIND_INIT_ACK, ack_seq);
+        beat = training_beat(KIND_INIT_ACK, ack_seq, init_epoch);
         ack_seq = (ack_seq + 1) & 15;
         if (ack_faults > 0) begin
           beat = corrupt_ack(beat, int'(beat[5:4]));
           ack_faults--;
           ack_corrupted = 1;
           bringup_start = cycle + 1;
+        end
+
+        // Clear a control bit on a link that has just come up
+        // The plane takes the link down on this beat, and the INIT_ACK beats behind it are of the old epoch, so
+        // the segments sent before the next INIT must not be stored.
+        if (ack_lane_fault) begin
+          beat[64] = 1'b0;
+          ack_lane_fault = 0;
+          relink_pending = 1;
+          relink_faults++;
+          model.error_max[port] += 1;
         end
         return beat;
       end
@@ -325,7 +352,7 @@ package line_card_pkg;
         dest = -1;
         waiting = 0;
 
-        // Serve a synchronization request first
+        // Serve a synchronized packet first while it has credits for its next segment
         // A packet held by the run ignores the request, as a line card stalled in mid-packet would.
         for (int sync_dest = 0; sync_dest < 8; sync_dest++) begin
           if (!sync_pending[sync_dest]) continue;
@@ -333,13 +360,14 @@ package line_card_pkg;
             sync_pending[sync_dest] = 0;
             continue;
           end
-          if (can_send(sync_dest)) dest = sync_dest;
-          else waiting = 1;
-          break;
+          if (can_send(sync_dest)) begin
+            dest = sync_dest;
+            break;
+          end
         end
 
         // Take the next queue round robin
-        if (dest < 0 && !waiting) begin
+        if (dest < 0) begin
           for (int step = 0; step < 8; step++) begin
             int candidate;
             candidate = (schedule_pointer + step) % 8;
@@ -427,6 +455,7 @@ package line_card_pkg;
       packet = voq[dest][0];
       length = packet.lengths[packet.sent];
       faults = packet.faults[packet.sent];
+      if (relink_pending) relink_segments++;
       start = packet.sent == 0;
       last = packet.sent == packet.lengths.size() - 1;
       words_sent[dest] = (words_sent[dest] + length) & 255;
@@ -474,6 +503,8 @@ package line_card_pkg;
     function void enter_init();
       tx_state = TX_ACK;
       bringup_start = cycle;
+      relink_pending = 0;
+      ack_lane_fault = 0;
       beats.delete();
       model.input_link_down(port);
       forget_link();
@@ -495,7 +526,7 @@ package line_card_pkg;
     endfunction
 
     function bit training_ok(logic [67:0] beat, logic [3:0] kind);
-      return beat == training_beat(kind, int'(beat[7:4]));
+      return beat == training_beat(kind, int'(beat[7:4]), beat[EPOCH_BIT]);
     endfunction
 
     // Decode a beat from the transmit lanes
@@ -513,8 +544,10 @@ package line_card_pkg;
         RX_WAIT: begin
           if (is_training(beat, KIND_INIT)) begin
             if (!training_ok(beat, KIND_INIT)) bench_fail($sformatf("port %0d: malformed INIT beat %h", port, beat));
+            if (beat[EPOCH_BIT]) bench_fail($sformatf("port %0d: first INIT after a core reset has epoch 1", port));
             rx_state = RX_INIT;
             init_seq = int'(beat[7:4]);
+            init_epoch = beat[EPOCH_BIT];
             model.egress_link_down(port, 0);
             if (tx_state != TX_ACK) enter_init();
             bringup_start = cycle;
@@ -534,6 +567,8 @@ package line_card_pkg;
             if (!training_ok(beat, KIND_INIT)) bench_fail($sformatf("port %0d: malformed INIT beat %h", port, beat));
             else if (int'(beat[7:4]) != ((init_seq + 1) & 15))
               bench_fail($sformatf("port %0d: INIT seq %0d after %0d", port, beat[7:4], init_seq));
+            else if (beat[EPOCH_BIT] != init_epoch)
+              bench_fail($sformatf("port %0d: INIT epoch changed to %0d while the link stayed down", port, beat[EPOCH_BIT]));
             init_seq = int'(beat[7:4]);
             return;
           end
@@ -541,6 +576,12 @@ package line_card_pkg;
             bench_fail($sformatf("port %0d: link came up on INIT_ACK beats with a corrupted lane", port));
           else if (cycle - bringup_start > (ack_corrupted ? BRINGUP_CORRUPTED_CYCLES : BRINGUP_CYCLES))
             bench_fail($sformatf("port %0d: link came up %0d cycles after INIT_ACK started", port, cycle - bringup_start));
+
+          // Check that a link that went down waited for the new INIT_ACK beats
+          if (relink_ack_start >= 0 && cycle - relink_ack_start < BRINGUP_MIN_CYCLES)
+            bench_fail($sformatf("port %0d: link came up %0d cycles after INIT_ACK restarted, before those beats could reach the plane",
+                                 port, cycle - relink_ack_start));
+          relink_ack_start = -1;
           ack_corrupted = 0;
           rx_state = RX_UP;
           sides_since_up = 0;
@@ -549,14 +590,39 @@ package line_card_pkg;
           foreach (credit_seen_at[slot]) credit_seen_at[slot] = 0;
           if (tx_state == TX_ACK) begin
             tx_state = TX_UP;
-            model.input_link_up(port);
+            if (relink_pending) relink_up_cycle = cycle;
+            else model.input_link_up(port);
           end
           receive_up(control, data, beat);
         end
 
-        RX_UP: receive_up(control, data, beat);
+        // Expect INIT again soon after a lane fault in the INIT_ACK beats
+        RX_UP: begin
+          if (relink_pending && cycle - relink_up_cycle > RELINK_CYCLES) begin
+            bench_fail($sformatf("port %0d: link stayed up after a lane fault in its INIT_ACK beats", port));
+            relink_pending = 0;
+            model.input_link_up(port);
+          end
+          receive_up(control, data, beat);
+        end
         default: ;
       endcase
+    endfunction
+
+    // Restart bring-up on INIT while the link is up
+    // The plane toggles the epoch each time the link goes down.
+    function void link_went_down(logic [67:0] beat);
+      link_downs++;
+      expect_empty = 0;
+      segment_left = 0;
+      rx_state = RX_INIT;
+      init_seq = int'(beat[7:4]);
+      if (beat[EPOCH_BIT] == init_epoch)
+        bench_fail($sformatf("port %0d: INIT epoch stayed %0d when the link went down", port, init_epoch));
+      init_epoch = beat[EPOCH_BIT];
+      model.egress_link_down(port, 1);
+      enter_init();
+      relink_ack_start = cycle;
     endfunction
 
     // Decode a beat while the link is up
@@ -569,12 +635,7 @@ package line_card_pkg;
         if (is_training(beat, KIND_INIT)) begin
           if (!training_ok(beat, KIND_INIT)) bench_fail($sformatf("port %0d: malformed INIT beat %h", port, beat));
           if (!drop_allowed) bench_fail($sformatf("port %0d: link went down", port));
-          link_downs++;
-          expect_empty = 0;
-          rx_state = RX_INIT;
-          init_seq = int'(beat[7:4]);
-          model.egress_link_down(port, 1);
-          enter_init();
+          link_went_down(beat);
           return;
         end
         if (control != 4'hF) begin
@@ -597,6 +658,7 @@ package line_card_pkg;
         if (measure) busy_beats++;
         model.tx_started[port]++;
         header_seen_cycle[data[25:23]] = cycle;
+        segments_from[data[25:23]]++;
         segment_header = data;
         segment_payload.delete();
         segment_left = segment_length;
@@ -609,13 +671,7 @@ package line_card_pkg;
       // Drop a segment cut by INIT
       if (is_training(beat, KIND_INIT) && training_ok(beat, KIND_INIT)) begin
         if (!drop_allowed) bench_fail($sformatf("port %0d: link went down inside a segment", port));
-        link_downs++;
-        expect_empty = 0;
-        segment_left = 0;
-        rx_state = RX_INIT;
-        init_seq = int'(beat[7:4]);
-        model.egress_link_down(port, 1);
-        enter_init();
+        link_went_down(beat);
         return;
       end
       if (measure) busy_beats++;

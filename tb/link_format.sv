@@ -17,6 +17,9 @@ package link_format_pkg;
   // which takes up to this many cycles to reach the line card. Any later one means the output took a lock while down.
   localparam int SYNC_LATE_CYCLES = 32;
 
+  // Place the link epoch in every INIT and INIT_ACK lane word
+  localparam int EPOCH_BIT = 8;
+
   // Count the cycles from the core reset release to the cycle from which the forwarded clocks rise in every cycle
   localparam int TX_CLOCK_START = 5;
 
@@ -27,6 +30,10 @@ package link_format_pkg;
   localparam int BRINGUP_MIN_CYCLES = 13;
   localparam int BRINGUP_CYCLES = 20;
   localparam int BRINGUP_CORRUPTED_CYCLES = 28;
+
+  // Bound the new INIT burst after a lane fault that took a link down just after it came up
+  // From the first beat after INIT that the line card receives to the next INIT.
+  localparam int RELINK_CYCLES = 40;
 
   // Bound the return of a descriptor credit on a quiet plane
   // From the segment's header at its egress line card to the credit at the sending line card.
@@ -89,10 +96,13 @@ package link_format_pkg;
   endfunction
 
   // Build training beats
-  function automatic logic [67:0] training_beat(logic [3:0] kind, int seq);
+  function automatic logic [67:0] training_beat(logic [3:0] kind, int seq, bit epoch);
     logic [67:0] beat;
     beat[67:64] = 4'hF;
-    for (int lane = 0; lane < 4; lane++) beat[16*lane +: 16] = {kind, 4'h0, 4'(seq), 2'b00, 2'(lane)};
+    for (int lane = 0; lane < 4; lane++) begin
+      beat[16*lane +: 16] = {kind, 4'h0, 4'(seq), 2'b00, 2'(lane)};
+      beat[16*lane + EPOCH_BIT] = epoch;
+    end
     return beat;
   endfunction
 

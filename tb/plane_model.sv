@@ -14,6 +14,7 @@ package plane_model_pkg;
     int abort_committed;
     bit timeout_ok;
     bit abort_seen;
+    bit abort_segment;
     bit may_vanish;
 
     function new(int source, int dest, int number);
@@ -26,6 +27,7 @@ package plane_model_pkg;
       abort_committed = 0;
       timeout_ok = 0;
       abort_seen = 0;
+      abort_segment = 0;
       may_vanish = 0;
     endfunction
   endclass
@@ -67,6 +69,7 @@ package plane_model_pkg;
     int egress_source[8];
     bit round_robin[8];
     int last_start[8];
+    int packet_starts[64];
 
     // Predict the counters
     int rx_commits[8];
@@ -94,6 +97,7 @@ package plane_model_pkg;
         held_words[index] = 0;
         held_descriptors[index] = 0;
         discards[index] = 0;
+        packet_starts[index] = 0;
       end
       for (int port = 0; port < 8; port++) begin
         input_up[port] = 0;
@@ -343,20 +347,31 @@ package plane_model_pkg;
       end
     endfunction
 
-    // Let a downed link drop the packet in progress
+    // Let a downed link drop the packets in progress
+    // The egress FIFO can hold the end of one packet and the start of the next, so the first two packets of each
+    // flow may go. Segments that an earlier loss already let go are passed over, because a link that comes up and
+    // goes down again within a few cycles may have started another packet in between.
     function void egress_link_down(int dest, bit was_up);
       stored_segment segment;
       bit closed;
+      int first;
+      int packets;
       egress_packet[dest] = null;
       if (was_up) disturbed[dest] = 1;
       for (int port = 0; port < 8; port++) begin
         int index;
         index = 8 * port + dest;
         while (flow[index].size() > 0 && flow[index][0].epoch != epoch) void'(flow[index].pop_front());
+        first = 0;
+        while (first < flow[index].size() && flow[index][first].may_vanish) first++;
         closed = 0;
-        for (int entry = 0; entry < flow[index].size(); entry++) begin
-          if (closed) break;
-          if (entry > 0 && flow[index][entry].start) break;
+        packets = 0;
+        for (int entry = first; entry < flow[index].size(); entry++) begin
+          if (entry > first && (closed || flow[index][entry].start)) begin
+            packets++;
+            if (packets == 2) break;
+            closed = 0;
+          end
           flow[index][entry].may_vanish = 1;
           if (flow[index][entry].last) closed = 1;
         end
@@ -405,6 +420,7 @@ package plane_model_pkg;
                                dest, record.number, record.source, record.delivered, record.committed));
         end
         record.abort_seen = 1;
+        record.abort_segment = 1;
         egress_packet[dest] = null;
         return;
       end
@@ -457,6 +473,7 @@ package plane_model_pkg;
           bench_fail($sformatf("egress %0d: packet from input %0d follows one from input %0d while every input was eligible",
                                dest, source, last_start[dest]));
         last_start[dest] = source;
+        packet_starts[index]++;
         if (egress_packet[dest] != null)
           bench_fail($sformatf("egress %0d: packet %0d from input %0d starts inside packet %0d from input %0d",
                                dest, record.number, source, egress_packet[dest].number, egress_packet[dest].source));

@@ -197,6 +197,9 @@ module xbar_tb;
   // Count the cycles that each output has been disabled or down
   int output_down_cycles[8] = '{default: 0};
 
+  // Delay a lane fault from the cycle in which a port's fm_link_up is seen high, or -1
+  int relink_delay[8] = '{default: -1};
+
   // Run the line cards each cycle
   always @(posedge core_clk) begin
     logic [67:0] beat;
@@ -252,6 +255,14 @@ module xbar_tb;
           cards[port].status(fm_link_up[port], fm_error[port]);
         end
       end
+
+      // Arm a lane fault in the INIT_ACK beats of a link that has just come up
+      for (int port = 0; port < 8; port++) begin
+        if (relink_delay[port] < 0 || fm_link_up[port] !== 1'b1) continue;
+        if (relink_delay[port] == 0) cards[port].ack_lane_fault = 1;
+        relink_delay[port]--;
+      end
+
       for (int port = 0; port < 8; port++) begin
         beat = cards[port].transmit();
         if (lane_stopped[4 * port]) continue;
@@ -520,6 +531,30 @@ module xbar_tb;
     for (int input_index = 0; input_index < 8; input_index++)
       if (value[4 * input_index + 3] && value[4 * input_index +: 3] == 3'(dest))
         bench_fail($sformatf("%s: output %0d holds the lock on input %0d (LOCK_STATE %h)", phase, dest, input_index, value));
+  endtask
+
+  // Read a counter through a snapshot
+  task automatic read_counter(int port, int index, output logic [31:0] value);
+    logic [7:0] status;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      u_ring.write(port, 3, 32'h0, status);
+      if (status != 8'h02) break;
+    end
+    expect_status($sformatf("SNAPSHOT of port %0d", port), status, 8'h01);
+    u_ring.read(port, index, value, status);
+    expect_status($sformatf("port %0d index %0d", port, index), status, 8'h01);
+  endtask
+
+  // Read LOCK_STATE through a snapshot
+  task automatic read_lock_state(output logic [31:0] value);
+    logic [7:0] status;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      u_ring.write(8, 3, 32'h0, status);
+      if (status != 8'h02) break;
+    end
+    expect_status("top SNAPSHOT", status, 8'h01);
+    u_ring.read(8, 9, value, status);
+    expect_status("LOCK_STATE", status, 8'h01);
   endtask
 
   // Pick lane phases and delays
@@ -1292,6 +1327,399 @@ module xbar_tb;
     check_registers("skew", 8'hFF, REG_ID | REG_RX_SEGMENTS | REG_STATUS | REG_LOCK_STATE);
   endtask
 
+  // Run quick re-links
+  // Ports 0 to 3 lose alignment, and each lane fault follows the next link up by 0 to 2 cycles, so that the plane
+  // takes the link down again while INIT_ACK beats of the old epoch are still on the way. The line cards queue one
+  // short segment for every output as the link goes down, and send those that have credits before the next INIT.
+  task automatic run_relink();
+    int waited;
+    int relinked;
+    int sent_between;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "relink");
+    for (int port = 4; port < 8; port++) begin
+      cards[port].set_traffic(8'hFF, -1, 1, 3, 2, 16);
+      cards[port].queue_target = 2;
+    end
+    wait_cycles(200);
+
+    for (int round = 0; round < 3; round++) begin
+      $display("%0d: relink: lane fault %0d cycles after link up on ports 0 to 3", cycle, round);
+      for (int port = 0; port < 4; port++) begin
+        cards[port].drop_allowed = 1;
+        cards[port].misaligned = 1;
+      end
+
+      // Queue the segments and arm the fault once each link is down
+      waited = 0;
+      while (waited < 200) begin
+        int down;
+        down = 0;
+        for (int port = 0; port < 4; port++) if (cards[port].rx_state == line_card::RX_INIT) down++;
+        if (down == 4) break;
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(4);
+      for (int port = 0; port < 4; port++) begin
+        if (cards[port].rx_state != line_card::RX_INIT)
+          bench_fail($sformatf("relink: a control beat out of alignment left link %0d up", port));
+        for (int dest = 0; dest < 8; dest++) void'(cards[port].add_packet(dest, '{2 + (dest + round) % 3}));
+        relink_delay[port] = round;
+      end
+
+      // Wait for the second bring-up
+      waited = 0;
+      while (waited < 400) begin
+        relinked = 0;
+        for (int port = 0; port < 4; port++)
+          if (cards[port].relink_faults == round + 1 && !cards[port].relink_pending && cards[port].link_ready()) relinked++;
+        if (relinked == 4) break;
+        wait_cycles(1);
+        waited++;
+      end
+      for (int port = 0; port < 4; port++) begin
+        relink_delay[port] = -1;
+        if (cards[port].relink_faults != round + 1)
+          bench_fail($sformatf("relink: the lane fault on port %0d missed the INIT_ACK beats", port));
+      end
+      wait_links(8'hFF, "relink: after the lane faults");
+      wait_cycles(100);
+    end
+
+    // Check that the case sent segments between the INIT bursts
+    sent_between = 0;
+    for (int port = 0; port < 4; port++) begin
+      sent_between += cards[port].relink_segments;
+      cards[port].drop_allowed = 0;
+    end
+    $display("%0d: relink: %0d segments sent between INIT bursts", cycle, sent_between);
+    if (sent_between == 0) bench_fail("relink: no segment was sent between the INIT bursts");
+    drain("relink", 8'hFF, 8'hFF);
+    check_registers("relink", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  // Wait for a line card to have no packet queued for an output
+  task automatic wait_voq_empty(int port, int dest, int limit, string phase);
+    int waited;
+    waited = 0;
+    while (cards[port].voq[dest].size() > 0 && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (cards[port].voq[dest].size() > 0)
+      bench_fail($sformatf("%s: line card %0d still holds packets for output %0d after %0d cycles", phase, port, dest, limit));
+  endtask
+
+  // Wait for a packet of a flow to start at its egress
+  task automatic wait_start(int port, int dest, int baseline, int limit, string phase);
+    int waited;
+    waited = 0;
+    while (model.packet_starts[8 * port + dest] == baseline && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (model.packet_starts[8 * port + dest] == baseline)
+      bench_fail($sformatf("%s: no packet of input %0d started at egress %0d in %0d cycles", phase, port, dest, limit));
+  endtask
+
+  // Run the lock cases
+  task automatic run_locks();
+    card_packet current_packet;
+    card_packet unused_packet;
+    card_packet waiting_packet;
+    card_packet blocker_packet;
+    card_packet single_packet;
+    card_packet stalled_packet;
+    card_packet synced_packet;
+    logic [31:0] locks;
+    int baseline;
+    int starts;
+    int received;
+    int waited;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "locks");
+    set_lock_timeout(4, 5000);
+    set_lock_timeout(7, 5000);
+
+    // Hold a lock unused on input 3 while output 4 waits inside a packet of input 2
+    $display("%0d: locks: unused lock of output 4 on input 3, then port 3 disabled", cycle);
+    baseline = cards[2].syncs_seen[4];
+    current_packet = cards[2].add_packet(4, '{20, 20, 20, 20, 20});
+    current_packet.hold_at = 2;
+    wait_sync(2, 4, baseline, 300, "locks: packet in progress");
+    baseline = cards[3].syncs_seen[4];
+    unused_packet = cards[3].add_packet(4, '{20, 20, 20, 20});
+    unused_packet.hold_at = 2;
+    wait_sync(3, 4, baseline, 300, "locks: unused lock");
+    read_lock_state(locks);
+    if (locks[11:8] !== 4'hC || locks[15:12] !== 4'hC)
+      bench_fail($sformatf("locks: LOCK_STATE is %h, expected output 4 to hold inputs 2 and 3", locks));
+
+    // Disable port 3, which must free the unused lock on it
+    cards[3].silent = 1;
+    foreach (cards[port]) cards[port].paused[3] = 1;
+    wait_cycles(20);
+    cards[3].drop_allowed = 1;
+    fm_enable[3] = 0;
+    model.input_link_down(3);
+    model.output_disabled(3, 1);
+    wait_cycles(40);
+    for (int read = 0; read < 2; read++) begin
+      read_lock_state(locks);
+      if (locks[15])
+        bench_fail($sformatf("locks: output %0d keeps its lock on disabled input 3 (LOCK_STATE %h)", locks[14:12], locks));
+      if (locks[11:8] !== 4'hC)
+        bench_fail($sformatf("locks: output 4 lost the lock of the packet in progress (LOCK_STATE %h)", locks));
+    end
+
+    // Lock a partly stored packet of input 5 once the packet of input 2 has ended
+    baseline = cards[5].syncs_seen[4];
+    waiting_packet = cards[5].add_packet(4, '{20, 20, 20, 20});
+    waiting_packet.hold_at = 2;
+    wait_sent(waiting_packet, 2, "locks: packet of input 5");
+    current_packet.hold_at = -1;
+    wait_sync(5, 4, baseline, 600, "locks: lock after the disabled input");
+    waiting_packet.hold_at = -1;
+    wait_voq_empty(5, 4, 600, "locks: packet of input 5");
+
+    // Enable port 3 again
+    fm_enable[3] = 1;
+    cards[3].silent = 0;
+    cards[3].bringup_start = cycle;
+    wait_links(8'hFF, "locks: port 3 enabled again");
+    wait_cycles(60);
+    model.output_disabled(3, 0);
+    foreach (cards[port]) cards[port].paused[3] = 0;
+    cards[3].drop_allowed = 0;
+    drain("unused lock", 8'hFF, 8'hFF);
+
+    // Build a backlog of input 1 at output 6 behind a packet of input 0, and send one packet from input 2
+    // Input 2 is next in turn after input 1, so output 6 must serve it after the packet of input 1 in progress.
+    $display("%0d: locks: backlog of input 1 and one packet of input 2 at output 6", cycle);
+    baseline = cards[0].syncs_seen[6];
+    blocker_packet = cards[0].add_packet(6, '{31, 31, 31, 31, 31, 31});
+    wait_sync(0, 6, baseline, 300, "locks: packet ahead of the backlog");
+    starts = model.packet_starts[8 * 1 + 6];
+    baseline = model.packet_starts[8 * 2 + 6];
+    for (int count = 0; count < 4; count++) void'(cards[1].add_packet(6, '{31, 31, 31}));
+    single_packet = cards[2].add_packet(6, '{31});
+    wait_start(2, 6, baseline, 1500, "locks: packet behind the backlog");
+    $display("%0d: locks: packets of input 1 started at egress 6 ahead of the packet of input 2: %0d", cycle,
+             model.packet_starts[8 * 1 + 6] - starts);
+    if (model.packet_starts[8 * 1 + 6] - starts > 1)
+      bench_fail($sformatf("locks: output 6 sent %0d packets of input 1 ahead of the packet of input 2, which was next in turn",
+                           model.packet_starts[8 * 1 + 6] - starts));
+    wait_voq_empty(1, 6, 1500, "locks: backlog");
+
+    // Synchronize input 6 to output 7 while output 7 waits inside a packet of input 5, then take link 7 down
+    // The crosspoint of input 6 fills, and line card 6 must go on sending to its other outputs.
+    $display("%0d: locks: synchronized packet of input 6 for output 7, then link 7 down", cycle);
+    cards[6].set_traffic(8'b0011_1111, -1, 1, 2, 2, 16);
+    cards[6].queue_target = 3;
+    foreach (cards[port]) if (port != 5 && port != 6) cards[port].paused[7] = 1;
+    baseline = cards[5].syncs_seen[7];
+    stalled_packet = cards[5].add_packet(7, '{20, 20, 20, 20});
+    stalled_packet.hold_at = 2;
+    wait_sync(5, 7, baseline, 300, "locks: packet in progress at output 7");
+    baseline = cards[6].syncs_seen[7];
+    synced_packet = cards[6].add_packet(7, '{31, 31, 31, 31, 31, 31, 31, 31});
+    wait_sync(6, 7, baseline, 600, "locks: synchronization of input 6");
+
+    // Lose alignment on port 7 and stop its lanes before its INIT_ACK beats leave
+    cards[7].drop_allowed = 1;
+    cards[7].misaligned = 1;
+    waited = 0;
+    while (cards[7].misaligned && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(4);
+    for (int lane = 28; lane < 32; lane++) lane_stopped[lane] = 1;
+    waited = 0;
+    while (cards[6].words_free(7) >= 31 && waited < 600) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (cards[6].words_free(7) >= 31) bench_fail("locks: crosspoint (6, 7) did not fill while link 7 was down");
+    if (!cards[6].sync_pending[7]) bench_fail("locks: line card 6 no longer holds the synchronization for output 7");
+    received = 0;
+    for (int dest = 0; dest < 6; dest++) received -= cards[dest].segments_from[6];
+    wait_cycles(300);
+    for (int dest = 0; dest < 6; dest++) received += cards[dest].segments_from[6];
+    $display("%0d: locks: %0d segments of input 6 reached outputs 0 to 5 with crosspoint (6, 7) full", cycle, received);
+    if (received < 10)
+      bench_fail($sformatf("locks: only %0d segments of input 6 reached its other outputs in 300 cycles with crosspoint (6, 7) full", received));
+
+    // Start the lanes of port 7 again
+    restart_lanes(7);
+    for (int lane = 28; lane < 32; lane++) lane_stopped[lane] = 0;
+    cards[7].bringup_start = cycle;
+    wait_links(8'hFF, "locks: port 7 lanes start");
+    stalled_packet.hold_at = -1;
+    foreach (cards[port]) cards[port].paused[7] = 0;
+    cards[7].drop_allowed = 0;
+    wait_voq_empty(6, 7, 1500, "locks: synchronized packet");
+    drain("locks", 8'hFF, 8'hFF);
+    check_registers("locks", 8'hFF, REG_LOCK_TIMEOUT | REG_RX_SEGMENTS | REG_ABORTS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  // Record how the swept packets ended, bit 1 for an abort segment and bit 0 for a bad last segment
+  bit [1:0] bypass_endings = 2'b00;
+
+  // Send a packet whose third segment has a bad CRC, a set number of cycles after the second
+  // The second segment is short and is the newest descriptor while the output reads the first, so the abort notice
+  // meets its pop at one of the delays. Before that the notice marks the short segment, and after it the output
+  // sends an abort segment.
+  task automatic bypass_trial(int source, int dest, int delay);
+    card_packet packet;
+    packet_record record;
+    int length;
+    int waited;
+
+    length = delay > 31 ? 31 : delay;
+    packet = cards[source].add_packet(dest, '{31, 2, length, 2});
+    packet.faults[2] = FAULT_CRC;
+    packet.hold_at = 2;
+    void'(cards[source].add_packet(dest, '{5}));
+    wait_sent(packet, 2, "abort_race");
+    record = model.open_packet[8 * source + dest];
+    waited = 0;
+    while (cards[source].beats.size() > 0 && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(delay - length);
+    packet.hold_at = -1;
+
+    // End the packet within a bound far below the lock timeout
+    waited = 0;
+    while ((record == null || !record.abort_seen) && waited < 200) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (record == null || !record.abort_seen) begin
+      bench_fail($sformatf("abort_race: egress %0d did not end packet %0d of input %0d within 200 cycles (delay %0d)",
+                           dest, packet.number, source, delay));
+    end else begin
+      bypass_endings[record.abort_segment] = 1'b1;
+      $display("%0d: abort_race: input %0d, bad CRC %0d cycles after the short segment, ended by %s", cycle, source, delay,
+               record.abort_segment ? "an abort segment" : "its last segment");
+    end
+    wait_voq_empty(source, dest, 300, "abort_race");
+  endtask
+
+  // Run the abort races, the aborts of ended packets and the enable of an output
+  task automatic run_abort_race();
+    card_packet timed_packet;
+    card_packet next_packet;
+    card_packet cut_packet;
+    card_packet split_packet;
+    packet_record record;
+    packet_record split_record;
+    logic [31:0] aborts_before;
+    logic [31:0] aborts_after;
+    int baseline;
+    int waited;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "abort_race");
+
+    // Sweep the abort notice across the pop of the newest descriptor
+    // The four flows have the same timing, and each takes a quarter of the delays.
+    $display("%0d: abort_race: bad CRC 12 to 51 cycles after a short segment", cycle);
+    for (int port = 4; port < 8; port++) set_partial_words(port, 8);
+    for (int round = 0; round < 10; round++) begin
+      fork
+        bypass_trial(0, 4, 12 + round);
+        bypass_trial(1, 5, 22 + round);
+        bypass_trial(2, 6, 32 + round);
+        bypass_trial(3, 7, 42 + round);
+      join
+    end
+    if (bypass_endings != 2'b11)
+      bench_fail("abort_race: the sweep never crossed the read of the short segment");
+    drain("abort sweep", 8'hFF, 8'hFF);
+
+    // Time out a packet of input 0 at output 5, then abort it at the input while output 5 sends a packet of input 1
+    $display("%0d: abort_race: lock timeout, then the abort of the timed-out packet", cycle);
+    set_lock_timeout(5, 64);
+    read_counter(5, 7, aborts_before);
+    baseline = cards[0].syncs_seen[5];
+    timed_packet = cards[0].add_packet(5, '{20, 20, 20, 20, 20});
+    timed_packet.hold_at = 2;
+    timed_packet.timeout_ok = 1;
+    wait_sync(0, 5, baseline, 300, "abort_race: timed-out packet");
+    record = model.open_packet[8 * 0 + 5];
+    baseline = model.packet_starts[8 * 1 + 5];
+    next_packet = cards[1].add_packet(5, '{20, 20, 20, 20});
+    next_packet.hold_at = 2;
+    waited = 0;
+    while ((record == null || !record.abort_seen) && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (record == null || !record.abort_seen) bench_fail("abort_race: the lock timeout did not end the packet of input 0");
+    wait_start(1, 5, baseline, 300, "abort_race: packet after the timeout");
+    timed_packet.faults[2] = FAULT_CRC;
+    timed_packet.hold_at = -1;
+    next_packet.hold_at = -1;
+    wait_voq_empty(0, 5, 600, "abort_race: timed-out packet");
+    wait_voq_empty(1, 5, 600, "abort_race: packet after the timeout");
+    wait_cycles(100);
+    read_counter(5, 7, aborts_after);
+    if (aborts_after != aborts_before + 1)
+      bench_fail($sformatf("abort_race: ABORTS of port 5 went from %0d to %0d across one lock timeout", aborts_before, aborts_after));
+
+    // Disable port 6 and send it a packet with a bad CRC in its second segment, and the start of another packet
+    $display("%0d: abort_race: port 6 disabled, an aborted packet and a packet cut by the enable", cycle);
+    cards[6].silent = 1;
+    foreach (cards[port]) if (port != 1 && port != 2) cards[port].paused[6] = 1;
+    wait_cycles(40);
+    cards[6].drop_allowed = 1;
+    fm_enable[6] = 0;
+    model.input_link_down(6);
+    model.output_disabled(6, 1);
+    wait_cycles(20);
+    read_counter(6, 7, aborts_before);
+    cut_packet = cards[1].add_packet(6, '{10, 10, 10, 10});
+    cut_packet.faults[1] = FAULT_CRC;
+    split_packet = cards[2].add_packet(6, '{10, 10, 10});
+    split_packet.hold_at = 1;
+    wait_sent(split_packet, 1, "abort_race: packet cut by the enable");
+    split_record = model.open_packet[8 * 2 + 6];
+    wait_voq_empty(1, 6, 300, "abort_race: aborted packet");
+    wait_cycles(40);
+
+    // Enable port 6, then send the rest of the cut packet and new packets
+    fm_enable[6] = 1;
+    cards[6].silent = 0;
+    cards[6].bringup_start = cycle;
+    wait_links(8'hFF, "abort_race: port 6 enabled again");
+    wait_cycles(60);
+    model.output_disabled(6, 0);
+    foreach (cards[port]) cards[port].paused[6] = 0;
+    cards[6].drop_allowed = 0;
+    split_packet.hold_at = -1;
+    void'(cards[1].add_packet(6, '{8, 8}));
+    void'(cards[2].add_packet(6, '{8, 8}));
+    void'(cards[3].add_packet(6, '{8}));
+    for (int port = 1; port < 4; port++) wait_voq_empty(port, 6, 600, "abort_race: packets after the enable");
+    wait_cycles(100);
+    if (split_record == null || split_record.delivered != 0)
+      bench_fail("abort_race: egress 6 sent segments of a packet whose start it freed while disabled");
+    read_counter(6, 7, aborts_after);
+    if (aborts_after != aborts_before)
+      bench_fail($sformatf("abort_race: ABORTS of port 6 went from %0d to %0d, though it ended no packet", aborts_before, aborts_after));
+    drain("abort_race", 8'hFF, 8'hFF);
+    check_registers("abort_race", 8'hFF, REG_PARTIAL_WORDS | REG_RX_SEGMENTS | REG_RX_DROPS | REG_ABORTS | REG_LOCK_STATE);
+  endtask
+
   initial begin
     crc_setup();
     void'($value$plusargs("test=%s", test_name));
@@ -1308,6 +1736,9 @@ module xbar_tb;
       "resets": run_resets();
       "skew": run_skew();
       "mixed": run_mixed();
+      "relink": run_relink();
+      "locks": run_locks();
+      "abort_race": run_abort_race();
       default: bench_fail($sformatf("no run named %s", test_name));
     endcase
     if (failures == 0) $display("BENCH PASS");

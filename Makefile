@@ -18,7 +18,7 @@ help:
 	@echo "make bench       the testbench on the RTL, through sign-off's design and bench checks"
 	@echo "make place       both levels through placement"
 	@echo "make model       the protocol models (not in CI)"
-	@echo "make signoff     every level from RTL to GDS, then the full sign-off"
+	@echo "make signoff     every level from RTL to GDS, then the full sign-off and the project's own checks"
 
 # Continuous integration, each step counted
 ci:
@@ -36,3 +36,24 @@ early: place-port
 
 model:
 	$(MAKE) -C model
+
+# Full sign-off of each level, one run at a time, the partition first since the top's levels check
+# reads its run
+signoff-port: layout-port
+	$(SIGNOFF) run signoff/port.toml
+
+signoff-xbar: layout-xbar
+	$(SIGNOFF) run signoff/xbar.toml
+
+# Every level from RTL to GDS, sign-off, and the checks that sign-off leaves to the project
+# Each command runs even when an earlier one failed, and the target fails if any did.
+signoff:
+	@failed=0; \
+	for target in signoff-port signoff-xbar scan-shift-port scan-shift-xbar test-scan-shift reset-x test-reset-x \
+		"flat-timing TIMING_LEVEL=port" "clock-report TIMING_LEVEL=port" "lane-table TIMING_LEVEL=port" \
+		"layout-figures TIMING_LEVEL=port" flat-timing clock-report lane-table layout-figures test-timing-checks; do \
+		echo "signoff: make $$target"; \
+		$(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: make $$target failed"; }; \
+	done; \
+	echo "signoff: $$failed targets failed"; [ $$failed -eq 0 ]
+

@@ -37,8 +37,3 @@ set_input_delay {*}$test_outside -max 4000 $shift_inputs
 set_input_delay {*}$test_outside -min 0 $shift_inputs
 set_output_delay {*}$test_outside -max 4000 [all_outputs]
 set_output_delay {*}$test_outside -min 0 [all_outputs]
-
-# Transmit lanes
-# The tester does not sample the transmit lanes while the chains shift, so their hold is relaxed by
-# 100 ps in this mode. Hold cells on the lanes would break the functional window.
-set_output_delay {*}$test_outside -min -100 [get_ports {tx_data[*] tx_ctl[*] tx_clk[*]}]

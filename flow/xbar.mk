@@ -21,6 +21,9 @@ XBAR_PDN_KEY := $(call xbar_key,$(XBAR_FLOORPLAN_KEY),flow/xbar/pdn.tcl)
 XBAR_SCAN_KEY := $(call xbar_key,$(XBAR_PDN_KEY),flow/xbar/scan.tcl)
 XBAR_PLACE_KEY := $(call xbar_key,$(XBAR_SCAN_KEY),flow/xbar/place.tcl)
 XBAR_PICTURE_KEY := $(call xbar_key,$(XBAR_PLACE_KEY),scripts/picture.tcl)
+XBAR_CTS_KEY := $(call xbar_key,$(XBAR_PLACE_KEY),flow/xbar/cts.tcl)
+XBAR_ROUTE_KEY := $(call xbar_key,$(XBAR_CTS_KEY),flow/xbar/route.tcl)
+XBAR_GDS_KEY := $(call xbar_key,$(XBAR_ROUTE_KEY) $(PORT_GDS_KEY),flow/port/gds.py scripts/picture.tcl)
 
 # Run one stage into its log, and show the log's end if it fails
 # $(call xbar_stage,NAME,COMMAND)
@@ -33,13 +36,19 @@ define xbar_stage
 	@echo "xbar: $(1) done"
 endef
 
-.PHONY: synth-xbar floorplan-xbar pdn-xbar scan-xbar place-xbar picture-xbar picture-port picture place
+.PHONY: synth-xbar floorplan-xbar pdn-xbar scan-xbar place-xbar cts-xbar route-xbar gds-xbar layout-xbar layout \
+	picture-xbar picture-port picture place
 
 synth-xbar: $(XBAR_STAMP)/synth.$(XBAR_SYNTH_KEY)
 floorplan-xbar: $(XBAR_STAMP)/floorplan.$(XBAR_FLOORPLAN_KEY)
 pdn-xbar: $(XBAR_STAMP)/pdn.$(XBAR_PDN_KEY)
 scan-xbar: $(XBAR_STAMP)/scan.$(XBAR_SCAN_KEY)
 place-xbar: $(XBAR_STAMP)/place.$(XBAR_PLACE_KEY)
+cts-xbar: $(XBAR_STAMP)/cts.$(XBAR_CTS_KEY)
+route-xbar: $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY)
+gds-xbar: $(XBAR_STAMP)/gds.$(XBAR_GDS_KEY)
+layout-xbar: gds-xbar
+layout: layout-port layout-xbar
 picture-xbar: $(XBAR_STAMP)/picture.$(XBAR_PICTURE_KEY)
 place: place-xbar
 picture: picture-xbar picture-port
@@ -62,6 +71,25 @@ $(XBAR_STAMP)/scan.$(XBAR_SCAN_KEY): | $(XBAR_STAMP)/pdn.$(XBAR_PDN_KEY)
 $(XBAR_STAMP)/place.$(XBAR_PLACE_KEY): | $(XBAR_STAMP)/scan.$(XBAR_SCAN_KEY)
 	$(call xbar_stage,place,PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/place.tcl)
 	@grep -E '^(scan:|place:|Design area|worst slack|tns)' $(XBAR_LOG)/place.log
+
+# Build the trunks, delay lines and the top's own trees, and repair timing against them
+$(XBAR_STAMP)/cts.$(XBAR_CTS_KEY): | $(XBAR_STAMP)/place.$(XBAR_PLACE_KEY)
+	$(call xbar_stage,cts,PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/cts.tcl)
+	@grep -E '^(cts:|Design area|tns)' $(XBAR_LOG)/cts.log
+
+# Route, then time the routed top at each corner in a session of its own
+$(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY): | $(XBAR_STAMP)/cts.$(XBAR_CTS_KEY)
+	$(call xbar_stage,route,PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/route.tcl \
+		&& REPORT_CORNER=slow PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/route.tcl \
+		&& REPORT_CORNER=fast PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/route.tcl)
+	@grep -E '^(route:|Design area|tns|Total +[0-9])' $(XBAR_LOG)/route.log
+
+# Stream the routed top into GDS with the partition's GDS, the crosspoint macros left as black boxes, and draw it
+$(XBAR_STAMP)/gds.$(XBAR_GDS_KEY): | $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY) gds-port
+	$(call xbar_stage,gds,$(GDS_CMD) flow/port/gds.py -rd def_file=$(XBAR_DIR)/final.def -rd gds_file=$(XBAR_DIR)/final.gds \
+		-rd top=fragaria_xbar -rd blocks=$(PORT_DIR)/final.gds -rd black_boxes=fakeregfile_128x64 \
+		&& PICTURE_DEF=$(XBAR_DIR)/final.def PICTURE_PNG=$(XBAR_DIR)/final.png PICTURE_LEFS=$(PORT_VIEWS)/xbar_port.lef $(PICTURE))
+	@grep -E '^(gds|picture):' $(XBAR_LOG)/gds.log
 
 # Draw the placed top and the placed partition from their DEFs
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -exit scripts/picture.tcl

@@ -38,13 +38,17 @@ verdict() {
 }
 
 step lock signoff lock
-step bench-xbar verdict signoff/xbar.toml --only lock,design,bench,mutants
-step bench-port verdict signoff/port.toml --only lock,design,bench
+step bench-xbar verdict signoff/xbar.toml --only lock,design,bench,coverage,mutants
+step bench-port verdict signoff/port.toml --only lock,design,bench,coverage
+step reset-x make reset-x
+step reset-x-bad-input make test-reset-x
 step place-port make place-port
 step equiv-port make equiv-port
 step early-port verdict signoff/port.toml --early build/port/place.def
 step synth-xbar make synth-xbar
 step early-xbar verdict signoff/xbar.toml --early build/xbar/synth/fragaria_xbar.v
+step scan-shift-port make scan-shift-port
+step scan-shift-bad-input make test-scan-shift
 step floorplan-port make check-floorplan-port
 step floorplan-bad-input make test-check-floorplan
 

@@ -228,13 +228,13 @@ unset_case_analysis [get_ports {test_clk test_mode}]
 unset_input_delay -clock core_clk [get_ports test_clk]
 create_clock -name test_clk -period 10000 [get_ports test_clk]
 set_propagated_clock [get_clocks test_clk]
-proc test_arrival {clock} {
+proc test_arrival {clock scene} {
     set pins [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins]
     set step [expr {max(1, [llength $pins] / 200)}]
     set arrivals {}
     for {set index 0} {$index < [llength $pins]} {incr index $step} {
         set pin [lindex $pins $index]
-        with_output_to_variable text [list report_arrival -scene slow -digits 2 $pin]
+        with_output_to_variable text [list report_arrival -scene $scene -digits 2 $pin]
         if {[regexp {\(test_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
             lappend arrivals $late
         }
@@ -245,7 +245,15 @@ proc test_arrival {clock} {
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 set test_buffer BUFx2_ASAP7_75t_R
-set target [test_arrival core_clk]
+set targets [dict create slow [test_arrival core_clk slow] fast [test_arrival core_clk fast]]
+
+# Take the larger gap of the two corners, because the lane domains' short trees scale less with the
+# corner than the core tree. Balanced at the slow corner alone, 52 transmit lane outputs missed hold in
+# shift at the fast corner by up to 5 ps.
+proc test_gap {clock} {
+    global targets
+    tcl::mathfunc::max {*}[lmap scene {slow fast} { expr {[dict get $targets $scene] - [test_arrival $clock $scene]} }]
+}
 foreach {port clock} {ring_clk ring_clk rx_clk[0] rx_clk_0 rx_clk[1] rx_clk_1 rx_clk[2] rx_clk_2 rx_clk[3] rx_clk_3
         core_clk_tx[0] core_clk_tx_0 core_clk_tx[1] core_clk_tx_1 core_clk_tx[2] core_clk_tx_2 core_clk_tx[3] core_clk_tx_3} {
     set mux [dict get $muxes $port]
@@ -261,7 +269,7 @@ foreach {port clock} {ring_clk ring_clk rx_clk[0] rx_clk_0 rx_clk[1] rx_clk_1 rx
     # multiplexer only in part, and a longer line there would only make the shift hold repair pad the
     # lane inputs
     set added 0
-    set gap [expr {$target - [test_arrival $clock]}]
+    set gap [test_gap $clock]
     while {$gap > 10 && $added < 12} {
         set buffer [insert_buffer -buffer_cell $test_buffer -load_pins $loads -location [list $x $y] \
             -buffer_name test_clock -net_name test_clock]
@@ -269,7 +277,7 @@ foreach {port clock} {ring_clk ring_clk rx_clk[0] rx_clk_0 rx_clk[1] rx_clk_1 rx
         incr added
         estimate_parasitics -placement
         set last $gap
-        set gap [expr {$target - [test_arrival $clock]}]
+        set gap [test_gap $clock]
         if {$last - $gap < 3.0} {
             break
         }

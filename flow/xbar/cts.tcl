@@ -1,0 +1,328 @@
+# Top clock trees
+
+source flow/common.tcl
+
+set port_views $::env(PORT_VIEWS)
+read_liberty -corner slow $port_views/xbar_port_slow.lib
+read_liberty -corner fast $port_views/xbar_port_fast.lib
+read_db build/xbar/place.odb
+read_sdc constraints/xbar.func.sdc
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -signal -layers {M6 M7}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+file mkdir build/xbar/reports
+
+# Read the partition's own core clock insertion at each corner, which the branches to the transmit
+# lane pins, the macros and the top's flops add to the partitions' core_clk pins
+set insertion [dict create]
+foreach corner {slow fast} {
+    set file [open $port_views/xbar_port_$corner.insertion]
+    dict set insertion $corner [string trim [read $file]]
+    close $file
+    puts [format "cts: partition insertion %.1f ps at %s" [dict get $insertion $corner] $corner]
+}
+
+# Find the partitions and the centre of each column
+set partitions [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "xbar_port" && [regexp {^u_port(\d)$} [$inst getName] -> port]} {
+        dict set partitions $port $inst
+    }
+}
+if {[dict size $partitions] != 8} {
+    error "cts: found [dict size $partitions] partitions, not 8"
+}
+set columns {}
+for {set column 0} {$column < 4} {incr column} {
+    set box [[dict get $partitions $column] getBBox]
+    lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+set centre [expr {([lindex $columns 0] + [lindex $columns 3]) / 2.0}]
+set halves [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2.0}] [expr {([lindex $columns 2] + [lindex $columns 3]) / 2.0}]]
+
+# Find the net behind a clock port's buffer
+proc port_net {port} {
+    global block
+    set net [[$block findBTerm $port] getNet]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        set buffer [[lindex $iterms 0] getInst]
+        return [[$buffer findITerm Y] getNet]
+    }
+    error "cts: $port has no port buffer"
+}
+
+# Find the top's clock multiplexer of a functional clock port: the one cell that takes both that
+# clock and test_clk
+proc mux_cell {port} {
+    set test_cells [lmap iterm [[port_net test_clk] getITerms] { $iterm getInst }]
+    set cells {}
+    foreach iterm [[port_net $port] getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && $inst in $test_cells && $inst ni $cells} {
+            lappend cells $inst
+        }
+    }
+    if {[llength $cells] != 1} {
+        error "cts: $port reaches [llength $cells] multiplexers beside test_clk, not one"
+    }
+    puts "cts: $port multiplexer [[lindex $cells 0] getName] ([[[lindex $cells 0] getMaster] getName])"
+    return [lindex $cells 0]
+}
+set core_mux [mux_cell core_clk]
+set ring_mux [mux_cell ring_clk]
+
+# Take the pins of a net that an instance holds
+proc inst_pins {net inst} {
+    lmap iterm [$net getITerms] {
+        expr {[$iterm getInst] eq $inst && [$iterm isInputSignal] ? [sta::db_to_sta_pin $iterm] : [continue]}
+    }
+}
+
+# Drive pins from a new buffer at a place
+set trunk_buffer BUFx16f_ASAP7_75t_SL
+set delay_buffer BUFx4_ASAP7_75t_R
+unset_dont_use [list $trunk_buffer $delay_buffer]
+set trunk_insts {}
+proc drive {pins x y name {cell ""}} {
+    global block trunk_buffer trunk_insts
+    if {$cell eq ""} {
+        set cell $trunk_buffer
+    }
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name $name]]]
+    lappend trunk_insts $buffer
+    return [get_pins [$buffer getName]/A]
+}
+
+# Build an H-tree from the west pin along the spine to the column centres
+# Each column node drives the loads of its north and south partition, and the centre node drives its
+# own loads as well. Every path to a column node runs the same length, so the partitions' pins see
+# one insertion.
+proc build_trunk {prefix column_loads centre_loads} {
+    global columns halves centre middle
+    set column_inputs {}
+    for {set column 0} {$column < 4} {incr column} {
+        lappend column_inputs [drive [dict get $column_loads $column] [lindex $columns $column] $middle ${prefix}_column_$column]
+    }
+    set half_inputs {}
+    foreach half {0 1} {
+        lappend half_inputs [drive [lrange $column_inputs [expr {2 * $half}] [expr {2 * $half + 1}]] [lindex $halves $half] $middle ${prefix}_half_$half]
+    }
+    set input [drive [concat $half_inputs $centre_loads] $centre $middle ${prefix}_centre]
+    set input [drive $input [expr {$centre * 2.0 / 3.0}] $middle ${prefix}_spine]
+    drive $input [expr {$centre / 3.0}] $middle ${prefix}_spine
+}
+
+# Time one pin's latest rising arrival at a corner
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "cts: no rising arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Give each clock port a strong buffer, since it drives the first spine segment
+foreach port {core_clk ring_clk test_clk} {
+    [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst] swapMaster [$db findMaster $trunk_buffer]
+}
+
+# Core clock
+# Each partition's transmit lane pins hang on a delay line of their own behind the column node, which
+# brings them to the partition's core_clk pin plus its insertion. The macros and the top's flops hang
+# on a delay line behind the core clock multiplexer, which shift mode passes as well.
+set core_net [port_net core_clk]
+set column_loads [dict create]
+set transmit_heads [dict create]
+dict for {port inst} $partitions {
+    set column [expr {$port % 4}]
+    set side [expr {$port < 4 ? 1 : -1}]
+    set y [expr {$middle + $side * 3.0}]
+    set transmit_pins [lmap lane {0 1 2 3} { get_pins "u_port$port/core_clk_tx\[$lane\]" }]
+    set head [drive $transmit_pins [lindex $columns $column] $y transmit_clock_$port]
+    dict set transmit_heads $port $head
+    dict lappend column_loads $column {*}[inst_pins $core_net $inst] $head
+}
+$core_mux setLocation [expr {round($centre * $dbu)}] [expr {round(($middle - 1.0) * $dbu)}]
+build_trunk core_trunk $column_loads [inst_pins $core_net $core_mux]
+puts "cts: core trunk of [llength $trunk_insts] buffers"
+
+# Ring clock and tester clock, on H-trees of their own to the partitions and the multiplexers
+foreach {port prefix} {ring_clk ring_trunk test_clk test_trunk} {
+    set net [port_net $port]
+    set column_loads [dict create]
+    dict for {number inst} $partitions {
+        dict lappend column_loads [expr {$number % 4}] {*}[inst_pins $net $inst]
+    }
+    set centre_loads [concat [inst_pins $net $core_mux] [inst_pins $net $ring_mux]]
+    build_trunk $prefix $column_loads $centre_loads
+}
+$ring_mux setLocation [expr {round($centre * $dbu)}] [expr {round(($middle + 1.0) * $dbu)}]
+detailed_placement
+
+# Find the nets of the top's own trees below each multiplexer, through its clock gates
+proc tree_nets {net} {
+    set nets [list [$net getName]]
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isInputSignal] || ![string match ICG* [$master getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        lappend nets {*}[tree_nets [[[$iterm getInst] findITerm GCLK] getNet]]
+    }
+    return $nets
+}
+set core_root [[$core_mux findITerm Y] getNet]
+set ring_root [[$ring_mux findITerm Y] getNet]
+
+# Delay the core multiplexer's output by the partitions' insertion, less the tree below it
+# One buffer stands in until the tree is built and measured, and the line grows from there.
+set mux_x [expr {$centre}]
+for {set stage 0} {$stage < 1} {incr stage} {
+    set net [[$core_mux findITerm Y] getNet]
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $delay_buffer -net [get_nets [$net getName]] \
+        -location [list $mux_x [expr {$middle - 2.0}]] -buffer_name core_delay -net_name core_delay]]]
+    lappend trunk_insts $buffer
+}
+set core_leaf [[[lindex $trunk_insts end] findITerm Y] getNet]
+while {[llength [set leaves [lmap iterm [$core_leaf getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]] == 1 \
+        && [string match core_delay* [[[lindex $leaves 0] getInst] getName]]} {
+    set core_leaf [[[[lindex $leaves 0] getInst] findITerm Y] getNet]
+}
+set core_nets [tree_nets $core_leaf]
+set ring_nets [tree_nets $ring_root]
+puts "cts: [llength $core_nets] core nets and [llength $ring_nets] ring nets below the multiplexers"
+
+# Build the top's own trees below the multiplexers, of SLVT buffers
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+unset_dont_use $clock_buffers
+clock_tree_synthesis -max_skew 20 -buf_list $clock_buffers -clk_nets [concat $core_nets $ring_nets]
+report_cts -out_file build/xbar/reports/cts_trees.txt
+detailed_placement
+
+# Time against the tree
+set ::clock_tree_built 1
+read_sdc constraints/xbar.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Measure the partitions' core_clk pins, the transmit lane pins, and the macros and top flops
+proc core_pin_arrival {port corner} {
+    arrival [get_pins u_port$port/core_clk] $corner
+}
+proc transmit_arrival {port corner} {
+    mean [lmap lane {0 1 2 3} { arrival [get_pins "u_port$port/core_clk_tx\[$lane\]"] $corner }]
+}
+set macro_sinks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *] -filter "name == wclk || name == rclk"]
+if {[llength $macro_sinks] != 128} {
+    error "cts: [llength $macro_sinks] macro clock pins, not 128"
+}
+set top_sinks [lmap pin $macro_sinks { get_full_name $pin }]
+foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match u_port* $name] && $name ni $top_sinks} {
+        lappend top_sinks $name
+    }
+}
+puts "cts: [llength $top_sinks] macro and flop clock pins of the top on core_clk"
+proc top_arrival {corner} {
+    global top_sinks
+    mean [lmap name $top_sinks { arrival [get_pins $name] $corner }]
+}
+proc partition_arrival {corner} {
+    mean [lmap port {0 1 2 3 4 5 6 7} { core_pin_arrival $port $corner }]
+}
+
+# Take the place of a pin's cell, in microns
+proc pin_location {pin} {
+    global block dbu
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    lmap value [$inst getLocation] { expr {double($value) / $dbu} }
+}
+
+# Lengthen each transmit lane delay line until its pins trail the core_clk pin by the insertion
+set target [dict get $insertion slow]
+dict for {port head} $transmit_heads {
+    set added 0
+    while {[set gap [expr {$target - ([transmit_arrival $port slow] - [core_pin_arrival $port slow])}]] > 8.0} {
+        if {[incr added] > 24} {
+            error "cts: the transmit lane pins of u_port$port still trail by [format %.1f $gap] ps too little"
+        }
+        set head [drive $head {*}[pin_location $head] transmit_delay_$port $delay_buffer]
+        estimate_parasitics -placement
+    }
+    puts [format "cts: u_port%d transmit lane pins on %d delay buffers, %.1f ps short of the insertion" $port $added $gap]
+}
+
+# Lengthen the core multiplexer's delay line until the macros and top flops meet the
+# partitions' total
+set added 0
+while {[set gap [expr {[partition_arrival slow] + $target - [top_arrival slow]}]] > 8.0} {
+    if {[incr added] > 24} {
+        error "cts: the macros and top flops are still [format %.1f $gap] ps early"
+    }
+    set net [[$core_mux findITerm Y] getNet]
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $delay_buffer -net [get_nets [$net getName]] \
+        -location [list $mux_x [expr {$middle - 2.0}]] -buffer_name core_delay -net_name core_delay]]]
+    lappend trunk_insts $buffer
+    estimate_parasitics -placement
+}
+puts [format "cts: macros and top flops on %d more delay buffers, %.1f ps from the partitions' total" $added $gap]
+detailed_placement
+estimate_parasitics -placement
+
+# Report the balance at both corners
+foreach corner {slow fast} {
+    set partition [partition_arrival $corner]
+    set top [top_arrival $corner]
+    puts [format "cts: %s core_clk pins %.1f ps, macros and top flops %.1f ps, difference %.1f ps against %.1f" \
+        $corner $partition $top [expr {$top - $partition}] [dict get $insertion $corner]]
+    foreach port [dict keys $partitions] {
+        set offset [expr {[transmit_arrival $port $corner] - [core_pin_arrival $port $corner]}]
+        puts [format "cts: %s u_port%d core_clk pin %.1f ps, transmit pins %.1f ps later (insertion %.1f, bounds 60)" \
+            $corner $port [core_pin_arrival $port $corner] $offset [dict get $insertion $corner]]
+    }
+}
+
+# Keep the trunks, the delay lines, the multiplexers and their nets out of repair
+# A repair that buffers a trunk net undoes the balance between the partitions.
+foreach inst [concat $trunk_insts [list $core_mux $ring_mux]] {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            [$iterm getNet] setDoNotTouch 1
+        }
+    }
+}
+set transmit_ports [get_ports {tx_data* tx_ctl*}]
+set_false_path -to $transmit_ports
+
+# Repair setup at the slow corner and hold at the fast one, with scan_en free as in the partition
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -to $transmit_ports
+
+# Report slack at both corners and the worst paths
+detailed_placement
+estimate_parasitics -placement
+report_design_area
+foreach corner {slow fast} {
+    puts [format "cts: %s setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+}
+report_tns -max -digits 1
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock -digits 1 > build/xbar/reports/cts_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock -digits 1 > build/xbar/reports/cts_hold.txt
+report_checks -path_delay min_max -group_path_count 200 -slack_max 0 -format end -digits 1 > build/xbar/reports/cts_ends.txt
+
+write_db build/xbar/cts.odb

@@ -1,0 +1,182 @@
+# Top routing
+
+# A session with REPORT_CORNER set only times the routed top at that corner, from extracted
+# parasitics, because reports taken with several corners loaded mix their delays.
+if {[info exists ::env(REPORT_CORNER)]} {
+    set flow_corners [list $::env(REPORT_CORNER)]
+}
+source flow/common.tcl
+
+set port_views $::env(PORT_VIEWS)
+foreach corner $flow_corners {
+    read_liberty -corner $corner $port_views/xbar_port_$corner.lib
+}
+
+if {[info exists ::env(REPORT_CORNER)]} {
+    set corner $::env(REPORT_CORNER)
+    read_db build/xbar/route.odb
+    set ::clock_tree_built 1
+
+    # Extract the routed wires, then read the constraints against the tree as extracted
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+    read_sdc constraints/xbar.func.sdc
+    set_propagated_clock [all_clocks]
+
+    # Report slack, the transmit windows and the worst paths at this corner
+    puts [format "route: %s setup %.1f ps, hold %.1f ps" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+    report_checks -path_delay min_max -to [get_ports {tx_data[*] tx_ctl[*]}] -group_path_count 1 -format end -digits 1
+    report_checks -path_delay max -group_path_count 10 -format full_clock -digits 1 > build/xbar/reports/route_${corner}_setup.txt
+    report_checks -path_delay min -group_path_count 10 -format full_clock -digits 1 > build/xbar/reports/route_${corner}_hold.txt
+    report_checks -path_delay min_max -group_path_count 1000 -slack_max 0 -format end -digits 1 > build/xbar/reports/route_${corner}_ends.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > build/xbar/reports/route_${corner}_electrical.txt
+    exit
+}
+
+read_db build/xbar/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/xbar.func.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal M2-M7 -clock M2-M7
+set_wire_rc -signal -layers {M6 M7}
+
+set block [ord::get_db_block]
+
+# Route globally
+global_route -verbose -congestion_report_file build/xbar/reports/congestion.rpt
+
+# Repair timing on the global routes, with scan_en free as after the tree
+# Slew and load were repaired at placement on M6 and M7 estimates. A second repair_design here
+# rebuffered 16,590 nets against the global routes' detours, added 26,645 buffers and left the
+# spine too crowded to route, so it is left out. The transmit lanes stay out of timing repair,
+# because their windows are set by the partitions and the top's tree, and a buffer on a lane output
+# would break them.
+estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
+set transmit_ports [get_ports {tx_data* tx_ctl*}]
+set_false_path -to $transmit_ports
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+unset_path_exceptions -to $transmit_ports
+set_case_analysis 0 [get_ports scan_en]
+
+# Time shift on the shift constraints from here on
+set_mode shift
+read_sdc constraints/xbar.shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# Time one pin's latest rising arrival at a corner
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
+    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "route: no rising arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+# Delay test_clk into the core multiplexer until the top's macros and flops take it no earlier than
+# the partitions' registers at the fast corner
+# Each partition balances test_clk inside to its core tree, and its views record that insertion. The
+# shift port budgets count from the top's registers, so where these take test_clk ahead of the
+# partitions, every lane input of a partition needs hold cells against them, 1,585 nets' worth in
+# one trial. The line is sized on the global routes, because the estimates from placement put the
+# long trunk wires to the partitions' pins up to 100 ps off.
+set file [open $port_views/xbar_port_fast.test_insertion]
+set test_insertion [string trim [read $file]]
+close $file
+set test_pins [lmap port {0 1 2 3 4 5 6 7} { get_pins u_port$port/test_clk }]
+set top_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match u_port* [get_full_name $pin]]} {
+        lappend top_sinks $pin
+    }
+}
+set mux [$block findInst u_core_clock_mux.u_select_gate]
+set head [$mux findITerm A2]
+set delay_buffer BUFx4_ASAP7_75t_R
+set added 0
+while {[set gap [expr {[mean [lmap pin $test_pins { arrival $pin fast }]] + $test_insertion \
+        - [mean [lmap pin $top_sinks { arrival $pin fast }]]}]] > 5.0} {
+    if {[incr added] > 24} {
+        error "route: the top's registers still take test_clk [format %.1f $gap] ps early"
+    }
+    set net [$head getNet]
+    set cell [$head getInst]
+    $net setDoNotTouch 0
+    $cell setDoNotTouch 0
+    lassign [$mux getLocation] x y
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $delay_buffer -load_pins [sta::db_to_sta_pin $head] \
+        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+        -buffer_name test_delay -net_name test_delay]]]
+    $net setDoNotTouch 1
+    $cell setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    set head [$buffer findITerm A]
+    estimate_parasitics -global_routing
+}
+puts [format "route: test_clk into the core multiplexer on %d delay buffers, %.1f ps from the partitions at the fast corner" \
+    $added $gap]
+
+# Repair hold in shift, and keep the new cells
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 5
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+detailed_placement
+global_route -end_incremental
+
+# Fill every gap in the rows before detailed routing, so that the router sees the fill
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
+    FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+# Check antennas on the global routes, and repair any with metal bridges, since the kit has no diode
+set antennas [check_antennas -report_file build/xbar/reports/antenna_global.txt]
+puts "route: $antennas antenna violations on the global routes"
+if {$antennas > 0} {
+    repair_antennas -jumper_only
+}
+
+# Route in detail on M2 to M7
+detailed_route -output_drc build/xbar/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set report [open build/xbar/reports/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "route: $violations router violations"
+set antennas [check_antennas -report_file build/xbar/reports/antenna_detail.txt]
+puts "route: $antennas antenna violations after detailed routing"
+
+# Write the database, the DEF and the netlist before any extraction, which drops the router's patches
+write_db build/xbar/route.odb
+write_def build/xbar/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} build/xbar/final.v
+
+# Report cells and utilization
+report_design_area
+set counts {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    regexp {_ASAP7_75t_(\w+)$} [$master getName] -> vt
+    dict incr counts $vt
+}
+set total [tcl::mathop::+ {*}[dict values $counts]]
+dict for {vt count} $counts {
+    puts [format "route: %d cells of Vt %s, %.1f %%" $count $vt [expr {100.0 * $count / $total}]]
+}

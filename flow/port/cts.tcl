@@ -248,11 +248,15 @@ set test_buffer BUFx2_ASAP7_75t_R
 set targets [dict create slow [test_arrival core_clk slow] fast [test_arrival core_clk fast]]
 
 # Take the larger gap of the two corners, because the lane domains' short trees scale less with the
-# corner than the core tree. Balanced at the slow corner alone, 52 transmit lane outputs missed hold in
-# shift at the fast corner by up to 5 ps.
+# corner than the core tree. The transmit lanes aim 25 ps later than the core at the fast corner,
+# because their outputs are timed in shift against a core register, and a lane that took test_clk
+# 41 ps ahead of it missed hold there by 6 ps.
 proc test_gap {clock} {
     global targets
-    tcl::mathfunc::max {*}[lmap scene {slow fast} { expr {[dict get $targets $scene] - [test_arrival $clock $scene]} }]
+    set late [expr {[string match core_clk_tx* $clock] ? 25.0 : 0.0}]
+    set slow [expr {[dict get $targets slow] - [test_arrival $clock slow]}]
+    set fast [expr {[dict get $targets fast] + $late - [test_arrival $clock fast]}]
+    tcl::mathfunc::max $slow $fast
 }
 foreach {port clock} {ring_clk ring_clk rx_clk[0] rx_clk_0 rx_clk[1] rx_clk_1 rx_clk[2] rx_clk_2 rx_clk[3] rx_clk_3
         core_clk_tx[0] core_clk_tx_0 core_clk_tx[1] core_clk_tx_1 core_clk_tx[2] core_clk_tx_2 core_clk_tx[3] core_clk_tx_3} {

@@ -155,6 +155,36 @@ if {"clocks" in $reports} {
             $lane $spread $first $last $spread_limit]
     }
     dict set summary capture_spread_max_ps [format %.1f $widest]
+
+    # Judge each transmit lane pin against its source latency bounds
+    # The partition is closed with core_clk_tx[l] arriving later than its core_clk pin by its own mean
+    # insertion, within 60 ps either way, so the top's tree must deliver every one of the 32 pins there.
+    # Each pin is read at the input of the port buffer right behind it.
+    if {$level eq "xbar"} {
+        set bound [setting TX_LATENCY_BOUND 60]
+        set worst 0.0
+        for {set port 0} {$port < 8} {incr port} {
+            set core_pin [get_pins -quiet "u_port$port/core_clk_buffer*/A"]
+            if {[llength $core_pin] != 1} {
+                error "clock_report: u_port$port has [llength $core_pin] core_clk port buffers, not 1"
+            }
+            set core_arrival [arrival $core_pin core_clk ^ late]
+            lassign [spread_of [dict get $groups u_port$port]] first last mean
+            set own [expr {$mean - $core_arrival}]
+            for {set lane 0} {$lane < 4} {incr lane} {
+                set pin [get_pins -quiet "u_port$port/core_clk_tx_${lane}_buffer*/A"]
+                if {[llength $pin] != 1} {
+                    error "clock_report: u_port$port has [llength $pin] core_clk_tx\[$lane\] port buffers, not 1"
+                }
+                set offset [expr {[arrival $pin core_clk ^ late] - $core_arrival - $own}]
+                set worst [expr {max($worst, abs($offset))}]
+                verdict [expr {abs($offset) <= $bound}] [format \
+                    "u_port%d core_clk_tx\[%d\] %+.1f ps from core_clk plus the partition's insertion of %.1f ps, bound %s ps" \
+                    $port $lane $offset $own $bound]
+            }
+        }
+        dict set summary tx_latency_offset_max_ps [format %.1f $worst]
+    }
     dict set summary clocks [expr {$clock_failures ? "FAIL" : "PASS"}]
     puts "clock_report: [dict get $summary clocks], $clock_failures items failed"
 }

@@ -133,4 +133,6 @@ test-timing-checks:
 		timing_session port func fast clocks CLOCK_INSERTION_LIMIT=100,FAIL core insertion .* budget 100 ps)
 	$(call expect_failure,clock_spread_limit,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/clock_spread_limit \
 		timing_session port func fast clocks LANE_SPREAD_LIMIT=0.5,FAIL receive lane 0 capture spread .* limit 0.5 ps)
+	$(call expect_failure,tx_latency_bound,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/tx_latency_bound \
+		timing_session xbar func fast clocks TX_LATENCY_BOUND=1,FAIL u_port.*core_clk_tx.*bound 1 ps)
 	@echo "timing checks: every bad input failed as it must"

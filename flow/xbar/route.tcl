@@ -62,6 +62,14 @@ repair_timing -hold -hold_margin 5
 unset_path_exceptions -to $transmit_ports
 set_case_analysis 0 [get_ports scan_en]
 
+# Take the top's registers behind the ring clock multiplexer, while the functional clocks still tell them
+set ring_sinks {}
+foreach pin [all_registers -clock [get_clocks ring_clk] -edge_triggered -clock_pins] {
+    if {![string match u_port* [get_full_name $pin]]} {
+        lappend ring_sinks [get_full_name $pin]
+    }
+}
+
 # Time shift on the shift constraints from here on
 set_mode shift
 read_sdc constraints/xbar.shift.sdc
@@ -91,38 +99,88 @@ set file [open $port_views/xbar_port_fast.test_insertion]
 set test_insertion [string trim [read $file]]
 close $file
 set test_pins [lmap port {0 1 2 3 4 5 6 7} { get_pins u_port$port/test_clk }]
-set top_sinks {}
+set core_sinks {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {![string match u_port* [get_full_name $pin]]} {
-        lappend top_sinks $pin
+    set name [get_full_name $pin]
+    if {![string match u_port* $name] && $name ni $ring_sinks} {
+        lappend core_sinks $pin
     }
 }
-set mux [$block findInst u_core_clock_mux.u_select_gate]
-set head [$mux findITerm A2]
-set delay_buffer BUFx4_ASAP7_75t_R
-set added 0
-while {[set gap [expr {[mean [lmap pin $test_pins { arrival $pin fast }]] + $test_insertion \
-        - [mean [lmap pin $top_sinks { arrival $pin fast }]]}]] > 5.0} {
-    if {[incr added] > 24} {
-        error "route: the top's registers still take test_clk [format %.1f $gap] ps early"
-    }
+set ring_sinks [lmap name $ring_sinks { get_pins $name }]
+proc sink_mean {pins} {
+    mean [lmap pin $pins { arrival $pin fast }]
+}
+
+# Put one more delay buffer ahead of a multiplexer's test_clk pin, and return the buffer's input
+proc lengthen {head} {
+    global block
     set net [$head getNet]
     set cell [$head getInst]
     $net setDoNotTouch 0
     $cell setDoNotTouch 0
-    lassign [$mux getLocation] x y
-    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $delay_buffer -load_pins [sta::db_to_sta_pin $head] \
-        -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
-        -buffer_name test_delay -net_name test_delay]]]
+    lassign [$cell getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [sta::db_to_sta_pin $head] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name test_delay -net_name test_delay]]]
     $net setDoNotTouch 1
     $cell setDoNotTouch 1
     $buffer setDoNotTouch 1
     [[$buffer findITerm Y] getNet] setDoNotTouch 1
-    set head [$buffer findITerm A]
     estimate_parasitics -global_routing
+    return [$buffer findITerm A]
+}
+
+set head [[$block findInst u_core_clock_mux.u_select_gate] findITerm A2]
+set added 0
+while {[set gap [expr {[sink_mean $test_pins] + $test_insertion - [sink_mean $core_sinks]}]] > 5.0} {
+    if {[incr added] > 24} {
+        error "route: the top's registers still take test_clk [format %.1f $gap] ps early"
+    }
+    set head [lengthen $head]
 }
 puts [format "route: test_clk into the core multiplexer on %d delay buffers, %.1f ps from the partitions at the fast corner" \
     $added $gap]
+
+# Delay test_clk into the ring clock multiplexer until the top's ring registers meet its core registers
+# In shift the paths between the two domains are timed on test_clk alone, and with the ring registers
+# left early by the core's delay lines, 845 of them missed hold by up to 253 ps in one trial.
+set head [[$block findInst u_ring_clock_mux.u_select_gate] findITerm A2]
+set added 0
+while {[set gap [expr {[sink_mean $core_sinks] - [sink_mean $ring_sinks]}]] > 5.0} {
+    if {[incr added] > 24} {
+        error "route: the top's ring registers still take test_clk [format %.1f $gap] ps early"
+    }
+    set head [lengthen $head]
+}
+puts [format "route: test_clk into the ring multiplexer on %d delay buffers, %.1f ps from the core registers at the fast corner" \
+    $added $gap]
+
+# Keep every lane's nets out of the shift repair
+# The lane ports are timed against the partitions' windows in functional mode, and hold cells that shift
+# put on them cost the transmit windows up to 150 ps in one trial. Shift hold at the lane ports is left
+# to sign-off.
+set lane_nets 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(rx|tx)_(data|ctl|clk)\[} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    $net setDoNotTouch 1
+    incr lane_nets
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {[[$buffer getMaster] isBlock]} {
+            continue
+        }
+        foreach other [$buffer getITerms] {
+            if {[$other getNet] ne "NULL" && [$other getNet] ne $net && [[$other getNet] getSigType] ni {POWER GROUND}} {
+                [$other getNet] setDoNotTouch 1
+                incr lane_nets
+            }
+        }
+    }
+}
+puts "route: $lane_nets lane nets kept from the shift repair"
 
 # Repair hold in shift, and keep the new cells
 set before [dict create]

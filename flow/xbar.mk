@@ -72,6 +72,8 @@ $(XBAR_STAMP)/place.$(XBAR_PLACE_KEY): | $(XBAR_STAMP)/scan.$(XBAR_SCAN_KEY)
 	$(call xbar_stage,place,PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/place.tcl)
 	@grep -E '^(scan:|place:|Design area|worst slack|tns)' $(XBAR_LOG)/place.log
 
+comma := ,
+
 # Build the trunks, delay lines and the top's own trees, and repair timing against them
 $(XBAR_STAMP)/cts.$(XBAR_CTS_KEY): | $(XBAR_STAMP)/place.$(XBAR_PLACE_KEY)
 	$(call xbar_stage,cts,PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/cts.tcl)
@@ -88,6 +90,7 @@ $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY): | $(XBAR_STAMP)/cts.$(XBAR_CTS_KEY)
 $(XBAR_STAMP)/gds.$(XBAR_GDS_KEY): | $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY) gds-port
 	$(call xbar_stage,gds,$(GDS_CMD) flow/port/gds.py -rd def_file=$(XBAR_DIR)/final.def -rd gds_file=$(XBAR_DIR)/final.gds \
 		-rd top=fragaria_xbar -rd blocks=$(PORT_DIR)/final.gds -rd black_boxes=fakeregfile_128x64 \
+		-rd lefs=$(PORT_VIEWS)/xbar_port.lef$(comma)$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
 		&& PICTURE_DEF=$(XBAR_DIR)/final.def PICTURE_PNG=$(XBAR_DIR)/final.png PICTURE_LEFS=$(PORT_VIEWS)/xbar_port.lef $(PICTURE))
 	@grep -E '^(gds|picture):' $(XBAR_LOG)/gds.log
 

@@ -72,6 +72,10 @@ for instance in list(top_cell.each_inst()):
         moved += 1
 print(f"gds: {moved} of {len(corners)} macro instances put back on their DEF places")
 
+# Drop the instance names again, which the GDS does not keep
+for instance in list(top_cell.each_inst()):
+    instance.prop_id = 0
+
 # Empty every cell that a LEF drew, so that the cells' own GDS fills them
 # The router's vias are cells of the DEF too, and keep their shapes.
 standard_cells = []

@@ -40,12 +40,14 @@ R9     A core register write during a core     serious    Frames for core regist
                                                           handshake; the master retries
 R10    A port with stopped lane clocks shows   minor      The core side treats a lane as empty until the    Bench run ``errors`` (port 7
        an unknown link state after reset                  lane's own reset release has come back through a  starts with stopped lane clocks);
-                                                          synchronizer                                      the four-state reset simulation is
-                                                                                                            not written yet
+                                                          synchronizer                                      the four-state reset simulation
+                                                                                                            (``make reset-x``, port 7's lane
+                                                                                                            clocks stopped)
 R11    The transmit window cannot be met       serious    Each transmit lane group is clocked from its own  Partition sign-off (run port-
-       through the partition's timing view                partition pin ``core_clk_tx[l]``, fed and         first-pass, 0.9 ps short at SS);
+       through the partition's timing view                partition pin ``core_clk_tx[l]``, fed and         second-pass, 0.7 ps short at SS);
        (37 ps of OCV against a 40 ps window)              balanced by the top; views are written without    top sign-off and the lane table
-                                                          ``set_driving_cell``                              not run yet
+                                                          ``set_driving_cell``; ``clock_mux`` takes each    (run xbar-first-pass); open, see
+                                                          clock on one pin                                  ``signoff/pending``
 R12    A 100 x 50 um partition is too small    minor      The partition is sized from the first synthesis   Floorplan check in CI
        and the channels exceed 12 um                      and the die from the partition
 R13    The cell ceiling allows three times     minor      No change: the egress FIFO depth and the size     Cell counts in the README
@@ -60,10 +62,10 @@ S2     A corrupted destination returns a       serious    Headers and IDLE side 
        output and lets its packet through                 credits and aborts the open packet; a failed
        without that segment                               header returns nothing
 S3     Paths from ``core_clk`` to the          serious    The transmit pins get early and late source       Partition sign-off at both corners
-       ``core_clk_tx`` flops are closed on an             latency bounds that cover all 32 placements;      (run port-first-pass); the check
-       assumed skew that neither level checks             lockup latches separate the transmit flops in     of the top's tree is not built yet
-                                                          the scan chains; the top's tree is to be held to  and stands in ``signoff/pending``
-                                                          the same bounds
+       ``core_clk_tx`` flops are closed on an             latency bounds that cover all 32 placements;      (run port-second-pass); the clock
+       assumed skew that neither level checks             lockup latches separate the transmit flops in     report holds the top's 32 pins to
+                                                          the scan chains; the top's tree holds the 32      the bounds in flat timing (run
+                                                          pins to the same bounds by delay lines            xbar-first-pass)
 S4     Segments in flight during a core reset  serious    Bring-up is two-way: the line card resets its     Bench run ``resets``
        give the line card credits that do not             counts before it sends INIT_ACK, and the
        exist                                              receiver discards everything until it has

@@ -20,6 +20,10 @@ Switches* (Passas), section 4.2. Crosspoint buffer sizing follows *Design
 Issues in Next-Generation Merchant Switch Fabrics* (Abel et al.), on the
 switch-fabric-internal round trip.
 
+The RTL is frozen at commit 9199953, which took the protocol models' rules. A
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, named in its commit.
+
 .. contents::
    :local:
    :depth: 1

@@ -48,7 +48,7 @@ What changed since the first pass
 ---------------------------------
 
 - The seven protocol rules are in the RTL, and the bench has three more runs.
-  Gate-level simulation now passes every run from every random start.
+  Gate-level simulation now passes every run from the random starts that it tries.
 - ``clock_mux`` is one AND-OR gate, so each clock enters it on one pin. The
   synthesized multiplexer took the functional clock on two pins of a
   consensus gate, and the timing view carried both arcs, 33 ps apart.

@@ -17,14 +17,24 @@ port-place-txclk    0aca58f  port   placement   -10.9 (tx)  see record  --     -
 port-place-2        626eb05  port   placement   +55.8       0           --     --        --     placed, 61%
 bench-first         d7dd355  xbar   bench       --          --          --     --        --     egress 99.8%, mutants 29/30
 port-first-pass     6d633a3  port   sign-off    +0.3        0           -0.9   0         0      25,573 cells, 4,637 um2, 67%
+port-second-pass    367fda7  port   sign-off    -0.7        -0.8        -0.9   0         0      23,740 cells, 4,487 um2, 64%
+xbar-first-pass     434c0f0  xbar   sign-off    -202        -1,394      -57    record    1,181  15,681 cells, 501 x 204 um
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The synthesis trial has no record of its own; its counts and the egress
 FIFO depth that they decided are in port-place-1. The WNS and TNS of the
 placement rows are those of the ``core_clk`` paths.
-The sign-off row is the full sign-off of the routed partition, whose worst
+The sign-off rows are full sign-offs of the routed levels. The first
+partition run's worst
 setup and hold are both on transmit lane 2 at SS. Its layout was built before
 commit e7cf10b corrected the transmit clocks' name in synthesis and
 placement, so the next build differs from it there.
 The transmit lane windows are listed apart in each record, because before
 the clock tree they measure the forwarded clock's balance, not the logic.
+The second partition run's setup miss is transmit lane 2 at SS, and its hold
+miss one scan input in shift at FF. The top's setup miss is on the lock
+requests into the arbiter, its hold miss on the transmit lanes in shift, and
+its DRC figure counts the deck's markers beside 15,578 router violations; the
+top reads the partitions through their views, and its flat figures are in its
+record.
+

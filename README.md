@@ -10,12 +10,15 @@ stored packets. The plane has two levels: eight identical hardened port
 partitions (`xbar_port`) and a top (`fragaria_xbar`) that holds the
 crosspoint buffers, the lock arbiter and the status registers.
 
-![Placed top level](runs/xbar_place.png)
+![Routed top level](runs/xbar_final.png)
 
-The design is not signed off. The partition is routed, streamed to GDS and
-through one full sign-off run, which failed five items, all listed in
-`signoff/pending`. The top is placed; its clock tree, routing and GDS are the
-next work. The RTL is not frozen yet.
+The design is not signed off. Both levels are routed, streamed to GDS and
+through a full sign-off run in both modes. The partition passes 25 checks and
+misses two slack items by under 1 ps. The top's first routed layout still has
+router violations and shorts, an IR drop far over its share, and timing misses
+on the lock arbiter's paths and on the transmit windows as read through the
+partition's views. Every miss stands in `signoff/pending` with its figure, and
+`runs/` has the records. The RTL is frozen at commit 9199953.
 
 ## Targets
 
@@ -25,39 +28,44 @@ typical-only model are estimates.
 
 | Target | Limit | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Partition setup at SS, 5% OCV | 1.0 GHz | worst +0.3 ps, extracted | port-first-pass (6d633a3) | met |
-| Partition hold, SS and FF | 0 | -0.9 ps at SS on transmit lane 2 | port-first-pass (6d633a3) | open, pending |
-| Top setup at SS | 1.0 GHz | +50.3 ps on core paths, placed, ideal clocks (estimate) | xbar-place-1 (84bda4c) | open: no clock tree |
-| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | partition: -0.9 to +1.7 ps at SS, +3.5 to +12.4 ps at FF | port-first-pass (6d633a3) | open at SS; top not timed |
-| Receive lane capture spread | 20 ps | 0.4 to 0.6 ps in the partition, estimated wires | port-first-pass (6d633a3) | met in the partition; top not built |
-| Core clock insertion, top pin to every flop and macro | 595 ps | partition tree 194 to 276 ps at SS (250 ps budget) | port-first-pass (6d633a3) | open: top tree not built |
-| Core clock skew | 100 ps | 82 ps inside the partition | port-first-pass (6d633a3) | open: top tree not built |
-| SLVT share | 35% of cells | 3.0% of the partition | port-first-pass (6d633a3) | met in the partition |
-| Partition utilization | 58% | outline sized at 58%; 61% placed, 67% routed | port-place-2 (626eb05), port-first-pass | met at the floorplan |
-| Top channel width | 12 um | 11.08 um widest | xbar-place-1 (84bda4c) | met |
-| Static IR drop | 1% partition, 2% top | 0.62% (VDD) in the partition | port-first-pass (6d633a3) | met in the partition; top not run |
-| Routing layers | partition M1 to M5, top M1 to M7 | partition routed on M1 to M5 | port-first-pass (6d633a3) | met in the partition |
-| Egress rate, workload | at least 99.5% | 99.8% | bench-first (d7dd355) | met |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | bench-first (d7dd355) | met |
-| Partition cells | 22,000 planned | 19,580 synthesized (24 egress entries), 25,573 routed | port-first-pass (6d633a3) | |
-| Top cells | 10,000 planned | 1,549 synthesized, 14,433 placed | xbar-place-1 (84bda4c) | |
-| All levels | 186,000 planned | 158,189 synthesized (8 x 19,580 + 1,549) | port-first-pass (6d633a3), xbar-place-1 (84bda4c) | below plan |
-| Sign-off, `port` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed, 5 failed | port-first-pass (6d633a3) | open |
-| Sign-off, `xbar` | SIGNOFF PASS | not run in full | | open |
+| Partition setup, SS and FF, 5% OCV | 1.0 GHz | -0.7 ps at SS on transmit lane 2; +3.2 ps at FF | port-second-pass (367fda7) | open, pending |
+| Partition hold, SS and FF | 0 | +0.7 ps at SS, +6.8 ps at FF; shift -0.9 ps at FF on one scan input | port-second-pass (367fda7) | open, pending |
+| Top setup at SS | 1.0 GHz | -202 ps on lock requests into the arbiter, 27 endpoints | xbar-first-pass (434c0f0) | open, pending |
+| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | partition: -0.7 ps at SS; top through the views: -21 to -33 ps at SS; flat: see the lane table | port-second-pass, xbar-first-pass | open, pending |
+| Receive lane capture spread | 20 ps | at most 1.5 ps on every one of the 32 lanes, flat | xbar-first-pass (434c0f0) | met |
+| Core clock insertion, top pin to every flop and macro | 595 ps | 411 to 651 ps at SS, 259 to 410 ps at FF, flat | xbar-first-pass (434c0f0) | open, pending |
+| Core clock skew | 100 ps | 240 ps at SS, 151 ps at FF, flat | xbar-first-pass (434c0f0) | open, pending |
+| Transmit lane pins against their latency bounds | 60 ps either way | all 32 pins within 45 ps, flat | xbar-first-pass (434c0f0) | met |
+| SLVT share | 35% of cells | 2.4% of the partition, 2.3% of the plane | port-second-pass, xbar-first-pass | met |
+| Partition utilization | 58% | 57.5% at the floorplan, 64.4% routed | port-second-pass (367fda7) | met at the floorplan |
+| Top channel width | 12 um | 11.04 um widest | xbar-first-pass (434c0f0) | met |
+| Static IR drop | 1% partition, 2% top | 0.75% in the partition; 17.1% (VDD) at the top | port-second-pass, xbar-first-pass | open at the top, pending |
+| Routing layers | partition M1 to M5, top M1 to M7 | as limited | port-second-pass, xbar-first-pass | met |
+| Router violations, DRC, LVS | none | partition clean; top 15,101 router violations, 596 shorts | port-second-pass, xbar-first-pass | open at the top, pending |
+| Egress rate, workload | at least 99.5% | 99.8% | xbar-first-pass (434c0f0) | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 and 17; top 28 and 20 | port-second-pass, xbar-first-pass | met |
+| Line and branch coverage | 90% | 98.9% and 99.1% | port-second-pass (367fda7) | met |
+| Partition cells | 22,000 planned | 19,724 synthesized, 23,740 routed | port-second-pass (367fda7) | |
+| Top cells | 10,000 planned | 1,472 synthesized, 15,681 routed | xbar-first-pass (434c0f0) | |
+| All levels | 186,000 planned | 159,264 (8 x 19,724 + 1,472) synthesized | xbar-first-pass (434c0f0) | below plan |
+| Sign-off, `port` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slack failed (both items pending) | port-second-pass (367fda7) | open |
+| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; routing, IR, DRC, LVS, slack, electrical and levels failed, all now pending | xbar-first-pass (434c0f0) | open |
 
 The first synthesis counted the partition at 17,918 cells with 8 egress FIFO
 entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below
 the planned 22,000, so the FIFO has 24 entries, the depth that comes nearest.
 
-The protocol models (`make model`, outside CI) find seven counterexamples
-against the specification as it stands, each with a proposed rule; with all
-proposed rules on, both models find no error. The rules are not yet in the
-specification, the RTL or the bench (`model/README.rst`).
+The protocol models (`make model`, outside CI) pass with the specification's
+rules, and `make findings` shows each of the seven counterexamples that led to
+them again when its rule is taken out (`model/README.rst`).
 
-What is not yet checked by the project's own scripts: the scan shift
-simulation through every chain, the four-state reset simulation, flat timing
-across the hierarchy, the insertion and skew of the whole plane, and the lane
-table. They belong to the first full pass of both levels.
+The project's own checks (`make signoff` runs them all) are the scan shift
+simulation through every chain of both levels, the four-state reset
+simulation with one port's lane clocks stopped, flat timing across the
+hierarchy, the clock report (insertion, skew, capture spread and the transmit
+lane pins' latency bounds), the lane table (`doc/lane_table.rst`) and the
+layout figures. Each is shown failing on bad inputs by its `test-` target.
+Their results are in the record of the top's first pass.
 
 ## Building
 
@@ -69,10 +77,12 @@ which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench and mutants through sign-off, partition placement, equivalence with the RTL, early sign-off of both levels, and the floorplan check with its failing case |
+| `make ci` | The test command: bench, coverage and mutants through sign-off, the reset simulation, partition layout, equivalence with the RTL, early sign-off of both levels, the scan shift check, and the floorplan, reset and scan checks' failing cases |
 | `make bench` | The testbench on the RTL, as sign-off runs it |
 | `make place` | Both levels through placement |
-| `make layout-port` | The partition through clock tree, routing, GDS and views |
+| `make layout-port` | The partition through clock tree, routing, transmit window trim, GDS and views |
+| `make layout-xbar` | The top through clock trunks, routing and GDS, on the partition's views |
+| `make signoff` | Both levels from RTL to GDS, the full sign-off of each, and every own check (outside CI) |
 | `make model` | The protocol models (needs the `rumur` package) |
 | `make picture` | Layout pictures of the placed partition and top |
 
@@ -92,7 +102,8 @@ results between checkouts.
 | `tools/` | Tool commands, the synthesis script and the equivalence job |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `designs/` | Design descriptions for sign-off |
-| `scripts/` | CI driver, floorplan check, pictures |
+| `scripts/` | CI driver, floorplan, scan shift, reset, flat timing, clock, lane table and layout figure checks, bump placement, pictures |
 | `doc/` | Specification, interfaces, design review |
 | `runs/` | Run table, run records, pictures and report excerpts |
-| `tests/cases/` | Inputs that the project's own checks are tested on |
+| `tests/cases/` | Inputs and generators of bad inputs that the project's own checks are tested on |
+| `tests/sim/` | Benches of the scan shift and reset simulations |

@@ -838,7 +838,11 @@ delay line of its own into a tree to the 64 macros and the top's flops. The
 flow lengthens each delay line, a buffer at a time, until its sinks trail the
 partitions' ``core_clk`` pins by the partition's mean insertion at the slow
 corner, which the views record. The ring and tester clocks reach the
-partitions and the multiplexers over H-trees of the same shape.
+partitions and the multiplexers over H-trees of the same shape. In shift the
+tester clock enters both top multiplexers through delay lines of its own, sized
+on the global routes at the fast corner, so that the top's registers take it no
+earlier than the partitions' registers, and the ring registers no earlier than
+the core registers.
 
 Power
 -----

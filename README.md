@@ -56,8 +56,8 @@ entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below
 the planned 22,000, so the FIFO has 24 entries, the depth that comes nearest.
 
 The protocol models (`make model`, outside CI) pass with the specification's
-rules, and `make findings` shows each of the seven counterexamples that led to
-them again when its rule is taken out (`model/README.rst`).
+rules, and `make -C model findings` shows each of the seven counterexamples
+that led to them again when its rule is taken out (`model/README.rst`).
 
 The project's own checks (`make signoff` runs them all) are the scan shift
 simulation through every chain of both levels, the four-state reset
@@ -65,7 +65,9 @@ simulation with one port's lane clocks stopped, flat timing across the
 hierarchy, the clock report (insertion, skew, capture spread and the transmit
 lane pins' latency bounds), the lane table (`doc/lane_table.rst`) and the
 layout figures. Each is shown failing on bad inputs by its `test-` target.
-Their results are in the record of the top's first pass.
+Their results are in the record of the top's first pass. `make signoff` has
+not yet been run as one command: for that record its parts were run one by
+one, on layouts that the layout targets had built.
 
 ## Building
 

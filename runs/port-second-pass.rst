@@ -87,3 +87,11 @@ Not checked
 The run does not judge the partition inside the plane: the top times it by
 its views. Flat timing of the plane, the insertion from the top pin and the
 lane table are in the records of the top.
+
+Judged again
+------------
+
+``make signoff`` later ran the whole sign-off again on the same layout, with
+both slack items in ``signoff/pending`` and the recorded figures compared. It
+ended in ``SIGNOFF OPEN``: 26 checks passed, and slack is open on its two
+pending items.

@@ -28,7 +28,7 @@ xbar,hold_slack_ns,-0.057364
 xbar,max_delays_ns,11
 xbar,multicycles,-1
 xbar,period_ns,1
-xbar,power_mw,468.506
+xbar,power_mw,548.964
 xbar,setup_slack_ns,-0.202055
 xbar,synth_cells,1472
 xbar,timed_endpoints,24198

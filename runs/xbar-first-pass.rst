@@ -41,7 +41,8 @@ Core skew, flat                             240 ps at SS, 151 ps at FF
 Transmit lane pins against their bounds     within 45 ps of 60, all 32 pins
 Receive capture spread, flat                at most 1.5 ps; all 32 receive lanes meet
 Transmit windows, flat, SS                  setup -4.5 to +1.3 ps, hold -9 to -16 ps
-Static IR drop                              17.1% (VDD), 15.2% (VSS) at 468 mW
+Static IR drop                              17.1% (VDD), 15.2% (VSS) at 468 mW; 18.3% and
+                                            16.0% at 549 mW once the partition's run counts
 Scan chains                                 all 36 shift, the longest in 1,802 cycles
 Bench, mutants, coverage                    99.8% egress; 28 of 30 and 20 of 20; 98.9% and 99.1%
 ==========================================  ==================================================
@@ -103,7 +104,9 @@ What failed and why
   because the top's port buffers on the data and the forwarded clock add
   their own derates and wires.
 - The IR drop of 17% comes from 468 mW drawn through 24 bumps of each supply
-  into a grid that is not yet sized for the crosspoint columns.
+  into a grid that is not yet sized for the crosspoint columns. The power
+  leaves out the partitions here, because no passing or open run of the
+  partition had judged its GDS, which was streamed again after its run.
 - 14 pins exceed the slew limit: input port buffers that placement left beside
   their partitions far from the pins, and the ring multiplexer's select
   inverter, which stayed behind when the tree stage moved the gate.
@@ -118,3 +121,16 @@ Not checked
 The power figure and every path into the crosspoint macros rest on the
 abstract, typical-only macro model and are estimates. The router's violations
 were not read one by one.
+
+Judged again
+------------
+
+``make signoff`` later ran both sign-offs and every own check as one command
+on the same layouts. The top's verdict was ``SIGNOFF FAIL`` on the record
+alone: with the partition's open run now counting, the power came to 549 mW
+against 468 mW recorded. The figure was renewed with ``signoff run
+signoff/xbar.toml --only power --record``, and every other failed item was
+open on its pending row, the IR drop at 18.3% (VDD) and 16.0% (VSS). A full
+run after the renewal was not made. The own checks gave the figures above
+again.
+

@@ -39,7 +39,7 @@ typical-only model are estimates.
 | SLVT share | 35% of cells | 2.4% of the partition, 2.3% of the plane | port-second-pass, xbar-first-pass | met |
 | Partition utilization | 58% | 57.5% at the floorplan, 64.4% routed | port-second-pass (367fda7) | met at the floorplan |
 | Top channel width | 12 um | 11.04 um widest | xbar-first-pass (434c0f0) | met |
-| Static IR drop | 1% partition, 2% top | 0.75% in the partition; 17.1% (VDD) at the top | port-second-pass, xbar-first-pass | open at the top, pending |
+| Static IR drop | 1% partition, 2% top | 0.75% in the partition; 18.3% (VDD) at the top, at 549 mW | port-second-pass, xbar-first-pass | open at the top, pending |
 | Routing layers | partition M1 to M5, top M1 to M7 | as limited | port-second-pass, xbar-first-pass | met |
 | Router violations, DRC, LVS | none | partition clean; top 15,101 router violations, 596 shorts | port-second-pass, xbar-first-pass | open at the top, pending |
 | Egress rate, workload | at least 99.5% | 99.8% | xbar-first-pass (434c0f0) | met |
@@ -48,8 +48,8 @@ typical-only model are estimates.
 | Partition cells | 22,000 planned | 19,724 synthesized, 23,740 routed | port-second-pass (367fda7) | |
 | Top cells | 10,000 planned | 1,472 synthesized, 15,681 routed | xbar-first-pass (434c0f0) | |
 | All levels | 186,000 planned | 159,264 (8 x 19,724 + 1,472) synthesized | xbar-first-pass (434c0f0) | below plan |
-| Sign-off, `port` | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, slack failed (both items pending) | port-second-pass (367fda7) | open |
-| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; routing, IR, DRC, LVS, slack, electrical and levels failed, all now pending | xbar-first-pass (434c0f0) | open |
+| Sign-off, `port` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, slack open on its two pending items | port-second-pass (367fda7), judged again by `make signoff` | open |
+| Sign-off, `xbar` | SIGNOFF PASS | 22 checks passed; routing, IR, DRC, LVS, slack, electrical and levels open on their pending rows; record failed on the power figure, since renewed | xbar-first-pass (434c0f0), judged again by `make signoff` | open |
 
 The first synthesis counted the partition at 17,918 cells with 8 egress FIFO
 entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below
@@ -65,9 +65,10 @@ simulation with one port's lane clocks stopped, flat timing across the
 hierarchy, the clock report (insertion, skew, capture spread and the transmit
 lane pins' latency bounds), the lane table (`doc/lane_table.rst`) and the
 layout figures. Each is shown failing on bad inputs by its `test-` target.
-Their results are in the record of the top's first pass. `make signoff` has
-not yet been run as one command: for that record its parts were run one by
-one, on layouts that the layout targets had built.
+Their results are in the record of the top's first pass. `make signoff` ran
+once as one command on those layouts, with nothing to rebuild; its failing
+targets were the top's sign-off, on its recorded power figure alone, the
+clock report and the lane tables of both levels, which miss as listed.
 
 ## Building
 

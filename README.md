@@ -31,25 +31,25 @@ typical-only model are estimates.
 | Partition setup, SS and FF, 5% OCV | 1.0 GHz | -0.7 ps at SS on transmit lane 2; +3.2 ps at FF | port-second-pass (367fda7) | open, pending |
 | Partition hold, SS and FF | 0 | +0.7 ps at SS, +6.8 ps at FF; shift -0.9 ps at FF on one scan input | port-second-pass (367fda7) | open, pending |
 | Top setup at SS | 1.0 GHz | -202 ps on lock requests into the arbiter, 27 endpoints | xbar-first-pass (434c0f0) | open, pending |
-| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | partition: -0.7 ps at SS; top through the views: -21 to -33 ps at SS; flat: see the lane table | port-second-pass, xbar-first-pass | open, pending |
+| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | partition: -0.7 ps at SS; top through the views: -21 to -33 ps at SS; flat: see the lane table | port-second-pass (367fda7), xbar-first-pass (434c0f0) | open, pending |
 | Receive lane capture spread | 20 ps | at most 1.5 ps on every one of the 32 lanes, flat | xbar-first-pass (434c0f0) | met |
 | Core clock insertion, top pin to every flop and macro | 595 ps | 411 to 651 ps at SS, 259 to 410 ps at FF, flat | xbar-first-pass (434c0f0) | open, pending |
 | Core clock skew | 100 ps | 240 ps at SS, 151 ps at FF, flat | xbar-first-pass (434c0f0) | open, pending |
 | Transmit lane pins against their latency bounds | 60 ps either way | all 32 pins within 45 ps, flat | xbar-first-pass (434c0f0) | met |
-| SLVT share | 35% of cells | 2.4% of the partition, 2.3% of the plane | port-second-pass, xbar-first-pass | met |
+| SLVT share | 35% of cells | 2.4% of the partition, 2.3% of the plane | port-second-pass (367fda7), xbar-first-pass (434c0f0) | met |
 | Partition utilization | 58% | 57.5% at the floorplan, 64.4% routed | port-second-pass (367fda7) | met at the floorplan |
 | Top channel width | 12 um | 11.04 um widest | xbar-first-pass (434c0f0) | met |
-| Static IR drop | 1% partition, 2% top | 0.75% in the partition; 18.3% (VDD) at the top, at 549 mW | port-second-pass, xbar-first-pass | open at the top, pending |
-| Routing layers | partition M1 to M5, top M1 to M7 | as limited | port-second-pass, xbar-first-pass | met |
-| Router violations, DRC, LVS | none | partition clean; top 15,101 router violations, 596 shorts | port-second-pass, xbar-first-pass | open at the top, pending |
+| Static IR drop | 1% partition, 2% top | 0.75% in the partition; 18.3% (VDD) at the top, at 549 mW | port-second-pass (367fda7), xbar-first-pass (434c0f0) | open at the top, pending |
+| Routing layers | partition M1 to M5, top M1 to M7 | as limited | port-second-pass (367fda7), xbar-first-pass (434c0f0) | met |
+| Router violations, DRC, LVS | none | partition clean; top 15,101 router violations, 596 shorts | port-second-pass (367fda7), xbar-first-pass (434c0f0) | open at the top, pending |
 | Egress rate, workload | at least 99.5% | 99.8% | xbar-first-pass (434c0f0) | met |
-| Mutants caught | 26 of 30, 14 of 20 | partition 26 and 17; top 28 and 20 | port-second-pass, xbar-first-pass | met |
+| Mutants caught | 26 of 30, 14 of 20 | partition 26 and 17; top 28 and 20 | port-second-pass (367fda7), xbar-first-pass (434c0f0) | met |
 | Line and branch coverage | 90% | 98.9% and 99.1% | port-second-pass (367fda7) | met |
 | Partition cells | 22,000 planned | 19,724 synthesized, 23,740 routed | port-second-pass (367fda7) | |
 | Top cells | 10,000 planned | 1,472 synthesized, 15,681 routed | xbar-first-pass (434c0f0) | |
 | All levels | 186,000 planned | 159,264 (8 x 19,724 + 1,472) synthesized | xbar-first-pass (434c0f0) | below plan |
-| Sign-off, `port` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, slack open on its two pending items | port-second-pass (367fda7), judged again by `make signoff` | open |
-| Sign-off, `xbar` | SIGNOFF PASS | 22 checks passed; routing, IR, DRC, LVS, slack, electrical and levels open on their pending rows; record failed on the power figure, since renewed | xbar-first-pass (434c0f0), judged again by `make signoff` | open |
+| Sign-off, `port` | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed, slack open on its two pending items | port-second-pass (367fda7), judged again by `make signoff` (61ba080) | open |
+| Sign-off, `xbar` | SIGNOFF PASS | 22 checks passed; routing, IR, DRC, LVS, slack, electrical and levels open on their pending rows; record failed on the power figure, since renewed | xbar-first-pass (434c0f0), judged again by `make signoff` (61ba080) | open |
 
 The first synthesis counted the partition at 17,918 cells with 8 egress FIFO
 entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below

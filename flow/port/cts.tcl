@@ -84,8 +84,12 @@ puts "cts: $swapped transmit lane cells swapped to SLVT"
 
 # Clock each transmit lane's flops and forwarded clock from one buffer behind its multiplexer, in the lane's fence
 # The data flops and the flops of the forwarded clock then share every cell of their clock path up to
-# this buffer, and the tree builder leaves the lane alone.
-set lane_buffer BUFx6f_ASAP7_75t_L
+# this buffer, and the tree builder leaves the lane alone. The buffer is a strong SLVT one: its slew at
+# the lane's 23 pins is not shared, and with a BUFx6f of LVT it was 44 ps in the late analysis at SS
+# and 36 ps in the early one, which lengthened each flop's and the clock gate's late delay against its
+# early one beyond what the common path's credit covers.
+set lane_buffer BUFx12f_ASAP7_75t_SL
+unset_dont_use $lane_buffer
 for {set lane 0} {$lane < 4} {incr lane} {
     set mux [dict get $muxes core_clk_tx\[$lane\]]
     set root [[$mux findITerm Y] getNet]
@@ -277,10 +281,13 @@ foreach {port clock} {ring_clk ring_clk rx_clk[0] rx_clk_0 rx_clk[1] rx_clk_1 rx
     }
 
     # Stop where a buffer gains under 3 ps, since a longer line would then only make the shift hold
-    # repair pad the lane inputs
+    # repair pad the lane inputs. A transmit lane's line stops within 3 ps of its target rather than 10,
+    # since its outputs are timed in shift against a core register, and lane 2 missed that hold by
+    # 1.7 ps at FF with its line left 7 ps short.
     set added 0
     set gap [test_gap $clock]
-    while {$gap > 10 && $added < 12} {
+    set stop [expr {[string match core_clk_tx* $clock] ? 3.0 : 10.0}]
+    while {$gap > $stop && $added < 12} {
         set buffer [insert_buffer -buffer_cell $test_buffer -load_pins $loads -location [list $x $y] \
             -buffer_name test_clock -net_name test_clock]
         set loads [get_pins [get_name $buffer]/A]

@@ -125,9 +125,13 @@ proc inst_pins {net inst} {
 }
 
 # Drive pins from a new buffer at a place
+# The delay lines take SLVT buffers, whose delay changes from the fast to the slow corner about as
+# the partitions' trees and the trunks' wires do. With RVT lines the top's macros and flops came 37 ps
+# after the partitions at SS and 9 ps before them at FF, from one line sized on the mean of the two.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
-set delay_buffer BUFx4_ASAP7_75t_R
-unset_dont_use [list $trunk_buffer $delay_buffer]
+set delay_buffer BUFx4_ASAP7_75t_SL
+set balance_buffer BUFx2_ASAP7_75t_SL
+unset_dont_use [list $trunk_buffer $delay_buffer $balance_buffer]
 set trunk_insts {}
 proc drive {pins x y name {cell ""}} {
     global block trunk_buffer trunk_insts
@@ -137,6 +141,7 @@ proc drive {pins x y name {cell ""}} {
     set buffer [$block findInst [get_name [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
         -buffer_name $name -net_name $name]]]
     lappend trunk_insts $buffer
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
     return [get_pins [$buffer getName]/A]
 }
 
@@ -289,6 +294,7 @@ set flop_root [[[lindex $trunk_insts end] findITerm Y] getNet]
 puts "cts: [llength $gate_pins] crosspoint clock gates and [llength $flop_pins] other sinks on branches of their own"
 
 set core_nets [concat [tree_nets $gate_root] [tree_nets $flop_root]]
+set core_gated_nets $gated_nets
 set ring_nets [tree_nets $ring_root]
 puts "cts: [llength $core_nets] core nets and [llength $ring_nets] ring nets below the multiplexers"
 
@@ -368,7 +374,7 @@ proc pin_location {pin} {
     lmap value [$inst getLocation] { expr {double($value) / $dbu} }
 }
 
-# Lengthen the earlier of the two branches until the top's flops take the clock with the macros
+# The macros' clock pins and the top's other core flops
 set macro_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64" *] -filter "name == wclk || name == rclk"]
 set macro_names [lmap pin $macro_pins { get_full_name $pin }]
 set top_flop_pins {}
@@ -377,12 +383,63 @@ foreach pin [all_registers -clock [get_clocks core_clk] -edge_triggered -clock_p
         lappend top_flop_pins $pin
     }
 }
+
+# Hang each gated group of the top's core flops higher in the tree until it takes the clock with the
+# other flops
+# The tree builder does not balance a gated branch against the free ones: below the ring node's capture
+# gate it left 32 flops about 60 ps after the top's other flops at both corners in one routed top, which
+# alone took the flat skew over its limit. The gate's clock pin moves up one tree buffer at a time, to
+# the net that feeds the buffer driving it, while the group stays more than 10 ps late on the mean of
+# the two corners.
+proc gated_flops {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match clkbuf_* [$inst getName]]} {
+            lappend pins {*}[gated_flops [[$inst findITerm Y] getNet]]
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend pins [sta::db_to_sta_pin $iterm]
+        }
+    }
+    return $pins
+}
+proc corners_mean {pins} {
+    expr {([mean [lmap pin $pins { arrival $pin slow }]] + [mean [lmap pin $pins { arrival $pin fast }]]) / 2.0}
+}
+foreach name $core_gated_nets {
+    set net [$block findNet $name]
+    set gate [lindex [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+    set group [gated_flops $net]
+    set group_names [lmap pin $group { get_full_name $pin }]
+    set others [lmap pin $top_flop_pins { expr {[get_full_name $pin] in $group_names ? [continue] : $pin} }]
+    if {[llength $group] == 0 || [llength $others] == 0} {
+        continue
+    }
+    set moves 0
+    while {[set gap [expr {[corners_mean $group] - [corners_mean $others]}]] > 10.0} {
+        set clock_pin [$gate findITerm CLK]
+        set driver [lindex [lmap iterm [[$clock_pin getNet] getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]} }] 0]
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        incr moves
+        estimate_parasitics -placement
+    }
+    puts [format "cts: %d flops below %s moved up %d tree buffers, %.1f ps after the other flops on the mean of the corners" \
+        [llength $group] [$gate getName] $moves $gap]
+}
+
+# Lengthen the earlier of the two branches until the top's flops take the clock with the macros
 # The line grows on the earlier branch only, by small buffers, and stops within one of them.
 proc branch_gap {} {
     global macro_pins top_flop_pins
     expr {[mean [lmap pin $macro_pins { arrival $pin slow }]] - [mean [lmap pin $top_flop_pins { arrival $pin slow }]]}
 }
-set balance_buffer BUFx2_ASAP7_75t_R
 set gap [branch_gap]
 puts [format "cts: macros %.1f ps after the top's flops at the slow corner" $gap]
 set added 0
@@ -432,15 +489,18 @@ proc top_gap {} {
     expr {([partition_arrival slow] + [dict get $insertion slow] - [top_arrival slow] \
         + [partition_arrival fast] + [dict get $insertion fast] - [top_arrival fast]) / 2.0}
 }
+# The line stands ahead of the multiplexer's functional input, so that shift sizes its own line ahead
+# of the test input apart from it.
 set added 0
+set core_head [$core_mux findITerm B2]
 while {[set gap [top_gap]] > 8.0} {
     if {[incr added] > 24} {
         error "cts: the macros and top flops are still [format %.1f $gap] ps early"
     }
-    set net [[$core_mux findITerm Y] getNet]
-    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $delay_buffer -net [get_nets [$net getName]] \
-        -location [list $mux_x [expr {$middle - 2.0}]] -buffer_name core_delay -net_name core_delay]]]
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $delay_buffer -load_pins [sta::db_to_sta_pin $core_head] \
+        -location [list $mux_x [expr {$middle - 1.0}]] -buffer_name core_delay -net_name core_delay]]]
     lappend trunk_insts $buffer
+    set core_head [$buffer findITerm A]
     estimate_parasitics -placement
 }
 puts [format "cts: macros and top flops on %d more delay buffers, %.1f ps from the partitions' total on average" $added $gap]
@@ -462,9 +522,13 @@ foreach corner {slow fast} {
 
 # Keep the trunks, the delay lines, the multiplexers and their nets out of repair
 # A repair that buffers a trunk net undoes the balance between the partitions.
+# The multiplexers' select nets, A1 and B1, stay free, so that repair can buffer them.
 foreach inst [concat $trunk_insts [list $core_mux $ring_mux]] {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
+        if {$inst in [list $core_mux $ring_mux] && [[$iterm getMTerm] getName] in {A1 B1}} {
+            continue
+        }
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
             [$iterm getNet] setDoNotTouch 1
         }
@@ -492,5 +556,93 @@ report_tns -max -digits 1
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock -digits 1 > build/xbar/reports/cts_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock -digits 1 > build/xbar/reports/cts_hold.txt
 report_checks -path_delay min_max -group_path_count 200 -slack_max 0 -format end -digits 1 > build/xbar/reports/cts_ends.txt
+
+# Size the tester clock's delay lines in shift, on the same estimates as the core line
+# In shift each partition takes test_clk at its test_clk pin plus its own test insertion, and the
+# top's macros and flops take it through the core multiplexer, its ring registers through the ring
+# multiplexer. The shift port budgets count from the mean of the top's flops, and the transmit outputs
+# are launched by the partitions' lane flops. With the 5% derates on both clock paths below the test
+# trunk's centre, about 30 ps apart at SS, these outputs missed hold by up to 15 ps at SS while the
+# top's flops took test_clk 14 to 27 ps after the partitions' registers. The line ahead of the core
+# multiplexer's test input therefore grows until the top's flops lead the partitions' registers by
+# 25 ps on the mean of the two corners, which also keeps the macros ahead of the write buses. The ring
+# line then brings the ring registers to the core flops. Sized on the global routes in an earlier
+# build, the core line read the trunk wires 120 ps slower than extraction did at the fast corner, and
+# left the top's registers 52 ps after the partitions at FF and 180 ps after them at SS.
+set shift_lead 25.0
+set ring_sinks {}
+foreach pin [all_registers -clock [get_clocks ring_clk] -edge_triggered -clock_pins] {
+    if {![string match u_port* [get_full_name $pin]]} {
+        lappend ring_sinks [get_full_name $pin]
+    }
+}
+set_mode shift
+read_sdc constraints/xbar.shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set test_insertion [dict create]
+foreach corner {slow fast} {
+    set file [open $port_views/xbar_port_$corner.test_insertion]
+    dict set test_insertion $corner [string trim [read $file]]
+    close $file
+}
+set core_sinks {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {![string match u_port* $name] && $name ni $ring_sinks && $name ni $macro_names} {
+        lappend core_sinks $pin
+    }
+}
+set ring_sinks [lmap name $ring_sinks { get_pins $name }]
+set test_pins [lmap port {0 1 2 3 4 5 6 7} { get_pins u_port$port/test_clk }]
+puts "cts: [llength $core_sinks] core and [llength $ring_sinks] ring flops of the top on test_clk in shift"
+proc test_gap {corner} {
+    global test_pins test_insertion core_sinks shift_lead
+    expr {[mean [lmap pin $test_pins { arrival $pin $corner }]] + [dict get $test_insertion $corner] - $shift_lead \
+        - [mean [lmap pin $core_sinks { arrival $pin $corner }]]}
+}
+proc ring_gap {corner} {
+    global core_sinks ring_sinks
+    expr {[mean [lmap pin $core_sinks { arrival $pin $corner }]] - [mean [lmap pin $ring_sinks { arrival $pin $corner }]]}
+}
+
+# Put one more delay buffer ahead of a multiplexer's test_clk pin, and return the buffer's input
+proc lengthen {head} {
+    global block dbu delay_buffer trunk_insts
+    set net [$head getNet]
+    set cell [$head getInst]
+    $net setDoNotTouch 0
+    $cell setDoNotTouch 0
+    lassign [$cell getLocation] x y
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $delay_buffer -load_pins [sta::db_to_sta_pin $head] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name test_delay -net_name test_delay]]]
+    $net setDoNotTouch 1
+    $cell setDoNotTouch 1
+    lappend trunk_insts $buffer
+    estimate_parasitics -placement
+    return [$buffer findITerm A]
+}
+foreach {mux_name gap_proc what} {u_core_clock_mux.u_select_gate test_gap "flops, less their lead," \
+    u_ring_clock_mux.u_select_gate ring_gap "ring registers"} {
+    set head [[$block findInst $mux_name] findITerm A2]
+    set added 0
+    while {[set gap [expr {([$gap_proc slow] + [$gap_proc fast]) / 2.0}]] > 5.0} {
+        if {[incr added] > 24} {
+            error "cts: the top's $what still take test_clk [format %.1f $gap] ps early"
+        }
+        set head [lengthen $head]
+    }
+    puts [format "cts: test_clk into %s on %d delay buffers; the top's %s %.1f ps early at SS, %.1f ps at FF" \
+        $mux_name $added $what [$gap_proc slow] [$gap_proc fast]]
+}
+foreach inst $trunk_insts {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+}
+foreach port {core_clk ring_clk test_clk} {
+    [port_net $port] setSigType CLOCK
+}
+detailed_placement
 
 write_db build/xbar/cts.odb

@@ -38,7 +38,11 @@ read_db build/xbar/cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/xbar.func.sdc
 set_propagated_clock [all_clocks]
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Keep the clock trunks and delay lines on M6 and M7
+# Clock nets that reach no register or block pin take the clock range. On the full range the router
+# put the trunk's spine, centre and half nets up to 95 um on M4 and 43 um on M2, unevenly between the
+# halves, and flat timing then took the partitions of two columns about 60 ps apart at SS.
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_wire_rc -signal -layers {M6 M7}
 
 set block [ord::get_db_block]
@@ -112,104 +116,75 @@ unset_case_analysis [get_ports scan_en]
 set transmit_ports [get_ports {tx_data* tx_ctl*}]
 set_false_path -to $transmit_ports
 global_route -start_incremental
-repair_timing -setup
-puts "route: [keep_crosspoint_buses $block] crosspoint bus nets kept from hold repair"
-repair_timing -hold -hold_margin 5
-unset_path_exceptions -to $transmit_ports
-set_case_analysis 0 [get_ports scan_en]
 
-# Take the top's registers behind the ring clock multiplexer, while the functional clocks still tell them
-set ring_sinks {}
-foreach pin [all_registers -clock [get_clocks ring_clk] -edge_triggered -clock_pins] {
-    if {![string match u_port* [get_full_name $pin]]} {
-        lappend ring_sinks [get_full_name $pin]
+# Repair slew and load on the nets that break their limits on the global routes, and on no other
+# Every other signal net is held for this one call. In one routed top the scan nets from the west
+# pins to the east partitions, which placement had timed on M6 and M7, reached 1.3 ns of slew at the
+# partitions' pins, and the select nets of the clock multiplexers, held with their multiplexers, 0.64 ns.
+# Lane nets and clock nets stay held.
+proc limit_nets {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set names [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] == 0} {
+            set pin [get_ports -quiet $name]
+        }
+        if {[llength $pin] != 1} {
+            error "route: cannot find the pin $name of a limit report line"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+            dict set names [get_full_name $net] 1
+        }
+    }
+    return $names
+}
+# The nets are chosen and repaired against a slew limit of 220 ps, since extraction read one scan net
+# 509 ps after a repair to the cells' own 320 ps on these estimates. The limit goes back afterwards.
+set_max_transition 220 [current_design]
+set repair_names [limit_nets]
+set held {}
+set released {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set lane [expr {[llength [$net getBTerms]] && [regexp {^(rx|tx)_(data|ctl|clk)\[} [[lindex [$net getBTerms] 0] getName]]}]
+    if {[dict exists $repair_names [$net getName]] && [$net getSigType] ne "CLOCK" && !$lane} {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend released $net
+        }
+    } elseif {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend held $net
     }
 }
+puts "route: [dict size $repair_names] nets over 220 ps or their load limits on the global routes, [llength $released] of them released from holds"
+repair_design -case_ports
+foreach net $held {
+    $net setDoNotTouch 0
+}
+puts "route: [dict size [limit_nets]] nets over 220 ps or their load limits after the repair"
+set_max_transition 320 [current_design]
+
+repair_timing -setup
+puts "route: [keep_crosspoint_buses $block] crosspoint bus nets kept from hold repair"
+# Hold takes a margin of 15 ps here, since the detailed routes moved the hold slack of paths between the
+# top's ring and arbiter registers and the partitions by up to 12 ps from these estimates.
+repair_timing -hold -hold_margin 15
+unset_path_exceptions -to $transmit_ports
+set_case_analysis 0 [get_ports scan_en]
 
 # Time shift on the shift constraints from here on
 set_mode shift
 read_sdc constraints/xbar.shift.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
-
-# Time one pin's latest rising arrival at a corner
-proc arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 2 $pin]
-    if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        error "route: no rising arrival at [get_full_name $pin]"
-    }
-    return $late
-}
-proc mean {values} {
-    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
-
-# Delay test_clk into the core multiplexer until the top's macros and flops take it no earlier than
-# the partitions' registers at the fast corner
-# Each partition balances test_clk inside to its core tree, and its views record that insertion. The
-# shift port budgets count from the top's registers, so where these take test_clk ahead of the
-# partitions, every lane input of a partition needs hold cells against them, 1,585 nets' worth in
-# one trial. The line is sized on the global routes, because the estimates from placement put the
-# long trunk wires to the partitions' pins up to 100 ps off.
-set file [open $port_views/xbar_port_fast.test_insertion]
-set test_insertion [string trim [read $file]]
-close $file
-set test_pins [lmap port {0 1 2 3 4 5 6 7} { get_pins u_port$port/test_clk }]
-set core_sinks {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    set name [get_full_name $pin]
-    if {![string match u_port* $name] && $name ni $ring_sinks} {
-        lappend core_sinks $pin
-    }
-}
-set ring_sinks [lmap name $ring_sinks { get_pins $name }]
-proc sink_mean {pins} {
-    mean [lmap pin $pins { arrival $pin fast }]
-}
-
-# Put one more delay buffer ahead of a multiplexer's test_clk pin, and return the buffer's input
-proc lengthen {head} {
-    global block
-    set net [$head getNet]
-    set cell [$head getInst]
-    $net setDoNotTouch 0
-    $cell setDoNotTouch 0
-    lassign [$cell getLocation] x y
-    set dbu [$block getDbUnitsPerMicron]
-    set buffer [$block findInst [get_name [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [sta::db_to_sta_pin $head] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name test_delay -net_name test_delay]]]
-    $net setDoNotTouch 1
-    $cell setDoNotTouch 1
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm Y] getNet] setDoNotTouch 1
-    estimate_parasitics -global_routing
-    return [$buffer findITerm A]
-}
-
-set head [[$block findInst u_core_clock_mux.u_select_gate] findITerm A2]
-set added 0
-while {[set gap [expr {[sink_mean $test_pins] + $test_insertion - [sink_mean $core_sinks]}]] > 5.0} {
-    if {[incr added] > 24} {
-        error "route: the top's registers still take test_clk [format %.1f $gap] ps early"
-    }
-    set head [lengthen $head]
-}
-puts [format "route: test_clk into the core multiplexer on %d delay buffers, %.1f ps from the partitions at the fast corner" \
-    $added $gap]
-
-# Delay test_clk into the ring clock multiplexer until the top's ring registers meet its core registers
-# In shift the paths between the two domains are timed on test_clk alone, and with the ring registers
-# left early by the core's delay lines, 845 of them missed hold by up to 253 ps in one trial.
-set head [[$block findInst u_ring_clock_mux.u_select_gate] findITerm A2]
-set added 0
-while {[set gap [expr {[sink_mean $core_sinks] - [sink_mean $ring_sinks]}]] > 5.0} {
-    if {[incr added] > 24} {
-        error "route: the top's ring registers still take test_clk [format %.1f $gap] ps early"
-    }
-    set head [lengthen $head]
-}
-puts [format "route: test_clk into the ring multiplexer on %d delay buffers, %.1f ps from the core registers at the fast corner" \
-    $added $gap]
 
 # Keep every lane's nets out of the shift repair
 # The lane ports are timed against the partitions' windows in functional mode, and hold cells that shift

@@ -37,3 +37,12 @@ set_input_delay {*}$test_outside -max 4000 $shift_inputs
 set_input_delay {*}$test_outside -min 0 $shift_inputs
 set_output_delay {*}$test_outside -max 4000 [all_outputs]
 set_output_delay {*}$test_outside -min 0 [all_outputs]
+
+# The receive lane inputs are sampled by no register in shift
+# Every register of a partition is a scan flop that takes its scan input while scan_en is high, so the
+# lane inputs, which feed only the receive lanes' capture flops, are not sampled while the chains shift.
+# The partition's timing view holds no case analysis on scan_en and carries their functional hold
+# checks against test_clk. Proof: make shift-quiet-inputs times the partition's own netlist flat in
+# shift at each corner and finds every check that these ports reach at the D pin of a scan flop whose
+# SE pin shift holds at 1.
+set_false_path -from [get_ports {rx_data[*] rx_ctl[*]}]

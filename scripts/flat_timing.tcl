@@ -34,7 +34,7 @@ if {$corner ni {slow typical fast}} {
     error "flat_timing: unknown corner $corner"
 }
 foreach report $reports {
-    if {$report ni {timing clocks lanes}} {
+    if {$report ni {timing clocks lanes quiet}} {
         error "flat_timing: unknown report $report"
     }
 }
@@ -295,6 +295,66 @@ if {"clocks" in $reports || "lanes" in $reports} {
     source scripts/clock_report.tcl
 }
 
+# Check that the named input ports are sampled by no register in this mode
+# The top's shift constraints set the receive lane inputs false, since in shift every register of the
+# partition takes its scan input. The timer still times the data pin of a scan flop whose scan enable
+# is held, because the cells' checks carry no condition on it, so every check that these ports reach
+# must be the D pin of a scan flop whose SE pin the mode holds at 1. FLAT_FREE_SCAN_EN=1 frees scan_en,
+# the failing case.
+set quiet_failures 0
+if {"quiet" in $reports} {
+    if {[setting FLAT_FREE_SCAN_EN 0]} {
+        unset_case_analysis [get_ports scan_en]
+        puts "flat_timing: scan_en freed"
+    }
+    set quiet_ports [get_ports [setting FLAT_QUIET_PORTS]]
+    if {[llength $quiet_ports] == 0} {
+        error "flat_timing: no port matches [setting FLAT_QUIET_PORTS]"
+    }
+    sta::find_logic_constants
+    set endpoints [dict create]
+    set quiet_text ""
+    foreach side {min max} {
+        with_output_to_variable text [list report_checks -from $quiet_ports -path_delay $side -group_path_count 100000 \
+            -endpoint_path_count 1 -format end -digits 1]
+        append quiet_text $text
+        foreach line [split $text \n] {
+            if {[regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \((MET|VIOLATED)\)\s*$} $line -> name]} {
+                dict set endpoints $name 1
+            } elseif {[regexp {\((MET|VIOLATED)\)\s*$} $line]} {
+                error "flat_timing: the report line '$line' was not understood"
+            }
+        }
+    }
+    set file [open $out/quiet_paths.txt w]
+    puts $file $quiet_text
+    close $file
+    set sampled {}
+    dict for {name unused} $endpoints {
+        set held 0
+        if {[regexp {^(.*)/D$} $name -> inst]} {
+            set cell [get_cells -quiet $inst]
+            set enable [get_pins -quiet $inst/SE]
+            if {[llength $cell] == 1 && [string match SDFH* [get_property [get_property $cell liberty_cell] name]] \
+                    && [llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "1"} {
+                set held 1
+            }
+        }
+        if {!$held} {
+            lappend sampled $name
+        }
+    }
+    dict set summary quiet_checks [dict size $endpoints]
+    if {[llength $sampled] == 0} {
+        puts "flat_timing: PASS quiet: [dict size $endpoints] checks reached from [llength $quiet_ports] ports in $mode at $corner, each at the D pin of a scan flop held on its scan input"
+        dict set summary quiet PASS
+    } else {
+        puts "flat_timing: FAIL quiet: [llength $sampled] of [dict size $endpoints] checks reached from [llength $quiet_ports] ports in $mode at $corner are sampled, such as [lindex $sampled 0]; see $out/quiet_paths.txt"
+        dict set summary quiet FAIL
+        set quiet_failures 1
+    }
+}
+
 # Write the summary, whatever the verdict
 if {"timing" in $reports} {
     dict set summary setup_margin_ps $setup_margin
@@ -315,5 +375,8 @@ if {"timing" in $reports} {
     }
 }
 if {[info exists clock_failures] && $clock_failures} {
+    exit 1
+}
+if {$quiet_failures} {
     exit 1
 }

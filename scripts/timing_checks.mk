@@ -44,7 +44,7 @@ LAYOUT_ARGS_port = $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(call layo
 LAYOUT_ARGS_xbar = $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(call layout_def,xbar,$(stage))) $(TIMING_LEFS) \
 	--lef $(TIMING_PORT_LEF) --partition-def build/port/final.def
 
-.PHONY: flat-timing clock-report lane-table layout-figures test-timing-checks
+.PHONY: flat-timing clock-report lane-table layout-figures shift-quiet-inputs test-timing-checks
 
 # Time every mode at every corner; FLAT_STRICT=1 fails the target on a negative slack
 flat-timing:
@@ -70,6 +70,15 @@ lane-table:
 	[ $$failed -eq 0 ] || { echo "lane_table: $$failed sessions failed"; exit 1; }
 	@python3 scripts/lane_table.py --run "$(LANE_RUN)" --output $(LANE_TABLE) \
 		$(foreach corner,$(TIMING_CORNERS),$(TIMING_DIR)/$(TIMING_LEVEL)/lanes/func_$(corner)/lanes.tsv)
+
+# The proof of the top's one false path in shift: in the partition's own netlist, timed flat in shift at
+# each corner with scan_en held, the receive lane inputs reach no timing check
+shift-quiet-inputs:
+	@$(TIMING_SESSION); failed=0; \
+	for corner in $(TIMING_CORNERS); do \
+		timing_session port shift $$corner quiet FLAT_QUIET_PORTS="rx_data* rx_ctl*" || failed=$$((failed + 1)); \
+	done; \
+	echo "flat_timing: $$failed quiet sessions failed"; [ $$failed -eq 0 ]
 
 layout-figures:
 	@mkdir -p $(TIMING_DIR)/$(TIMING_LEVEL)
@@ -129,6 +138,8 @@ test-timing-checks:
 		$(TIMING_PORT_RUN)/timing/shift/FF/effective.sdc > $(TIMING_DIR)/cases/wrong_reference.sdc
 	$(call expect_failure,flat_wrong_reference,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/flat_wrong_reference \
 		timing_session port shift fast timing FLAT_REFERENCE_SDC=$(TIMING_DIR)/cases/wrong_reference.sdc,no_such_flop/CLK is not in this netlist)
+	$(call expect_failure,quiet_scan_en_free,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/quiet_scan_en_free \
+		timing_session port shift fast quiet FLAT_QUIET_PORTS="rx_data* rx_ctl*" FLAT_FREE_SCAN_EN=1,FAIL quiet: [0-9]+ of [0-9]+ checks)
 	@echo "timing checks: partition at FF with strict flat timing and its clock report, expected to pass"
 	@$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/flat_good timing_session port func fast "timing clocks" \
 		FLAT_STRICT=1 > $(TIMING_DIR)/cases/flat_good.log

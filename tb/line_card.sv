@@ -133,6 +133,8 @@ package line_card_pkg;
     longint bringup_start;
     bit init_epoch;
     bit ack_lane_fault;
+    bit ack_side_fault;
+    int ack_side_faults;
     bit relink_pending;
     longint relink_up_cycle;
     longint relink_ack_start;
@@ -199,6 +201,8 @@ package line_card_pkg;
       bringup_start = 0;
       init_epoch = 0;
       ack_lane_fault = 0;
+      ack_side_fault = 0;
+      ack_side_faults = 0;
       relink_pending = 0;
       relink_up_cycle = 0;
       relink_ack_start = -1;
@@ -379,6 +383,15 @@ package line_card_pkg;
           end
           damaged_beats--;
           ack_corrupted = 1;
+        end
+
+        // Turn lane 0 of an INIT_ACK beat into a side word once the link is up
+        // The beat reaches the receiver with the link up. An INIT_ACK beat carries no side word, so its words-sent
+        // count of 5, a gap on an output that has received nothing, must not reach the judge.
+        if (ack_side_fault && status_up) begin
+          beat[15:0] = make_side(SIDE_WORDS_SENT, (port + 1) % 8, 5);
+          ack_side_fault = 0;
+          ack_side_faults++;
         end
 
         // Clear a control bit on a link that has just come up

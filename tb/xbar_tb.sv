@@ -1048,11 +1048,14 @@ module xbar_tb;
 
     // Lose alignment again with clean INIT_ACK beats
     // The corrupted beats above made three lanes of each port hold their words. The new bring-up must still come
-    // within the bound of a clean one, which it misses when those held words stay in the lane FIFOs.
+    // within the bound of a clean one, which it misses when those held words stay in the lane FIFOs. Once each link
+    // is up, one of the INIT_ACK beats still on the way carries a words-sent side word in lane 0, which the receiver
+    // must not read.
     $display("%0d: errors: control beat out of alignment, clean INIT_ACK beats", cycle);
     for (int port = 0; port < 7; port++) begin
       downs[port] = cards[port].link_downs;
       cards[port].misaligned = 1;
+      cards[port].ack_side_fault = 1;
     end
     waited = 0;
     while (waited < 200) begin
@@ -1065,6 +1068,11 @@ module xbar_tb;
     end
     wait_links(8'h7F, "errors: after the clean bring-up");
     wait_cycles(100);
+    for (int port = 0; port < 7; port++) begin
+      if (cards[port].ack_side_faults != 1)
+        bench_fail($sformatf("errors: port %0d sent no INIT_ACK beat with a side word after its link came up", port));
+      cards[port].ack_side_fault = 0;
+    end
     for (int port = 0; port < 7; port++) cards[port].drop_allowed = 0;
 
     // Start the stopped lanes
@@ -1098,8 +1106,10 @@ module xbar_tb;
     card_packet timeout_packet;
     card_packet tail_packet;
     card_packet disable_packet;
+    card_packet queued_packet;
     packet_record record;
     int baseline;
+    int waited;
 
     set_lanes(0);
     start_bench();
@@ -1131,11 +1141,47 @@ module xbar_tb;
     tail_packet.hold_at = 3;
     wait_sync(3, 6, baseline, 600, "aborts: corrupted tail");
     record = model.open_packet[8 * 3 + 6];
+
+    // Queue aborted packets of input 2 at output 6 behind the held lock
+    // Each abort notice marks the newest descriptor of the queue while it waits in a slot. The first packet takes
+    // the head, and the next eleven each take the next slot, so every slot of the eleven is marked once. Their
+    // 3-word segments have bit 1 of len set. The twelve first segments use every descriptor, so the bad segment of
+    // the last packet waits until output 6 reads the first one, with the others still queued.
+    $display("%0d: aborts: twelve aborted packets queued behind a lock", cycle);
+    for (int count = 0; count < 12; count++) begin
+      queued_packet = cards[2].add_packet(6, '{3, 3});
+      queued_packet.faults[1] = FAULT_CRC;
+    end
+    waited = 0;
+    while (!(cards[2].voq[6].size() == 1 && queued_packet.sent == 1) && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited == 300) bench_fail("aborts: line card 2 did not send the first eleven aborted packets to output 6");
+
+    // Start a new packet while one is open
+    // Line card 4 drops two packets to output 3 after their first segment. The next start aborts each, and its
+    // commit notice waits a cycle behind the abort notice.
+    $display("%0d: aborts: new packets started over open ones", cycle);
+    for (int count = 0; count < 2; count++) begin
+      queued_packet = cards[4].add_packet(3, '{3, 3});
+      queued_packet.hold_at = 1;
+      waited = 0;
+      while (queued_packet.sent == 0 && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (queued_packet.sent == 0) bench_fail("aborts: line card 4 never started its packet to output 3");
+      void'(cards[4].voq[3].pop_front());
+    end
+    void'(cards[4].add_packet(3, '{3, 3}));
+    wait_voq_empty(4, 3, 200, "aborts: new packets started over open ones");
     wait_cycles(60);
     tail_packet.faults[4] = FAULT_CRC;
     tail_packet.hold_at = -1;
     wait_cycles(300);
     if (record == null || !record.abort_seen) bench_fail("aborts: the packet with a corrupted tail was not aborted");
+    wait_voq_empty(2, 6, 100, "aborts: aborted packets behind a lock");
 
     // Disable a locked input
     $display("%0d: aborts: port disabled in mid-packet under a lock", cycle);

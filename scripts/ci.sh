@@ -36,22 +36,34 @@ verdict() {
 
 # Run the bench through sign-off beside the layout steps
 # The mutants take most of the bench lane, and the partition's layout most of the other, so the two
-# lanes run side by side. Each sign-off run keeps its own folder, and the early runs take folders of
-# their own so that they never meet the bench lane's.
+# lanes run side by side, the simulations and the partition's early sign-off in the bench lane. Each
+# sign-off run keeps its own folder, and the early runs take folders of their own so that they never
+# meet the bench lane's. The partition's early sign-off waits for its placement from the other lane.
+wait_for() {
+    local name=$1
+    local waited=0
+    while [ ! -f build/ci/$name.result ] && [ $waited -lt 3600 ]; do
+        sleep 5
+        waited=$((waited + 5))
+    done
+    grep -q " passed " build/ci/$name.result 2>/dev/null
+}
+
 bench_lane() {
     step lock signoff lock
     step bench-xbar verdict signoff/xbar.toml --only lock,design,bench,coverage,mutants
     step bench-port verdict signoff/port.toml --only lock,design,bench,coverage
-}
-
-layout_lane() {
     step reset-x make reset-x
     step reset-x-bad-input make test-reset-x
     step grant-latency make grant-latency
     step grant-latency-bad-input make test-grant-latency
+    step early-port bash -c "$(declare -f wait_for verdict); wait_for place-port && \
+        verdict signoff/port.toml --early build/port/place.def --out build/signoff/port_early"
+}
+
+layout_lane() {
     step place-port make place-port
     step equiv-port make equiv-port
-    step early-port verdict signoff/port.toml --early build/port/place.def --out build/signoff/port_early
     step synth-xbar make synth-xbar
     step early-xbar verdict signoff/xbar.toml --early build/xbar/synth/fragaria_xbar.v --out build/signoff/xbar_early
     step scan-shift-port make scan-shift-port

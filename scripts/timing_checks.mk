@@ -44,7 +44,7 @@ LAYOUT_ARGS_port = $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(call layo
 LAYOUT_ARGS_xbar = $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(call layout_def,xbar,$(stage))) $(TIMING_LEFS) \
 	--lef $(TIMING_PORT_LEF) --partition-def build/port/final.def
 
-.PHONY: flat-timing clock-report lane-table layout-figures shift-quiet-inputs test-timing-checks
+.PHONY: flat-timing clock-report lane-table layout-figures shift-quiet-inputs ir-standin test-timing-checks
 
 # Time every mode at every corner; FLAT_STRICT=1 fails the target on a negative slack
 flat-timing:
@@ -79,6 +79,11 @@ shift-quiet-inputs:
 		timing_session port shift $$corner quiet FLAT_QUIET_PORTS="rx_data* rx_ctl*" || failed=$$((failed + 1)); \
 	done; \
 	echo "flat_timing: $$failed quiet sessions failed"; [ $$failed -eq 0 ]
+
+# The top's static drop at its own cells and macros, from sign-off's voltage files, which stands in for
+# sign-off's drop check while that check loads each partition at one node (signoff/pending)
+ir-standin:
+	@python3 scripts/ir_standin.py --run $(TIMING_XBAR_RUN)
 
 layout-figures:
 	@mkdir -p $(TIMING_DIR)/$(TIMING_LEVEL)
@@ -138,6 +143,10 @@ test-timing-checks:
 		$(TIMING_PORT_RUN)/timing/shift/FF/effective.sdc > $(TIMING_DIR)/cases/wrong_reference.sdc
 	$(call expect_failure,flat_wrong_reference,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/flat_wrong_reference \
 		timing_session port shift fast timing FLAT_REFERENCE_SDC=$(TIMING_DIR)/cases/wrong_reference.sdc,no_such_flop/CLK is not in this netlist)
+	@echo "timing checks: IR drop stand-in on good voltages, expected to pass"
+	@python3 scripts/ir_standin.py --run tests/cases/ir_good > $(TIMING_DIR)/cases/ir_good.log
+	$(call expect_failure,ir_cell_over_limit,python3 scripts/ir_standin.py --run tests/cases/ir_bad,FAIL drop/VDD 2.50%)
+	$(call expect_failure,ir_missing_file,python3 scripts/ir_standin.py --run tests/cases/no_such_run,cannot read)
 	$(call expect_failure,quiet_scan_en_free,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/quiet_scan_en_free \
 		timing_session port shift fast quiet FLAT_QUIET_PORTS="rx_data* rx_ctl*" FLAT_FREE_SCAN_EN=1,FAIL quiet: [0-9]+ of [0-9]+ checks)
 	@echo "timing checks: partition at FF with strict flat timing and its clock report, expected to pass"

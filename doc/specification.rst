@@ -624,7 +624,12 @@ by about that gate's delay. The pins' window runs from 30 ps before to 10 ps
 after that edge once the uncertainties are taken off, so its centre lies 10 ps
 before the edge. With an inverter after each data flop, as before commit
 5a137cf, the edges were centred on the clock edge, and lane 2 left 0.7 ps late
-at SS in run port-second-pass.
+at SS in run port-second-pass. Each lane's flops and the forwarded clock's
+flops hang on one SLVT BUFx12f behind the lane's clock multiplexer, since the
+slew at its 23 pins is not covered by the common path's credit. The 5% derates
+on the 115 ps of forwarded clock path and the 90 ps of data path below that
+buffer leave each pin's setup and hold limits 2 to 6 ps apart at SS (run
+port-fourth-pass).
 While the core domain is in reset the toggle stops and ``tx_clk[l]`` stays
 high. Its first rising edge comes in the fifth core cycle after
 ``core_rst_n`` rises. In scan shift these flops are in the chains, so ``tx_clk[l]``
@@ -911,24 +916,36 @@ the top's flops counts the gates in.
 The top's core tree is a trunk of its own. The clock runs from the west pin
 along the spine to the die centre, then as an H-tree through two half
 centres to the four column nodes, each at the centre of a column on the
-spine. Every path to a column node has the same length, so the eight
-partitions' ``core_clk`` pins see one insertion. Each column node drives the
-``core_clk`` pins of its north and south partition and the heads of two
-delay lines, one for each partition's four ``core_clk_tx`` pins. The centre
-node also feeds the top's clock multiplexer, whose output runs through a
-delay line of its own into a tree to the 64 macros and the top's flops. The
-flow lengthens each delay line, a buffer at a time, until its sinks trail the
-partitions' ``core_clk`` pins by the partition's mean insertion at the slow
-corner, which the views record. The views also record the lane trees'
-insertion. The tree builder makes no copies of a clock multiplexer in the
+spine. Every path to a column node has the same length, and the trunk's nets
+are routed on M6 and M7 alone, so the eight partitions' ``core_clk`` pins see
+one insertion. Each column node drives the ``core_clk`` pins of its north and
+south partition and the heads of two delay lines, one for each partition's
+four ``core_clk_tx`` pins. The centre node also feeds the top's clock
+multiplexer through a delay line ahead of its functional input, and the
+multiplexer's output runs into two branches, one to the macros' clock gates and
+one to the top's flops. The flow lengthens each delay line, a buffer at a time,
+until its sinks trail the partitions' ``core_clk`` pins by the partition's mean
+insertion, which the views record, taken as the mean of the slow and fast
+corners. The views also record the lane trees' insertion. The delay lines are
+of SLVT buffers, whose delay grows from the fast to the slow corner about as
+the partitions' trees and the trunk's wires do. A clock gate with more than
+one flop below it hangs higher in the top's tree until its flops take the
+clock with the others, since the tree builder does not balance gated
+branches. The tree builder makes no copies of a clock multiplexer in the
 partition, since a copy would take the tester clock past the delay line that
 balances it, and single-buffer chains that it strings below a top clock gate
-are taken out again. The ring and tester clocks reach the
-partitions and the multiplexers over H-trees of the same shape. In shift the
-tester clock enters both top multiplexers through delay lines of its own, sized
-on the global routes at the fast corner, so that the top's registers take it no
-earlier than the partitions' registers, and the ring registers no earlier than
-the core registers.
+are taken out again. The ring and tester clocks reach the partitions and the
+multiplexers over H-trees of the same shape.
+
+In shift the tester clock enters both top multiplexers through delay lines of
+its own, sized at the tree stage on the mean of the two corners. The top's
+flops lead the partitions' registers by 25 ps, because the shift port budgets
+count from the mean of the top's flops and the partitions' transmit lane flops
+launch the transmit outputs, and the ring registers take the tester clock with
+the core flops. The receive lane inputs are sampled by no register in shift,
+since every partition register then takes its scan input, so the top's shift
+constraints set them false (``make shift-quiet-inputs`` shows it on the
+partition's own netlist).
 
 Power
 -----

@@ -23,6 +23,10 @@ xbar-route-trial    a1ac076  xbar   routing     -230        --          --     0
 port-third-pass     1184324  port   sign-off    +0.05       0           -1.2   0         0      24,053 cells, 4,523 um2, 64%
 xbar-second-pass    ee82cb5  xbar   sign-off    -16 (tx)    see record  -114   0         0      14,135 cells, 505 x 205 um
 bench-closure       3bc46fd  xbar   bench       --          --          --     --        --     mutants 27/30, 20/20
+port-window-trials  3a91247  port   ECO         +0.9 (tx)   see record  -3.0   0         --     24,330 cells
+xbar-clock-trials   9d37685  xbar   routing     -12.7 (tx)  see record  met    0         --     13,407 cells
+port-fourth-pass    57e3bdd  port   sign-off    +0.9        0           -3.0   0         0      24,330 cells, 4,545 um2
+xbar-third-pass     57e3bdd  xbar   sign-off    -12.8 (tx)  see record  -16.8  0         0      13,407 cells, 505 x 205 um
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -31,6 +35,12 @@ third partition run's hold miss is on the transmit windows at SS. The top's
 second run misses setup only on the transmit windows through the partition's
 views, and its hold figure is in shift on the transmit outputs; its other
 misses are in its record.
+The trials of the transmit windows and of the top's clocks are judged at SS
+on sign-off's extraction; their figures are those of the last trial of each,
+and the record gives each trial's. The fourth partition run's hold miss is
+on the transmit windows at SS. The top's third run misses setup and hold
+only on the transmit windows through the partition's views; its IR drop
+check fails on the partitions' load nodes (see its record).
 The synthesis trial has no record of its own; its counts and the egress
 FIFO depth that they decided are in port-place-1. The WNS and TNS of the
 placement rows are those of the ``core_clk`` paths.

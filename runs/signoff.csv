@@ -2,34 +2,34 @@ name,figure,value
 port,bench_egress_rate_pct,99.78
 port,bench_window_end_ns,5591.5
 port,bench_window_start_ns,1591.5
-port,cell_area_um2,4522.83
+port,cell_area_um2,4545.04
 port,core_area_um2,7056.14
 port,die_area_um2,7446.88
 port,excepted_endpoints,740
 port,exceptions,17
-port,hold_slack_ns,-0.001219
+port,hold_slack_ns,-0.002984
 port,max_delays_ns,11
 port,multicycles,-1
 port,period_ns,1
-port,power_mw,10.2143
-port,setup_slack_ns,4.6e-05
-port,synth_cells,19917
+port,power_mw,10.239
+port,setup_slack_ns,0.000903
+port,synth_cells,20049
 port,timed_endpoints,29866
-port,wire_length_um,121852
+port,wire_length_um,124363
 xbar,bench_egress_rate_pct,99.78
 xbar,bench_window_end_ns,5591.5
 xbar,bench_window_start_ns,1591.5
-xbar,cell_area_um2,2002.55
+xbar,cell_area_um2,2104.84
 xbar,core_area_um2,103664
 xbar,die_area_um2,103664
-xbar,excepted_endpoints,1238
-xbar,exceptions,20
-xbar,hold_slack_ns,-0.114514
+xbar,excepted_endpoints,1782
+xbar,exceptions,21
+xbar,hold_slack_ns,-0.016795
 xbar,max_delays_ns,11
 xbar,multicycles,-1
 xbar,period_ns,1
-xbar,power_mw,148.941
-xbar,setup_slack_ns,-0.016057
-xbar,synth_cells,1738
-xbar,timed_endpoints,24742
-xbar,wire_length_um,1.10508e+06
+xbar,power_mw,231.179
+xbar,setup_slack_ns,-0.012808
+xbar,synth_cells,1734
+xbar,timed_endpoints,24198
+xbar,wire_length_um,1.05454e+06

@@ -158,33 +158,53 @@ if {"clocks" in $reports} {
     dict set summary capture_spread_max_ps [format %.1f $widest]
 
     # Judge each transmit lane pin against its source latency bounds
-    # The partition is closed with core_clk_tx[l] arriving later than its core_clk pin by its own mean
-    # insertion, within 60 ps either way, so the top's tree must deliver every one of the 32 pins there.
-    # Each pin is read at the input of the port buffer right behind it.
+    # The partition is closed with core_clk_tx[l] arriving after its core_clk pin by a source latency
+    # between the early and late bounds of its own constraints, as sign-off read them at this corner, so
+    # the top's tree must deliver every one of the 32 pins inside them: the early arrival after the early
+    # bound, the late one before the late bound. Each pin is read at the input of the port buffer right
+    # behind it. TX_LATENCY_NARROW narrows the bounds from both sides, for the failing case.
     if {$level eq "xbar"} {
-        set bound [setting TX_LATENCY_BOUND 60]
-        set worst 0.0
+        set port_sdc [setting FLAT_PORT_REFERENCE_SDC]
+        if {![file isfile $port_sdc]} {
+            error "clock_report: the partition's effective constraints $port_sdc are missing"
+        }
+        set file [open $port_sdc]
+        set port_text [read $file]
+        close $file
+        set narrow [setting TX_LATENCY_NARROW 0]
+        set bounds [dict create]
+        foreach {match side value lane} [regexp -all -inline -- \
+                {set_clock_latency -source -(early|late) ([0-9.]+) \[get_clocks \{core_clk_tx_(\d)\}\]} $port_text] {
+            dict set bounds $lane $side [expr {1000.0 * $value + ($side eq "early" ? $narrow : -$narrow)}]
+        }
+        if {[dict size $bounds] != 4} {
+            error "clock_report: $port_sdc gives source latency bounds for [dict size $bounds] transmit lane clocks, not 4"
+        }
+        set worst 1e9
         for {set port 0} {$port < 8} {incr port} {
             set core_pin [get_pins -quiet "u_port$port/core_clk_buffer*/A"]
             if {[llength $core_pin] != 1} {
                 error "clock_report: u_port$port has [llength $core_pin] core_clk port buffers, not 1"
             }
-            set core_arrival [arrival $core_pin core_clk ^ late]
-            lassign [spread_of [dict get $groups u_port$port]] first last mean
-            set own [expr {$mean - $core_arrival}]
+            set core_early [arrival $core_pin core_clk ^ early]
+            set core_late [arrival $core_pin core_clk ^ late]
             for {set lane 0} {$lane < 4} {incr lane} {
                 set pin [get_pins -quiet "u_port$port/core_clk_tx_${lane}_buffer*/A"]
                 if {[llength $pin] != 1} {
                     error "clock_report: u_port$port has [llength $pin] core_clk_tx\[$lane\] port buffers, not 1"
                 }
-                set offset [expr {[arrival $pin core_clk ^ late] - $core_arrival - $own}]
-                set worst [expr {max($worst, abs($offset))}]
-                verdict [expr {abs($offset) <= $bound}] [format \
-                    "u_port%d core_clk_tx\[%d\] %+.1f ps from core_clk plus the partition's insertion of %.1f ps, bound %s ps" \
-                    $port $lane $offset $own $bound]
+                set early [expr {[arrival $pin core_clk ^ early] - $core_early}]
+                set late [expr {[arrival $pin core_clk ^ late] - $core_late}]
+                set low [dict get $bounds $lane early]
+                set high [dict get $bounds $lane late]
+                set margin [expr {min($early - $low, $high - $late)}]
+                set worst [expr {min($worst, $margin)}]
+                verdict [expr {$margin >= 0}] [format \
+                    "u_port%d core_clk_tx\[%d\] %.1f ps (early) to %.1f ps (late) after core_clk, bounds %.1f to %.1f ps" \
+                    $port $lane $early $late $low $high]
             }
         }
-        dict set summary tx_latency_offset_max_ps [format %.1f $worst]
+        dict set summary tx_latency_margin_ps [format %.1f $worst]
     }
     dict set summary clocks [expr {$clock_failures ? "FAIL" : "PASS"}]
     puts "clock_report: [dict get $summary clocks], $clock_failures items failed"

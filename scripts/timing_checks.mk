@@ -25,6 +25,7 @@ TIMING_SESSION = timing_session() { \
 		FLAT_STRICT=$(FLAT_STRICT) FLAT_NETLIST=$$run/layout/final.v FLAT_SPEF=$$run/parasitics/$$code.spef \
 		FLAT_PORT_NETLIST=$(TIMING_PORT_RUN)/layout/final.v FLAT_PORT_SPEF=$(TIMING_PORT_RUN)/parasitics/$$code.spef \
 		FLAT_REFERENCE_SDC=$$run/timing/$$mode/$$code/effective.sdc \
+		FLAT_PORT_REFERENCE_SDC=$(TIMING_PORT_RUN)/timing/$$mode/$$code/effective.sdc \
 		"$$@" timeout $(TIMING_TIMEOUT) $(PNR_CMD) scripts/flat_timing.tcl 2>&1; echo $$? > $$out/status; } \
 		| tee $$out/log | grep --line-buffered -E '^(flat_timing|clock_report):|^Error'; \
 	local status=$$(cat $$out/status); \
@@ -161,5 +162,5 @@ test-timing-checks:
 	$(call expect_failure,clock_spread_limit,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/clock_spread_limit \
 		timing_session port func fast clocks LANE_SPREAD_LIMIT=0.5,FAIL receive lane 0 capture spread .* limit 0.5 ps)
 	$(call expect_failure,tx_latency_bound,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/tx_latency_bound \
-		timing_session xbar func fast clocks TX_LATENCY_BOUND=1,FAIL u_port.*core_clk_tx.*bound 1 ps)
+		timing_session xbar func fast clocks TX_LATENCY_NARROW=50,FAIL u_port.*core_clk_tx.*bounds)
 	@echo "timing checks: every bad input failed as it must"

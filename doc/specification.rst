@@ -899,13 +899,15 @@ report over both levels checks the sum.
 
 The transmit lane pins ``core_clk_tx[l]`` are fed by the top's tree and arrive
 later than the partition's ``core_clk`` pin by about the partition's own tree
-insertion, less the insertion of the lane's own tree below the pin (a port
-buffer, the lane's clock multiplexer and one buffer to its 23 flops, about
-65 ps at SS). The lane flops then take the clock with the core flops. The
-partition's constraints give these pins a source latency of the insertion with
-early and late bounds of 60 ps either side, which the top's tree must meet at
-every one of the 32 pins, so the top takes off at most 50 ps. Paths from the
-core pipeline to the transmit lane flops are closed against both bounds.
+insertion, less part of the insertion of the lane's own tree below the pin (a
+port buffer, the lane's clock multiplexer and one buffer to its 23 flops, about
+60 ps at SS). The lane flops then take the clock about 30 ps after the core
+flops. The partition's constraints give these pins a source latency of the
+insertion with early and late bounds of 60 ps either side, which the top's tree
+must meet at every one of the 32 pins in sign-off's early and late analysis.
+The early analysis at SS reads the pins up to 24 ps before the tree stage's
+estimates, so the top takes off at most 30 ps. Paths from the core pipeline to
+the transmit lane flops are closed against both bounds.
 
 The crosspoint macros take their clocks through clock gates (see `Power`_).
 The layout gives each gate the drive of the macro's 25 fF clock pin

@@ -23,6 +23,11 @@ c         as b, with the core line ahead of the multiplexer's functional
           the partition of run port-window-b
 d         as c, on the partition of run port-fourth-pass; the layout of run
           xbar-third-pass
+e         as d, with the transmit lane pins aimed 30 ps below the partition's
+          insertion rather than 50, on lines of SLVT BUFx2 that grow until the
+          pins reach their target
+f         as e, with a setup margin of 10 ps in the repair on the global
+          routes
 ========  ==================================================================
 
 ==========================  ==============  ==============  ==============  ==============
@@ -47,6 +52,18 @@ way. Run b was judged by its arrivals only. Run d read as run c did:
 -12.8 ps of setup and -16.8 ps of hold on the transmit windows through the
 views, with everything else in these checks met but the port buffer check
 (``signoff/pending``).
+
+In run xbar-third-pass the clock report, judged against the partition's own
+source latency bounds (138.6 to 258.6 ps at SS), found every transmit lane pin
+5 to 8 ps before the early bound at SS: the early analysis reads the pins up
+to 24 ps before the tree stage's estimates. In run e the pins came 144 to
+163 ps (early) and 166 to 188 ps (late) after ``core_clk``, inside the
+bounds, with flat skew at 86.6 ps at SS and 77.8 ps at FF, since the lane
+flops now take the clock later than the core flops. Run e also missed setup
+by 4.4 ps on one notice path from ``u_port4`` to ``u_port3``, across the die,
+which its repair on the global routes had left with no margin. Run f repaired
+with 10 ps of margin: its slack and electrical checks show only the pending
+rows, and its clock report passes (skew 86.3 ps at SS, 77.3 ps at FF).
 
 Causes and fixes
 ----------------

@@ -463,18 +463,21 @@ puts [format "cts: branches of the top's flops and the macros' gates balanced on
     $added $gap]
 
 # Lengthen each transmit lane delay line until its pins trail the core_clk pin by the insertion, less
-# the lane trees' own insertion, so that the lane flops take the clock with the partition's core flops
-# The partition times its transmit lane pins within 60 ps of the insertion either way, so the line
-# keeps 10 ps inside that bound.
+# the lane trees' own insertion up to 30 ps, so that the lane flops take the clock near the partition's
+# core flops
+# The partition times its transmit lane pins within 60 ps of the insertion either way. Sign-off's early
+# analysis at SS read the pins up to 24 ps before these estimates, and pins aimed 50 ps below the
+# insertion came 5 to 8 ps before the early bound (run xbar-third-pass). The line grows by small
+# buffers until the pins reach their target.
 set target [dict get $insertion slow]
-set lane_target [expr {$target - min([dict get $lane_insertion slow], 50.0)}]
+set lane_target [expr {$target - min([dict get $lane_insertion slow], 30.0)}]
 dict for {port head} $transmit_heads {
     set added 0
-    while {[set gap [expr {$lane_target - ([transmit_arrival $port slow] - [core_pin_arrival $port slow])}]] > 8.0} {
-        if {[incr added] > 24} {
+    while {[set gap [expr {$lane_target - ([transmit_arrival $port slow] - [core_pin_arrival $port slow])}]] > 0.0} {
+        if {[incr added] > 40} {
             error "cts: the transmit lane pins of u_port$port still trail by [format %.1f $gap] ps too little"
         }
-        set head [drive $head {*}[pin_location $head] transmit_delay_$port $delay_buffer]
+        set head [drive $head {*}[pin_location $head] transmit_delay_$port $balance_buffer]
         estimate_parasitics -placement
     }
     puts [format "cts: u_port%d transmit lane pins on %d delay buffers, %.1f ps short of their target" $port $added $gap]

@@ -172,7 +172,9 @@ foreach net $held {
 puts "route: [dict size [limit_nets]] nets over 220 ps or their load limits after the repair"
 set_max_transition 320 [current_design]
 
-repair_timing -setup
+# Setup takes a margin of 10 ps, since extraction read a notice path from a partition of column 0 to
+# one of column 3 4.4 ps short after a repair on these estimates.
+repair_timing -setup -setup_margin 10
 puts "route: [keep_crosspoint_buses $block] crosspoint bus nets kept from hold repair"
 # Hold takes a margin of 15 ps here, since the detailed routes moved the hold slack of paths between the
 # top's ring and arbiter registers and the partitions by up to 12 ps from these estimates.

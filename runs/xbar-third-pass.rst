@@ -87,11 +87,14 @@ Failures and open items
   tried again in this run with the same result.
 - ``levels``: the partition's run is open on its transmit windows.
 
-The clock report fails at SS on the 32 transmit lane pins, which arrive 67
+The clock report failed at SS on the 32 transmit lane pins, which arrive 67
 to 79 ps before ``core_clk`` plus the partition's flat insertion of 226.5 ps,
-beyond the partition's 60 ps bound. The top sizes their delay lines on the
-insertion that the views record, 199.1 ps at SS, 27 ps below the flat figure.
-Flat timing of the paths from the core pipeline to the lane flops passes, and
-at FF every pin is within its bound. Flat timing also reads -1.1 ps of shift
+beyond the partition's 60 ps bound. That check took the mean late arrival of
+the partition's flops, not the insertion that the partition's constraints
+take (198.6 ps at SS). Judged against the partition's own bounds since commit
+809c574, the pins still come 5 to 8 ps before the early bound at SS, which
+the next layouts mend (run xbar-clock-trials). Flat timing of the paths from
+the core pipeline to the lane flops passes, and at FF every pin is within its
+bound. Flat timing also reads -1.1 ps of shift
 hold at FF from ``scan_in[5]`` into ``u_port1``, where the top through the
 views passes.

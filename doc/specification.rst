@@ -986,6 +986,14 @@ checkerboard, so that a bump feeds the M9 strap of its net under it.
 ``scripts/bumps.py`` places them from the routed DEF and writes them into the
 sign-off configuration.
 
+Sign-off's drop check counts each partition with the power of its own run and
+each macro with 1.5 mW over its Liberty figure, which puts the plane at about
+231 mW, or 0.33 A of each supply. At that current the top's own cells and
+macros drop at most 1.88% on VDD and 1.98% on VSS (run xbar-third-pass). The
+check draws each partition's current at one node of its middle M5 supply
+stripe, where it reads 2.9%, while the partition takes the current over its
+11 stripes and their crossings with the top's M6 straps.
+
 The ``fakeregfile_128x64`` model draws 1.345 pJ on every rising and every
 falling edge of its write and read clocks, whether or not the macro is
 accessed. Clocked in every cycle, the 64 macros would draw 64 x 2 x 2.69 pJ at

@@ -27,6 +27,7 @@ port-window-trials  3a91247  port   ECO         +0.9 (tx)   see record  -3.0   0
 xbar-clock-trials   9d37685  xbar   routing     -12.7 (tx)  see record  met    0         --     13,407 cells
 port-fourth-pass    57e3bdd  port   sign-off    +0.9        0           -3.0   0         0      24,330 cells, 4,545 um2
 xbar-third-pass     57e3bdd  xbar   sign-off    -12.8 (tx)  see record  -16.8  0         0      13,407 cells, 505 x 205 um
+release-1.0         4728052  both   sign-off    -12.8 (tx)  see record  -16.8  0         0      24,330 and 13,216 cells
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -40,7 +41,9 @@ on sign-off's extraction; their figures are those of the last trial of each,
 and the record gives each trial's. The fourth partition run's hold miss is
 on the transmit windows at SS. The top's third run misses setup and hold
 only on the transmit windows through the partition's views; its IR drop
-check fails on the partitions' load nodes (see its record).
+check fails on the partitions' load nodes (see its record). The release run
+built both levels from a clean checkout with ``make signoff``; its slacks are
+the top's, with the partition's in its record.
 The synthesis trial has no record of its own; its counts and the egress
 FIFO depth that they decided are in port-place-1. The WNS and TNS of the
 placement rows are those of the ``core_clk`` paths.

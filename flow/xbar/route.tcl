@@ -216,11 +216,13 @@ foreach bterm [$block getBTerms] {
 puts "route: $lane_nets lane nets kept from the shift repair"
 
 # Repair hold in shift, and keep the new cells
+# Shift hold takes a margin of 10 ps, since hold inside a partition reads a few ps worse flat than
+# through its view, and flat timing read -1.8 ps at a partition's scan input in run release-1.0.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
         $inst setDoNotTouch 1

@@ -28,6 +28,8 @@ e         as d, with the transmit lane pins aimed 30 ps below the partition's
           pins reach their target
 f         as e, with a setup margin of 10 ps in the repair on the global
           routes
+g         as f, after release 1.0, with the hold margin of the shift repair
+          at 10 ps rather than 5
 ========  ==================================================================
 
 ==========================  ==============  ==============  ==============  ==============
@@ -64,6 +66,15 @@ by 4.4 ps on one notice path from ``u_port4`` to ``u_port3``, across the die,
 which its repair on the global routes had left with no margin. Run f repaired
 with 10 ps of margin: its slack and electrical checks show only the pending
 rows, and its clock report passes (skew 86.3 ps at SS, 77.3 ps at FF).
+
+Flat timing of run release-1.0 read -1.8 ps of shift hold at FF from
+``scan_in[20]`` into a scan flop of ``u_port5``, where the top's sign-off,
+through the partition's view, passed: hold inside a partition reads a few ps
+worse flat than through its view. Run g repaired shift hold with 10 ps of
+margin. Its slack and electrical checks show only the pending rows, and flat
+timing in shift at FF reads +1.4 ps on the same path (``make flat-timing
+TIMING_XBAR_RUN=<trial> TIMING_MODES=shift TIMING_CORNERS=fast``). Run g came
+after the release, and ``make signoff`` has not run on it.
 
 Causes and fixes
 ----------------

@@ -39,6 +39,12 @@ FAIL` for both levels, since the release bars admit no open item
 | Flat shift hold at FF | -1.8 ps from `scan_in[20]` into `u_port5` | Hold inside a partition reads a few ps worse flat than through its view, which the top's shift repair used. |
 | Top's levels check | open | Follows the partition's sign-off. |
 
+After the release, commit 6f7245a raised the top's shift hold margin from 5 to
+10 ps. In its trial (run xbar-clock-trials, g) flat timing in shift meets at
+FF, with +1.4 ps on the scan input that missed in run release-1.0, and the
+top's slack and electrical checks show only the pending rows. `make signoff`
+has not run on it.
+
 ## Targets
 
 Each figure names the run that made it; the runs are in `runs/runs.rst`, with

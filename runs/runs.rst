@@ -28,6 +28,7 @@ xbar-clock-trials   9d37685  xbar   routing     -12.7 (tx)  see record  met    0
 port-fourth-pass    57e3bdd  port   sign-off    +0.9        0           -3.0   0         0      24,330 cells, 4,545 um2
 xbar-third-pass     57e3bdd  xbar   sign-off    -12.8 (tx)  see record  -16.8  0         0      13,407 cells, 505 x 205 um
 release-1.0         4728052  both   sign-off    -12.8 (tx)  see record  -16.8  0         0      24,330 and 13,216 cells
+post-release        f4ad5c6  both   sign-off    -12.8 (tx)  see record  -16.8  0         0      24,330 and 13,212 cells
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old

@@ -74,7 +74,7 @@ worse flat than through its view. Run g repaired shift hold with 10 ps of
 margin. Its slack and electrical checks show only the pending rows, and flat
 timing in shift at FF reads +1.4 ps on the same path (``make flat-timing
 TIMING_XBAR_RUN=<trial> TIMING_MODES=shift TIMING_CORNERS=fast``). Run g came
-after the release, and ``make signoff`` has not run on it.
+after the release; ``make signoff`` ran on it in run post-release.
 
 Causes and fixes
 ----------------

@@ -36,14 +36,15 @@ FAIL` for both levels, since the release bars admit no open item
 | Transmit windows through the partition's views | -12.8 ps setup, -16.8 ps hold at SS | The top derates each view arc whole and cannot credit the 65 ps of clock path inside the partition that both arcs share; flat timing and `doc/lane_table.rst` give the windows with that credit. |
 | Port buffer check on the 1,120 lane pins | fails | `tool:` the check cannot see the partitions' own port buffers through their abstract; the partition's own check passes. |
 | Static IR drop at the top | 2.91% at the partitions' load nodes; 1.89% and 1.97% at the top's own cells and macros | `tool:` the check draws each partition's 14.6 mA at one node of its middle supply stripe; `make ir-standin` stands in, and the drop at the partitions' own pins is judged by no check. |
-| Flat shift hold at FF | -1.8 ps from `scan_in[20]` into `u_port5` | Hold inside a partition reads a few ps worse flat than through its view, which the top's shift repair used. |
+| Flat shift hold at FF | -1.8 ps from `scan_in[20]` into `u_port5` | Hold inside a partition reads a few ps worse flat than through its view, which the top's shift repair used; +1.4 ps after the release with a 10 ps margin (run post-release). |
 | Top's levels check | open | Follows the partition's sign-off. |
 
 After the release, commit 6f7245a raised the top's shift hold margin from 5 to
 10 ps. In its trial (run xbar-clock-trials, g) flat timing in shift meets at
 FF, with +1.4 ps on the scan input that missed in run release-1.0, and the
-top's slack and electrical checks show only the pending rows. `make signoff`
-has not run on it.
+top's slack and electrical checks show only the pending rows. `make signoff`,
+repeated on it from a clean checkout (run post-release), gave the same
+verdicts as run release-1.0, with flat timing of the top in shift met.
 
 ## Targets
 

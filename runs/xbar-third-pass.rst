@@ -23,7 +23,9 @@ The layout's stages were run with the shift constraints before commit
 8661498, which changed only their comments. ``runs/xbar-third-pass/`` holds
 the flow's lines (``layout.txt``), every check of sign-off with its failed
 and open items (``signoff.txt``) and the project's own checks
-(``own_checks.txt``). ``runs/xbar_final.png`` is this layout.
+(``own_checks.txt``). ``runs/xbar_final.png`` now shows the layout of run
+release-1.0, which differs from this one only in the transmit lane lines and
+the repairs.
 
 Figures
 -------

@@ -10,7 +10,7 @@ stored packets. The plane has two levels: eight identical hardened port
 partitions (`xbar_port`) and a top (`fragaria_xbar`) that holds the
 crosspoint buffers, the lock arbiter and the status registers.
 
-![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run xbar-third-pass](runs/xbar_final.png)
+![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run release-1.0](runs/xbar_final.png)
 
 The design is not signed off. Release 1.0 (tag `v1.0`) was built by `make
 signoff` from a clean checkout of commit 4728052 (run release-1.0): both

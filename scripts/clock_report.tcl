@@ -11,7 +11,7 @@ set clock_failures 0
 
 # Read the early or late arrival of one source edge of a clock at a pin, whichever way the pin switches
 proc arrival {pin clock edge side} {
-    with_output_to_variable text {report_arrival -digits 3 $pin}
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
     set head "($clock $edge) "
     foreach line [split $text \n] {
         if {[string first $head [string trim $line]] != 0} {

@@ -57,14 +57,28 @@ set started [clock seconds]
 puts "flat_timing: $level, $mode mode, $corner corner, reports: $reports"
 
 # Load one corner's cells and the crosspoint macro
-set flow_corners [list $corner]
-source flow/common.tcl
+# The layout's own library script also bars cells and sets wire estimates, which a timing session of
+# routed netlists does not need, and which the timer refuses before a netlist is linked.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set code [dict get {slow SS typical TT fast FF} $corner]
+define_corners $corner
+foreach vt {LVT RVT SLVT} {
+    foreach file [list \
+        AO_${vt}_${code}_nldm_211120.lib.gz \
+        INVBUF_${vt}_${code}_nldm_220122.lib.gz \
+        OA_${vt}_${code}_nldm_211120.lib.gz \
+        SEQ_${vt}_${code}_nldm_220123.lib \
+        SIMPLE_${vt}_${code}_nldm_211120.lib.gz] {
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_$file
+    }
+}
+read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 
 # Link the top over the partition's own netlist, so that every copy is timed cell by cell
 if {$level eq "xbar"} {
     read_verilog $port_netlist
     read_verilog $netlist
-    link_design -hier fragaria_xbar
+    link_design fragaria_xbar
     set partitions {}
     for {set port 0} {$port < 8} {incr port} {
         set inst [get_cells -quiet u_port$port]
@@ -110,10 +124,12 @@ if {[llength $bare] > $unannotated_limit} {
 }
 
 # Take the registers that the port budgets count from out of sign-off's own timing run
-# The constraints' helper picks the register nearest the mean clock arrival. Sign-off's timer counts
-# the lockup latches into that mean and the router does not, so the two picked registers 17 ps apart
-# for the partition's shift budgets in one run. This session takes sign-off's pick for each clock,
-# from its effective constraints of the same mode and corner.
+# The constraints' helper picks the register nearest the mean clock arrival, and a session that loads
+# the netlists otherwise than sign-off may count other registers into that mean: the router's timer
+# left the lockup latches out and picked a register 17 ps away for the partition's shift budgets. This
+# session takes sign-off's pick for each clock, from its effective constraints of the same mode and
+# corner. It runs in the open timer, which counts a budget from the reference register's early
+# arrival in hold checks, as sign-off does.
 set reference_sdc [setting FLAT_REFERENCE_SDC]
 if {![file isfile $reference_sdc]} {
     error "flat_timing: sign-off's effective constraints $reference_sdc are missing"
@@ -193,7 +209,7 @@ proc ps {seconds} {
 
 # Find the worst of the checks that report_checks gives, as {slack start end count}
 proc worst_check {args} {
-    with_output_to_variable text {report_checks {*}$args -format json -digits 3}
+    with_output_to_variable text [list report_checks {*}$args -format json -digits 3]
     set slacks [regexp -all -inline {"slack": ([-+0-9.eE]+)} $text]
     set points [regexp -all -inline {"startpoint": "((?:[^"\\]|\\.)*)",\s*"endpoint": "((?:[^"\\]|\\.)*)"} $text]
     set checks [regexp -all {"type": "} $text]
@@ -214,8 +230,8 @@ proc worst_check {args} {
 
 # Count the endpoints whose slack lies below a margin
 proc endpoints_below {side margin args} {
-    with_output_to_variable text {report_checks -path_delay $side -slack_max $margin -group_path_count 1000000 \
-        -endpoint_path_count 1 -format end -digits 3 {*}$args}
+    with_output_to_variable text [list report_checks -path_delay $side -slack_max $margin -group_path_count 1000000 \
+        -endpoint_path_count 1 -format end -digits 3 {*}$args]
     set count 0
     foreach line [split $text \n] {
         if {[regexp {^\s*\S+.*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)\s*$} $line -> slack]} {
@@ -231,7 +247,7 @@ proc endpoints_below {side margin args} {
 
 # Sum the negative slacks on one side
 proc total_negative {side} {
-    with_output_to_variable text {report_tns -$side -digits 3}
+    with_output_to_variable text [list report_tns -$side -digits 3]
     if {![regexp "tns $side (\\S+)" $text -> total]} {
         error "flat_timing: cannot read report_tns -$side: $text"
     }

@@ -11,7 +11,7 @@ FLAT_STRICT ?= 0
 LANE_RUN ?= $(if $(filter xbar,$(TIMING_LEVEL)),$(TIMING_XBAR_RUN),$(TIMING_PORT_RUN))
 LANE_TABLE ?= $(if $(filter xbar,$(TIMING_LEVEL)),doc/lane_table.rst,$(TIMING_DIR)/port/lane_table.rst)
 
-# Run one flat session of the router: timing_session LEVEL MODE CORNER REPORTS [SETTING=VALUE ...]
+# Run one flat session of the timer: timing_session LEVEL MODE CORNER REPORTS [SETTING=VALUE ...]
 # The session's log and reports go to $(TIMING_DIR)/LEVEL/REPORTS/MODE_CORNER, or to TIMING_OUT where that is set,
 # which is emptied first. Its progress lines are shown as it runs.
 TIMING_SESSION = timing_session() { \
@@ -26,7 +26,7 @@ TIMING_SESSION = timing_session() { \
 		FLAT_PORT_NETLIST=$(TIMING_PORT_RUN)/layout/final.v FLAT_PORT_SPEF=$(TIMING_PORT_RUN)/parasitics/$$code.spef \
 		FLAT_REFERENCE_SDC=$$run/timing/$$mode/$$code/effective.sdc \
 		FLAT_PORT_REFERENCE_SDC=$(TIMING_PORT_RUN)/timing/$$mode/$$code/effective.sdc \
-		"$$@" timeout $(TIMING_TIMEOUT) $(PNR_CMD) scripts/flat_timing.tcl 2>&1; echo $$? > $$out/status; } \
+		"$$@" timeout $(TIMING_TIMEOUT) $(TIMER_CMD) scripts/flat_timing.tcl 2>&1; echo $$? > $$out/status; } \
 		| tee $$out/log | grep --line-buffered -E '^(flat_timing|clock_report):|^Error'; \
 	local status=$$(cat $$out/status); \
 	[ "$$status" = 124 ] && echo "flat_timing: $$level $$mode $$corner timed out after $(TIMING_TIMEOUT) s"; \
@@ -106,7 +106,7 @@ define expect_failure
 	@echo "timing checks: $(1) failed as it must"
 endef
 
-# Each check passes on a good input and fails once on a bad one; the router's cases take the partition's run, whose
+# Each check passes on a good input and fails once on a bad one; the timer's cases take the partition's run, whose
 # fast corner meets every limit
 test-timing-checks:
 	@echo "timing checks: lane table of good lane figures, expected to pass"

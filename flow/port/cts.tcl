@@ -60,8 +60,15 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # The window of 40 ps either side of the forwarded clock's falling edge leaves, after 40 ps of
 # uncertainty, little for the 5 % derates on the flop, gate and port buffer of the data and the clock.
 # The fastest cells shrink those derates, and the AOI22x1 brings the clock's edge near the data's.
+# The lane flops are SDFHx4. At SS an SDFHx1's clock-to-output grows by 5.5 ps for each fF of load
+# and an SDFHx4's by 0.8 ps, against 43 to 46 ps in all at 2 fF. The two flops that launch the
+# forwarded clock's falling edges carry 1.8 and 2.9 fF, since one of them also drives a scan lockup
+# latch or the next scan input, and with SDFHx1 their paths to tx_clk lay 10 ps apart at SS. The
+# late analysis takes one and the early the other, so that difference and the derates on the longer
+# clock-to-output left each pin 2 to 7 ps of its 40 ps window. On sign-off's extraction of run
+# release-1.0, SDFHx4 for those and the data flops left 13 to 16 ps.
 set lane_masters {
-    SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_SL
+    SDFHx1_ASAP7_75t_R SDFHx4_ASAP7_75t_SL
     AOI22xp33_ASAP7_75t_R AOI22x1_ASAP7_75t_SL
     INVx2_ASAP7_75t_L INVx2_ASAP7_75t_SL
     BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL

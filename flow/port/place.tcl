@@ -75,9 +75,11 @@ proc fence {block name x_min x_max cells} {
 
 # Fence each transmit lane behind its pins
 # The forwarded clock's flops and gate and the lane clock's multiplexer share one fence behind the
-# tx_clk and core_clk_tx pins, and the data flops and their inverters take one fence for each pair of
+# tx_clk and core_clk_tx pins, and the data flops and their inverters take one fence for each four
 # data pins, so that the forwarded clock and every data bit leave over short wires of like length. The
-# fences come before the rough placement, so that the scan chains are ordered inside them.
+# fences come before the rough placement, so that the scan chains are ordered inside them. A fence of
+# two pins is 1.6 um wide, narrower than the SDFHx4 (1.674 um) that the clock tree stage gives the
+# lane flops.
 set port_fence {}
 for {set lane 0} {$lane < 4} {incr lane} {
     # Order the data pins along the edge
@@ -106,19 +108,19 @@ for {set lane 0} {$lane < 4} {incr lane} {
     fence $block tx_clock_$lane [expr {[pin_x $block tx_clk\[$lane\]] - 4 * $pitch}] [expr {$first_x - $pitch / 2}] $clock_cells
     dict set port_fence tx_clk\[$lane\] tx_clock_$lane
 
-    # Give an odd last pin to the pair before it
-    set pairs [expr {[llength $data_ports] / 2}]
-    for {set pair 0} {$pair < $pairs} {incr pair} {
-        set ports [lrange $data_ports [expr {2 * $pair}] [expr {$pair == $pairs - 1 ? "end" : 2 * $pair + 1}]]
+    # Give the odd last pin to the group before it
+    set groups [expr {[llength $data_ports] / 4}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set ports [lrange $data_ports [expr {4 * $group}] [expr {$group == $groups - 1 ? "end" : 4 * $group + 3}]]
         set cells {}
         foreach port $ports {
             lappend cells {*}[launch_cone [[$block findBTerm $port] getNet]]
-            dict set port_fence $port tx_data_${lane}_$pair
+            dict set port_fence $port tx_data_${lane}_$group
         }
-        fence $block tx_data_${lane}_$pair [expr {[pin_x $block [lindex $ports 0]] - $pitch / 2}] \
+        fence $block tx_data_${lane}_$group [expr {[pin_x $block [lindex $ports 0]] - $pitch / 2}] \
             [expr {[pin_x $block [lindex $ports end]] + $pitch / 2}] $cells
     }
-    puts "place: transmit lane $lane in [expr {$pairs + 1}] fences, [llength $clock_cells] cells behind tx_clk\[$lane\]"
+    puts "place: transmit lane $lane in [expr {$groups + 1}] fences, [llength $clock_cells] cells behind tx_clk\[$lane\]"
 }
 
 # Place roughly, with the pins as they stand, to order the scan chains by location

@@ -51,7 +51,10 @@ set block [ord::get_db_block]
 # of hold repair
 # A bus from one partition reaches eight macros across the die. Hold cells that repair put at its
 # stem for the nearest macro cost the far macros up to 156 ps of setup, so the macros' hold is left to
-# sign-off.
+# sign-off. The write and read enables each reach one macro, so they stay open to hold repair: with
+# the write enable of its own row's macro held, a partition's direct wire left that macro's hold
+# 1.7 ps above its limit at FF, and the setup repair on the global routes, whose sizing took it 4.1 ps
+# below, was taken back whole.
 proc keep_crosspoint_buses {block} {
     set kept 0
     set nets {}
@@ -60,7 +63,7 @@ proc keep_crosspoint_buses {block} {
             continue
         }
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(xw_|xr_addr|xr_en)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+            if {[$iterm isOutputSignal] && [regexp {^(xw_data|xw_addr|xr_addr)} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
                 lappend nets [$iterm getNet]
             }
         }

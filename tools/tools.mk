@@ -29,7 +29,7 @@ PICTURE_CMD = QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(THREADS) -e
 # its plusargs. Timing checks and specify paths stay off, since both checks run the cells at zero delay.
 SIM_RUN = $(SIM) sim --threads $(THREADS) -nospecify --timescale 1ns/1ps -f {files} --top {top} {args}
 
-# Open timer for flat timing, the clock and lane reports and the shift proof: $(TIMER_CMD) SCRIPT
+# Open timer for flat timing: $(TIMER_CMD) SCRIPT
 # laypnr's timer counts an output budget given from a reference register's clock pin from that pin's
 # late arrival in hold checks as well, where the sign-off timer takes the early one: on the same
 # netlist, parasitics and constraints it read -11.9 ps of shift hold at FF on tx_data[32], and the

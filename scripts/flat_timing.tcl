@@ -59,6 +59,16 @@ puts "flat_timing: $level, $mode mode, $corner corner, reports: $reports"
 # Load one corner's cells and the crosspoint macro
 # The layout's own library script also bars cells and sets wire estimates, which a timing session of
 # routed netlists does not need, and which the timer refuses before a netlist is linked.
+# The router's timer also needs the technology and the cells' LEF to link a netlist.
+set router_timer [expr {[info commands ord::get_db] ne ""}]
+if {$router_timer} {
+    set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+        read_lef $lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    read_lef $lef_dir/fakeregfile_128x64.lef
+}
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set code [dict get {slow SS typical TT fast FF} $corner]
 define_corners $corner
@@ -78,7 +88,7 @@ read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
 if {$level eq "xbar"} {
     read_verilog $port_netlist
     read_verilog $netlist
-    link_design fragaria_xbar
+    link_design {*}[expr {$router_timer ? "-hier" : ""}] fragaria_xbar
     set partitions {}
     for {set port 0} {$port < 8} {incr port} {
         set inst [get_cells -quiet u_port$port]

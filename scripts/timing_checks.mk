@@ -11,12 +11,15 @@ FLAT_STRICT ?= 0
 LANE_RUN ?= $(if $(filter xbar,$(TIMING_LEVEL)),$(TIMING_XBAR_RUN),$(TIMING_PORT_RUN))
 LANE_TABLE ?= $(if $(filter xbar,$(TIMING_LEVEL)),doc/lane_table.rst,$(TIMING_DIR)/port/lane_table.rst)
 
-# Run one flat session of the timer: timing_session LEVEL MODE CORNER REPORTS [SETTING=VALUE ...]
+# Run one flat session: timing_session LEVEL MODE CORNER REPORTS [SETTING=VALUE ...]
 # The session's log and reports go to $(TIMING_DIR)/LEVEL/REPORTS/MODE_CORNER, or to TIMING_OUT where that is set,
-# which is emptied first. Its progress lines are shown as it runs.
+# which is emptied first. Its progress lines are shown as it runs. Timing alone runs in the open timer, which
+# reads reference-pin budgets as sign-off does; the clock, lane and shift proof reports run in the router's
+# timer, since the open timer did not end a report of the paths from one receive lane input in five minutes.
 TIMING_SESSION = timing_session() { \
 	local level=$$1 mode=$$2 corner=$$3 reports=$$4; shift 4; \
 	local run=$(TIMING_XBAR_RUN) code out=$${TIMING_OUT:-$(TIMING_DIR)/$$level/$${reports// /_}/$${mode}_$$corner}; \
+	local timer="$(PNR_CMD)"; [ "$$reports" = timing ] && timer="$(TIMER_CMD)"; \
 	[ "$$level" = port ] && run=$(TIMING_PORT_RUN); \
 	case $$corner in slow) code=SS ;; typical) code=TT ;; fast) code=FF ;; *) code=$$corner ;; esac; \
 	rm -rf $$out; mkdir -p $$out; \
@@ -26,7 +29,7 @@ TIMING_SESSION = timing_session() { \
 		FLAT_PORT_NETLIST=$(TIMING_PORT_RUN)/layout/final.v FLAT_PORT_SPEF=$(TIMING_PORT_RUN)/parasitics/$$code.spef \
 		FLAT_REFERENCE_SDC=$$run/timing/$$mode/$$code/effective.sdc \
 		FLAT_PORT_REFERENCE_SDC=$(TIMING_PORT_RUN)/timing/$$mode/$$code/effective.sdc \
-		"$$@" timeout $(TIMING_TIMEOUT) $(TIMER_CMD) scripts/flat_timing.tcl 2>&1; echo $$? > $$out/status; } \
+		"$$@" timeout $(TIMING_TIMEOUT) $$timer scripts/flat_timing.tcl 2>&1; echo $$? > $$out/status; } \
 		| tee $$out/log | grep --line-buffered -E '^(flat_timing|clock_report):|^Error'; \
 	local status=$$(cat $$out/status); \
 	[ "$$status" = 124 ] && echo "flat_timing: $$level $$mode $$corner timed out after $(TIMING_TIMEOUT) s"; \

@@ -23,7 +23,8 @@ XBAR_PLACE_KEY := $(call xbar_key,$(XBAR_SCAN_KEY),flow/xbar/place.tcl)
 XBAR_PICTURE_KEY := $(call xbar_key,$(XBAR_PLACE_KEY),scripts/picture.tcl)
 XBAR_CTS_KEY := $(call xbar_key,$(XBAR_PLACE_KEY),flow/xbar/cts.tcl)
 XBAR_ROUTE_KEY := $(call xbar_key,$(XBAR_CTS_KEY),flow/xbar/route.tcl)
-XBAR_GDS_KEY := $(call xbar_key,$(XBAR_ROUTE_KEY) $(PORT_GDS_KEY),flow/port/gds.py scripts/picture.tcl)
+XBAR_ECO_KEY := $(call xbar_key,$(XBAR_ROUTE_KEY),flow/xbar/eco.tcl)
+XBAR_GDS_KEY := $(call xbar_key,$(XBAR_ECO_KEY) $(PORT_GDS_KEY),flow/port/gds.py scripts/picture.tcl)
 
 # Run one stage into its log, and show the log's end if it fails
 # $(call xbar_stage,NAME,COMMAND)
@@ -36,7 +37,7 @@ define xbar_stage
 	@echo "xbar: $(1) done"
 endef
 
-.PHONY: synth-xbar floorplan-xbar pdn-xbar scan-xbar place-xbar cts-xbar route-xbar gds-xbar layout-xbar layout \
+.PHONY: synth-xbar floorplan-xbar pdn-xbar scan-xbar place-xbar cts-xbar route-xbar eco-xbar gds-xbar layout-xbar layout \
 	picture-xbar picture-port picture place
 
 synth-xbar: $(XBAR_STAMP)/synth.$(XBAR_SYNTH_KEY)
@@ -46,6 +47,7 @@ scan-xbar: $(XBAR_STAMP)/scan.$(XBAR_SCAN_KEY)
 place-xbar: $(XBAR_STAMP)/place.$(XBAR_PLACE_KEY)
 cts-xbar: $(XBAR_STAMP)/cts.$(XBAR_CTS_KEY)
 route-xbar: $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY)
+eco-xbar: $(XBAR_STAMP)/eco.$(XBAR_ECO_KEY)
 gds-xbar: $(XBAR_STAMP)/gds.$(XBAR_GDS_KEY)
 layout-xbar: gds-xbar
 layout: layout-port layout-xbar
@@ -86,8 +88,18 @@ $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY): | $(XBAR_STAMP)/cts.$(XBAR_CTS_KEY)
 		&& REPORT_CORNER=fast PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/route.tcl)
 	@grep -E '^(route:|Design area|tns|Total +[0-9])' $(XBAR_LOG)/route.log
 
+# Swap cells to faster twins on the paths that miss setup, on sign-off's extraction of the routed DEF,
+# then check both corners
+$(XBAR_STAMP)/eco.$(XBAR_ECO_KEY): | $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY)
+	$(call xbar_stage,eco,$(SIGNOFF) run signoff/xbar.toml --only parasitics --out $(XBAR_DIR)/eco_parasitics \
+		&& ECO_STEP=decide ECO_PARASITICS=$(XBAR_DIR)/eco_parasitics/parasitics/SS.spef PORT_VIEWS=$(PORT_VIEWS) \
+		$(PNR_CMD) flow/xbar/eco.tcl && ECO_STEP=apply PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl \
+		&& ECO_STEP=check ECO_CORNER=slow PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl \
+		&& ECO_STEP=check ECO_CORNER=fast PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl)
+	@grep -E '^eco:' $(XBAR_LOG)/eco.log
+
 # Stream the routed top into GDS with the partition's GDS, the crosspoint macros left as black boxes, and draw it
-$(XBAR_STAMP)/gds.$(XBAR_GDS_KEY): | $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY) gds-port
+$(XBAR_STAMP)/gds.$(XBAR_GDS_KEY): | $(XBAR_STAMP)/eco.$(XBAR_ECO_KEY) gds-port
 	$(call xbar_stage,gds,$(GDS_CMD) flow/port/gds.py -rd def_file=$(XBAR_DIR)/final.def -rd gds_file=$(XBAR_DIR)/final.gds \
 		-rd top=fragaria_xbar -rd blocks=$(PORT_DIR)/final.gds -rd black_boxes=fakeregfile_128x64 \
 		-rd lefs=$(PORT_VIEWS)/xbar_port.lef$(comma)$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \

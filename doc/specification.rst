@@ -626,10 +626,16 @@ before the edge. With an inverter after each data flop, as before commit
 5a137cf, the edges were centred on the clock edge, and lane 2 left 0.7 ps late
 at SS in run port-second-pass. Each lane's flops and the forwarded clock's
 flops hang on one SLVT BUFx12f behind the lane's clock multiplexer, since the
-slew at its 23 pins is not covered by the common path's credit. The 5% derates
-on the 115 ps of forwarded clock path and the 90 ps of data path below that
-buffer leave each pin's setup and hold limits 2 to 6 ps apart at SS (run
-port-fourth-pass).
+slew at its 23 pins is not covered by the common path's credit. The lane
+flops are SDFHx4, whose clock-to-output at SS grows by 0.8 ps for each fF of
+load, against 5.5 ps for an SDFHx1. The two flops that launch the forwarded
+clock's falling edges carry unequal loads, since one also drives a scan input
+or lockup latch, and with SDFHx1 their paths to ``tx_clk[l]`` lay 10 ps apart
+at SS. The late analysis takes one and the early the other, so with the 5%
+derates each pin kept only 2 to 7 ps of its window (run port-fourth-pass).
+With SDFHx4 the lanes leave at least 5.2 ps of hold and 4.1 ps of setup at SS
+and 7.9 ps at FF (run port-fifth-pass). A lane's data flops sit in fences of
+four pins, since a fence of two pins (1.6 um) is narrower than an SDFHx4.
 While the core domain is in reset the toggle stops and ``tx_clk[l]`` stays
 high. Its first rising edge comes in the fifth core cycle after
 ``core_rst_n`` rises. In scan shift these flops are in the chains, so ``tx_clk[l]``

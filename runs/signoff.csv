@@ -2,20 +2,20 @@ name,figure,value
 port,bench_egress_rate_pct,99.78
 port,bench_window_end_ns,5591.5
 port,bench_window_start_ns,1591.5
-port,cell_area_um2,4545.04
+port,cell_area_um2,4550.9
 port,core_area_um2,7056.14
 port,die_area_um2,7446.88
 port,excepted_endpoints,740
 port,exceptions,17
-port,hold_slack_ns,-0.002984
+port,hold_slack_ns,0.005147
 port,max_delays_ns,11
 port,multicycles,-1
 port,period_ns,1
-port,power_mw,10.239
-port,setup_slack_ns,0.000903
+port,power_mw,10.4942
+port,setup_slack_ns,0.004105
 port,synth_cells,20049
 port,timed_endpoints,29866
-port,wire_length_um,124363
+port,wire_length_um,123698
 xbar,bench_egress_rate_pct,99.78
 xbar,bench_window_end_ns,5591.5
 xbar,bench_window_start_ns,1591.5

@@ -219,8 +219,11 @@ foreach bterm [$block getBTerms] {
 puts "route: $lane_nets lane nets kept from the shift repair"
 
 # Repair hold in shift, and keep the new cells
-# Shift hold takes a margin of 10 ps, since hold inside a partition reads a few ps worse flat than
-# through its view, and flat timing read -1.8 ps at a partition's scan input in run release-1.0.
+# Shift hold takes a margin of 10 ps, since the view's hold arc at a partition's scan input carries no
+# derate on the partition's tester clock path to the capture flop, about 175 ps at FF, which flat timing
+# derates by 5%. Flat timing read -1.8 ps at a partition's scan input with 5 ps (run release-1.0) and
+# -0.5 ps with 10 ps (run xbar-fourth-pass); with 15 ps the detailed route stopped with 332 violations
+# on M6 and M7 over u_port5 (run closure-trials).
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1

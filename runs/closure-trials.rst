@@ -67,3 +67,19 @@ and the bit reads +8.5 ps on that extraction, -3.3 ps on the flow's own
 -9.0 ps of setup (``u_port5`` ``tx_data[27]``) and -8.2 ps of hold
 (``u_port5`` ``tx_data[50]``), and -2.9 ps of setup at TT; the arithmetic
 behind them is in the next full run's record.
+
+Top shift hold margin of 15 ps (not kept)
+-----------------------------------------
+
+Run xbar-fourth-pass left flat timing of the top in shift at FF at -0.5 ps,
+from ``scan_in[3]`` into ``u_port0``'s receive lane 3 chain, where the top
+read through the partition's view meets with +5.5 ps at worst. The view's
+hold arc at a scan input carries no derate on the partition's tester clock
+path to the capture flop (174 ps at FF: the partition's input buffer, the
+lane clock multiplexer and three tree levels), which flat timing derates by
+5%, about 9 ps; the top's shift hold repair takes a margin of 10 ps for it.
+A trial with a margin of 15 ps on the same database added hold cells on 80
+shift endpoints (200 cells, 7 more than with 10 ps), and the detailed route
+then stopped after four iterations with 332 violations, most of them on M6
+and M7 and their vias over ``u_port5`` near the spine (x 200 to 250 um, y 50
+to 100 um). That route did not close, and the margin stays at 10 ps.

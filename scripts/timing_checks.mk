@@ -7,7 +7,7 @@ TIMING_XBAR_RUN ?= build/signoff/xbar
 TIMING_MODES ?= func shift
 TIMING_CORNERS ?= slow fast
 TIMING_TIMEOUT ?= 1800
-FLAT_STRICT ?= 0
+FLAT_STRICT ?= 1
 LANE_RUN ?= $(if $(filter xbar,$(TIMING_LEVEL)),$(TIMING_XBAR_RUN),$(TIMING_PORT_RUN))
 LANE_TABLE ?= $(if $(filter xbar,$(TIMING_LEVEL)),doc/lane_table.rst,$(TIMING_DIR)/port/lane_table.rst)
 
@@ -50,7 +50,8 @@ LAYOUT_ARGS_xbar = $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(call layo
 
 .PHONY: flat-timing clock-report lane-table layout-figures shift-quiet-inputs ir-standin test-timing-checks
 
-# Time every mode at every corner; FLAT_STRICT=1 fails the target on a negative slack
+# Time every mode at every corner; a session whose worst slack falls below its margin fails the target
+# (FLAT_STRICT=0 only reports it, for a look at every session while working)
 flat-timing:
 	@$(TIMING_SESSION); failed=0; \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \

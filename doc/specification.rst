@@ -994,10 +994,10 @@ sign-off configuration.
 
 Sign-off's drop check counts each partition with the power of its own run and
 each macro with 1.5 mW over its Liberty figure, which puts the plane at about
-231 mW, or 0.33 A of each supply. At that current the top's own cells and
-macros drop at most 1.88% on VDD and 1.98% on VSS (run xbar-third-pass). The
+233 mW, or 0.33 A of each supply. At that current the top's own cells and
+macros drop at most 1.89% on VDD and 1.98% on VSS (run xbar-fourth-pass). The
 check draws each partition's current at one node of its middle M5 supply
-stripe, where it reads 2.9%, while the partition takes the current over its
+stripe, where it reads 2.98%, while the partition takes the current over its
 11 stripes and their crossings with the top's M6 straps.
 
 The ``fakeregfile_128x64`` model draws 1.345 pJ on every rising and every

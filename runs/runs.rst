@@ -29,6 +29,10 @@ port-fourth-pass    57e3bdd  port   sign-off    +0.9        0           -3.0   0
 xbar-third-pass     57e3bdd  xbar   sign-off    -12.8 (tx)  see record  -16.8  0         0      13,407 cells, 505 x 205 um
 release-1.0         4728052  both   sign-off    -12.8 (tx)  see record  -16.8  0         0      24,330 and 13,216 cells
 post-release        f4ad5c6  both   sign-off    -12.8 (tx)  see record  -16.8  0         0      24,330 and 13,212 cells
+closure-trials      795f6bd  both   trials      -3.8        see record  --     0         --     see record
+port-fifth-pass     ecc69d0  port   sign-off    +4.1        0           +5.1   0         0      24,412 cells, 4,551 um2
+xbar-fourth-pass    ecc69d0  xbar   sign-off    -9.0 (tx)   see record  -8.2   0         0      12,466 cells, 505 x 205 um
+closure-clean       66fc353  both   sign-off    -9.0 (tx)   see record  -8.2   0         0      24,412 and 12,466 cells
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -61,4 +65,8 @@ requests into the arbiter, its hold miss on the transmit lanes in shift, and
 its DRC figure counts the deck's markers beside 15,578 router violations; the
 top reads the partitions through their views, and its flat figures are in its
 record.
-
+The closure trials' setup figure is the top's at SS before its ECO, in a
+sign-off trial stopped before its DRC. Run port-fifth-pass is the partition's first
+sign-off with nothing open. The fourth top run and the clean run miss setup
+and hold only on the transmit windows through the partition's views, a
+``tool:`` row; flat, those windows meet (see their records).

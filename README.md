@@ -12,75 +12,74 @@ crosspoint buffers, the lock arbiter and the status registers.
 
 ![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run release-1.0](runs/xbar_final.png)
 
-The design is not signed off. Release 1.0 (tag `v1.0`) was built by `make
-signoff` from a clean checkout of commit 4728052 (run release-1.0): both
-levels from the RTL to GDS, a full sign-off of each in both modes, and every
-own check. The partition passes every sign-off check but one, its transmit
-windows, which miss hold at SS by up to 3.0 ps. The top passes routing, DRC,
-LVS, every hold and slew check in both modes, the crossings, the bench, its
-gate-level runs and its mutants, and its flat core clock meets both its
-insertion and its skew limit. What stays open is listed in `signoff/pending`
-with its figure and in the release notes below. `runs/` has the records of
-every run.
+The plane is not signed off. `make signoff` from a clean checkout of commit
+66fc353, with `build/` empty (run closure-clean), built both levels from the
+RTL to GDS, signed off each in both modes and ran every own check. The
+partition ends in `SIGNOFF PASS`, with all 28 of its checks passed. The top
+ends in `SIGNOFF OPEN`: 27 checks pass, routing, DRC, LVS, the levels check
+and the record among them, and three stay open (slack, electrical and ir),
+each on one `tool:` row in `signoff/pending`, where the sign-off command
+cannot judge the design as built and the smallest own check stands in. Every
+setup, hold and slew figure of the top passes in both modes but the transmit
+windows read through the partition's views. One own check misses: flat
+timing of the top in shift at FF, by 0.5 ps. In that run its target still
+passed, since a miss failed it only with `FLAT_STRICT=1`, so `make signoff`
+ended with "0 targets failed"; since then a miss fails the target by
+default, and `make signoff` fails on it. `runs/` has the records of every
+run.
 
-## Release 1.0
+## Open items
 
-`make signoff` ended with both sign-offs in `SIGNOFF OPEN` and 18 of its 20
-targets passed; `signoff run signoff/NAME.toml --release` ended in `SIGNOFF
-FAIL` for both levels, since the release bars admit no open item
-(`runs/release-1.0.rst`). The open items, each with its figure and cause:
+| Item | Figure | Cause | Stands in |
+|---|---|---|---|
+| Transmit windows through the partition's views (`xbar:slack:output_*`) | -9.0 ps setup, -8.2 ps hold at SS; -2.9 ps setup at TT | `tool:` the top times the partitions through Liberty views, which cannot carry the 11.8 ps of clock path that a lane's data and forwarded clock share inside the partition; the partition alone meets the same pins with +4.2 and +5.1 ps, and the rest of the gap, 1.4 to 1.5 ps, is the derate on the arcs at the slew that the top brings to the lane clock pins | Flat timing and the lane table: all 64 lanes met at SS and FF, the transmit windows with +4.0 ps of setup and +5.1 ps of hold at SS at worst |
+| Port buffer check on the 1,120 lane pins (`xbar:electrical:port_buffers`) | fails | `tool:` the check cannot see the partitions' own port buffers through their abstract | The partition's own port buffer check, which passes |
+| Static IR drop at the top (`xbar:ir:drop/*`) | 2.98% (VDD) and 2.93% (VSS) at the nodes where the check loads the partitions | `tool:` the check draws each partition's 15.0 mA at one node of its middle supply stripe | `make ir-standin`: 1.89% and 1.98% at the top's own cells and macros, against 2%; the drop at the partitions' own pins is judged by no check |
+| Flat shift hold at FF, top (`flat_timing`) | -0.5 ps from `scan_in[3]` into `u_port0` | The view's hold arc at a scan input carries no derate on the partition's 175 ps of tester clock path, which flat timing derates by 5%; the top's shift repair takes 10 ps for it, and a margin of 15 ps left a detailed route that did not close | None: listed as a miss |
 
-| Item | Figure | Cause |
-|---|---|---|
-| Transmit windows, partition and flat | hold -3.0 ps at SS on lane 1 and -1.0 ps on lane 0 of every port; setup met | The 5% derates on the forwarded clock's and the data's paths below the lane clock buffer leave each pin 2 to 6 ps between its limits, against 4 ps between a lane's 17 pins; a Vt twin moves a pin by 5 to 15 ps. Three attempts are recorded (`signoff/pending`). |
-| Transmit windows through the partition's views | -12.8 ps setup, -16.8 ps hold at SS | The top derates each view arc whole and cannot credit the 65 ps of clock path inside the partition that both arcs share; flat timing and `doc/lane_table.rst` give the windows with that credit. |
-| Port buffer check on the 1,120 lane pins | fails | `tool:` the check cannot see the partitions' own port buffers through their abstract; the partition's own check passes. |
-| Static IR drop at the top | 2.91% at the partitions' load nodes; 1.89% and 1.97% at the top's own cells and macros | `tool:` the check draws each partition's 14.6 mA at one node of its middle supply stripe; `make ir-standin` stands in, and the drop at the partitions' own pins is judged by no check. |
-| Flat shift hold at FF | -1.8 ps from `scan_in[20]` into `u_port5` | Hold inside a partition reads a few ps worse flat than through its view, which the top's shift repair used; +1.4 ps after the release with a 10 ps margin (run post-release). |
-| Top's levels check | open | Follows the partition's sign-off. |
-
-After the release, commit 6f7245a raised the top's shift hold margin from 5 to
-10 ps. In its trial (run xbar-clock-trials, g) flat timing in shift meets at
-FF, with +1.4 ps on the scan input that missed in run release-1.0, and the
-top's slack and electrical checks show only the pending rows. `make signoff`,
-repeated on it from a clean checkout (run post-release), gave the same
-verdicts as run release-1.0, with flat timing of the top in shift met.
+Release 1.0 (tag `v1.0`, run release-1.0) was built the same way from
+commit 4728052, when the partition's transmit windows missed hold at SS by
+up to 3.0 ps; its notes are in `runs/release-1.0.rst`. Since then the lane
+flops became SDFHx4 in fences of four pins, the top keeps its setup repair on
+the global routes and closes its last setup path by a scripted ECO, and flat
+timing runs in the open timer (runs closure-trials, port-fifth-pass and
+xbar-fourth-pass).
 
 ## Targets
 
 Each figure names the run that made it; the runs are in `runs/runs.rst`, with
 a record of each. Figures that rest on the crosspoint macro's abstract,
-typical-only model are estimates. The partition of run release-1.0 equals that
-of run port-fourth-pass.
+typical-only model are estimates. The layouts of run closure-clean equal
+those of runs port-fifth-pass and xbar-fourth-pass.
 
 | Target | Limit | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Partition setup, SS and FF, 5% OCV | 1.0 GHz | +0.9 ps at SS, +6.1 ps at FF, both on transmit lanes | release-1.0 (4728052) | met |
-| Partition hold, SS and FF | 0 | -3.0 ps at SS on 17 transmit pins of lanes 0 and 1; shift met at both corners | release-1.0 (4728052) | open, pending |
-| Top setup, SS and FF | 1.0 GHz | met on every path but the transmit windows through the views | release-1.0 (4728052) | met |
-| Top hold, FF and shift | 0 | met in both modes at every corner but the transmit windows through the views | release-1.0 (4728052) | met |
-| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | partition and flat: lanes 0 and 1 of every port miss hold by 1.0 and 3.0 ps at SS, 48 of 64 lanes met; through the views: -12.8 ps setup, -16.8 ps hold at SS | release-1.0 (4728052) | open, pending |
-| Receive lane capture spread | 20 ps | at most 1.2 ps on every one of the 32 lanes, flat | release-1.0 (4728052) | met |
-| Core clock insertion, top pin to every flop and macro | 595 ps | 454 to 540 ps at SS, 289 to 366 ps at FF, flat | release-1.0 (4728052) | met |
-| Core clock skew | 100 ps | 86.3 ps at SS, 77.3 ps at FF, flat; the partition alone 27.0 ps against its 40 ps share | release-1.0 (4728052) | met |
-| Transmit lane pins' latency | inside the partition's source latency bounds | inside them at SS and FF | release-1.0 (4728052) | met |
-| Lock request answer, first word after a grant | 4 and 6 cycles | 3 and 6 cycles, the second with every input colliding (`make grant-latency`) | release-1.0 (4728052) | met |
-| SLVT share | 35% of cells | 1.9% of the partition, 1.9% of the plane | release-1.0 (4728052) | met |
-| Die area | partition 7,500 um2, top 106,000 um2 | 7,447 um2 and 103,664 um2 | release-1.0 (4728052) | met |
-| Partition utilization | 58% | 57.6% at the floorplan | release-1.0 (4728052) | met at the floorplan |
-| Top channel width | 12 um | 11.00 um widest | release-1.0 (4728052) | met |
-| Static IR drop | 1% partition, 2% top | 0.74% in the partition; at the top 1.89% (VDD) and 1.97% (VSS) at its own cells and macros, 2.91% at the partitions' load nodes | release-1.0 (4728052) | met in the partition; top pending (`tool:`), `make ir-standin` stands in |
-| Routing layers | partition M1 to M5, top M1 to M7 | as limited | release-1.0 (4728052) | met |
-| Router violations, DRC, LVS | none | 0, pass, pass at both levels | release-1.0 (4728052) | met |
-| Egress rate, workload | at least 99.5% | 99.8% | release-1.0 (4728052) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 27 of 30 and 19 of 20 | release-1.0 (4728052) | met |
-| Line and branch coverage | 90% | partition 98.6% and 98.9%, plane 98.7% and 98.9% | release-1.0 (4728052) | met |
-| Power, workload at TT | | 231.0 mW for the plane, 10.2 mW for a partition | release-1.0 (4728052) | estimate |
-| Partition cells | 22,000 planned | 20,049 synthesized, 24,330 placed and routed | release-1.0 (4728052) | |
-| Top cells | 10,000 planned | 1,734 synthesized, 13,216 placed and routed | release-1.0 (4728052) | |
-| All levels | 186,000 planned | 162,126 synthesized, 207,856 placed and routed | release-1.0 (4728052) | |
-| Sign-off, `port` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; slack open on its pending row | release-1.0 (4728052) | open |
-| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; ir, slack, electrical and levels open on their pending rows | release-1.0 (4728052) | open |
+| Partition setup, SS and FF, 5% OCV | 1.0 GHz | +4.1 ps at SS, +7.9 ps at FF, both on transmit lanes | closure-clean (66fc353) | met |
+| Partition hold, SS and FF | 0 | +5.1 ps at SS, +7.3 ps at FF; shift +5.7 ps at FF | closure-clean (66fc353) | met |
+| Top setup, SS and FF | 1.0 GHz | +8.6 ps at SS on a write data bit after the ECO; met on every path but the transmit windows through the views | closure-clean (66fc353) | met; windows pending (`tool:`) |
+| Top hold, FF and shift | 0 | +13.6 ps at FF, +5.5 ps in shift at FF through the views; flat in shift at FF -0.5 ps | closure-clean (66fc353) | through the views met; flat pending |
+| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | partition and flat: all 64 lanes met, +4.0 ps setup and +5.1 ps hold at SS at worst; through the views: -9.0 ps setup, -8.2 ps hold at SS | closure-clean (66fc353) | met flat; views pending (`tool:`) |
+| Receive lane capture spread | 20 ps | at most 1.4 ps on every one of the 32 lanes, flat | closure-clean (66fc353) | met |
+| Core clock insertion, top pin to every flop and macro | 595 ps | 471 to 526 ps at SS, 312 to 362 ps at FF, flat | closure-clean (66fc353) | met |
+| Core clock skew | 100 ps | 54.7 ps at SS, 50.3 ps at FF, flat; the partition alone 21.7 ps against its 40 ps share | closure-clean (66fc353) | met |
+| Transmit lane pins' latency | inside the partition's source latency bounds | inside them at SS and FF on all 32 pins | closure-clean (66fc353) | met |
+| Lock request answer, first word after a grant | 4 and 6 cycles | 3 and 6 cycles, the second with every input colliding (`make grant-latency`) | closure-clean (66fc353) | met |
+| SLVT share | 35% of cells | 2.1% of the partition, 1.4% of the top, 2.1% of the plane | closure-clean (66fc353) | met |
+| Die area | partition 7,500 um2, top 106,000 um2 | 7,447 um2 and 103,664 um2 | closure-clean (66fc353) | met |
+| Partition utilization | 58% | 57.6% at the floorplan, 64.5% routed | closure-clean (66fc353) | met at the floorplan |
+| Top channel width | 12 um | 11.00 um widest | closure-clean (66fc353) | met |
+| Static IR drop | 1% partition, 2% top | 0.73% in the partition; at the top 1.89% (VDD) and 1.98% (VSS) at its own cells and macros, 2.98% and 2.93% at the partitions' load nodes | closure-clean (66fc353) | met in the partition; top pending (`tool:`), `make ir-standin` stands in |
+| Routing layers | partition M1 to M5, top M1 to M7 | as limited | closure-clean (66fc353) | met |
+| Router violations, DRC, LVS | none | 0, pass, pass at both levels | closure-clean (66fc353) | met |
+| Egress rate, workload | at least 99.5% | 99.8% | closure-clean (66fc353) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 27 of 30 and 19 of 20 | closure-clean (66fc353) | met |
+| Line and branch coverage | 90% | partition 98.6% and 98.9%, plane 98.7% and 98.9% | closure-clean (66fc353) | met |
+| Power, workload at TT |  | 232.8 mW for the plane, 10.49 mW for a partition | closure-clean (66fc353) | estimate |
+| Partition cells | 22,000 planned | 20,049 synthesized, 24,412 placed and routed | closure-clean (66fc353) |  |
+| Top cells | 10,000 planned | 1,740 synthesized, 12,466 placed and routed | closure-clean (66fc353) |  |
+| All levels | 186,000 planned | 162,132 synthesized, 207,762 placed and routed | closure-clean (66fc353) |  |
+| Sign-off, `port` | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | closure-clean (66fc353) | met |
+| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; slack, electrical and ir open on `tool:` rows | closure-clean (66fc353) | open |
 
 The first synthesis counted the partition at 17,918 cells with 8 egress FIFO
 entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below
@@ -103,9 +102,9 @@ spread and the transmit lane pins' latency bounds), the lane table
 inputs' false path in shift (`make shift-quiet-inputs`) and the top's IR drop
 at its own cells and macros (`make ir-standin`, which stands in for the
 sign-off drop check). Each is shown failing on bad inputs by its `test-`
-target. In run release-1.0 every one of them passes but the lane tables of
-both levels and flat timing, which fail on the transmit windows and on one
-scan input in shift, as listed above.
+target. In run closure-clean every one of them passes but flat timing of the
+top in shift at FF, as listed above. `make ir-standin` stays in the list
+while sign-off's drop check loads each partition at one node.
 
 ## Building
 

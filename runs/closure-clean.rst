@@ -20,7 +20,8 @@ default (next commit); the check itself is unchanged.
 (``signoff.txt``) and the project's own checks (``own_checks.txt``, without
 the ``test-`` targets' failing cases, which all failed as they must).
 ``doc/lane_table.rst`` and the pin table in ``doc/integration.rst`` were
-written from this run.
+written from this run, and ``runs/xbar_final.png`` is its routed top; its
+partition equals ``runs/port-fifth-pass/partition.png``.
 
 =====================================  ============================================
 Figure                                 Value

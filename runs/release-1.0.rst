@@ -28,9 +28,10 @@ What was run
 ``runs/release-1.0/`` holds the list of ``make signoff``'s targets with their
 verdicts (``make_signoff.txt``), every check of both sign-offs with its open
 items (``signoff.txt``), the project's own checks (``own_checks.txt``) and the
-release runs' verdicts (``release.txt``). ``runs/xbar_final.png`` is this
-run's routed top, and ``runs/port-fourth-pass/partition.png`` its partition,
-which equals that run's. The lane table was written again
+release runs' verdicts (``release.txt``). ``runs/xbar_final.png`` showed
+this run's routed top until run closure-clean replaced it, and
+``runs/port-fourth-pass/partition.png`` is its partition, which equals that
+run's. The lane table was written again
 from this run's lane figures so that it names the run; its figures are those
 that ``make lane-table`` wrote.
 

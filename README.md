@@ -10,7 +10,7 @@ stored packets. The plane has two levels: eight identical hardened port
 partitions (`xbar_port`) and a top (`fragaria_xbar`) that holds the
 crosspoint buffers, the lock arbiter and the status registers.
 
-![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run release-1.0](runs/xbar_final.png)
+![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run closure-clean](runs/xbar_final.png)
 
 The plane is not signed off. `make signoff` from a clean checkout of commit
 66fc353, with `build/` empty (run closure-clean), built both levels from the

@@ -6,8 +6,10 @@ Closure run from a clean checkout
 and every own check. It took 95 minutes. The partition ended in ``SIGNOFF
 PASS`` (28 checks passed), and the top in ``SIGNOFF OPEN`` (27 passed; slack,
 electrical and ir open, each on a ``tool:`` row of ``signoff/pending``). Both
-sign-offs passed their record check, so the figures equal those of runs
-port-fifth-pass and xbar-fourth-pass, whose records give them in full.
+sign-offs passed their record check, and every figure of both sign-off
+reports (120 of the partition, 96 of the top, the simulation times aside)
+equals that of runs port-fifth-pass and xbar-fourth-pass, whose records give
+them in full.
 
 ``make signoff`` ended with "0 targets failed", but one own check had
 missed: flat timing of the top in shift at FF printed ``FAIL`` (-0.5 ps from

@@ -49,8 +49,8 @@ xbar-fourth-pass).
 
 Each figure names the run that made it; the runs are in `runs/runs.rst`, with
 a record of each. Figures that rest on the crosspoint macro's abstract,
-typical-only model are estimates. The layouts of run closure-clean equal
-those of runs port-fifth-pass and xbar-fourth-pass.
+typical-only model are estimates. Every sign-off figure of run
+closure-clean equals that of runs port-fifth-pass and xbar-fourth-pass.
 
 | Target | Limit | Measured | Run (commit) | Status |
 |---|---|---|---|---|

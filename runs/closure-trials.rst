@@ -83,3 +83,7 @@ shift endpoints (200 cells, 7 more than with 10 ps), and the detailed route
 then stopped after four iterations with 332 violations, most of them on M6
 and M7 and their vias over ``u_port5`` near the spine (x 200 to 250 um, y 50
 to 100 um). That route did not close, and the margin stays at 10 ps.
+
+``runs/closure-trials/route_margin15.txt`` holds that trial's route lines and
+its 332 violations by type, and ``xbar_margin15.png`` its layout; the
+router's own messages about it are not kept.

@@ -75,9 +75,9 @@ closure-clean equals that of runs port-fifth-pass and xbar-fourth-pass.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 27 of 30 and 19 of 20 | closure-clean (66fc353) | met |
 | Line and branch coverage | 90% | partition 98.6% and 98.9%, plane 98.7% and 98.9% | closure-clean (66fc353) | met |
 | Power, workload at TT |  | 232.8 mW for the plane, 10.49 mW for a partition | closure-clean (66fc353) | estimate |
-| Partition cells | 22,000 planned | 20,049 synthesized, 24,412 placed and routed | closure-clean (66fc353) |  |
-| Top cells | 10,000 planned | 1,740 synthesized, 12,466 placed and routed | closure-clean (66fc353) |  |
-| All levels | 186,000 planned | 162,132 synthesized, 207,762 placed and routed | closure-clean (66fc353) |  |
+| Partition cells | 22,000 planned | 20,049 synthesized, 24,412 placed and routed | closure-clean (66fc353) | a plan, not a limit; routed above it |
+| Top cells | 10,000 planned | 1,740 synthesized, 12,466 placed and routed | closure-clean (66fc353) | a plan, not a limit; routed above it |
+| All levels | 186,000 planned | 162,132 synthesized, 207,762 placed and routed | closure-clean (66fc353) | a plan, not a limit; routed above it |
 | Sign-off, `port` | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | closure-clean (66fc353) | met |
 | Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; slack, electrical and ir open on `tool:` rows | closure-clean (66fc353) | open |
 

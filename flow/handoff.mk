@@ -12,9 +12,9 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.rst
 # own scripts and the constraints it copies.
 handoff_key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
-HANDOFF_PORT_KEY := $(call handoff_key,$(PORT_ECO_KEY) $(PORT_VIEWS_KEY) $(PORT_GDS_KEY),flow/handoff/views.tcl \
+HANDOFF_PORT_KEY := $(call handoff_key,$(PORT_ECO_KEY) $(PORT_VIEWS_KEY) $(PORT_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py \
 	scripts/handoff_manifest.py $(PORT_SDC) /opt/signoff/sdc.tcl)
-HANDOFF_XBAR_KEY := $(call handoff_key,$(XBAR_ROUTE_KEY) $(XBAR_GDS_KEY),flow/handoff/views.tcl \
+HANDOFF_XBAR_KEY := $(call handoff_key,$(XBAR_ROUTE_KEY) $(XBAR_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py \
 	scripts/handoff_manifest.py $(XBAR_SDC) /opt/signoff/sdc.tcl)
 
 # Layout stages that each level's files come from

@@ -19,7 +19,7 @@ PORT_CTS_KEY := $(call port_key,$(PORT_PLACE_KEY),flow/port/cts.tcl)
 PORT_ROUTE_KEY := $(call port_key,$(PORT_CTS_KEY),flow/port/route.tcl)
 PORT_ECO_KEY := $(call port_key,$(PORT_ROUTE_KEY),flow/port/eco.tcl)
 PORT_GDS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/gds.py scripts/picture.tcl)
-PORT_VIEWS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/views.tcl)
+PORT_VIEWS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/views.tcl flow/view_checks.py)
 PORT_EQUIV_KEY := $(call port_key,$(PORT_PLACE_KEY) $(PORT_SYNTH_KEY),tools/equiv.sh)
 
 PORT_STAMP := $(PORT_DIR)/stamp

@@ -75,8 +75,16 @@ set_propagated_clock [get_clocks test_clk]
 set_clock_groups -physically_exclusive -group [get_clocks test_clk] \
     -group [get_clocks {core_clk rx_clk_* tx_clk_* ring_clk}]
 
-# Drop the derates, which the chip applies to the plane's arcs as a whole
-unset_timing_derate
+# Write the view once with the derates in place, for its check arcs
+# The chip derates a view's delay arcs as a whole but not its setup and hold arcs, so each check arc
+# carries the derated clock and data paths inside the plane itself.
+write_timing_model -corner $corner -library_name ${design}_$corner $::env(HANDOFF_WORK)/${design}_${corner}_derated.lib
 
-write_timing_model -corner $corner -library_name ${design}_$corner $output/${design}_$corner.lib
+# Drop the derates for the other arcs, which the chip applies to the plane's arcs as a whole
+unset_timing_derate
+write_timing_model -corner $corner -library_name ${design}_$corner $::env(HANDOFF_WORK)/${design}_${corner}_plain.lib
+
+# Take the check arcs from the derated view
+puts [exec python3 flow/view_checks.py --plain $::env(HANDOFF_WORK)/${design}_${corner}_plain.lib \
+    --derated $::env(HANDOFF_WORK)/${design}_${corner}_derated.lib --output $output/${design}_$corner.lib]
 puts "handoff: wrote $output/${design}_$corner.lib"

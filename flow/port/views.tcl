@@ -28,16 +28,23 @@ set_propagated_clock [get_clocks test_clk]
 set_clock_groups -physically_exclusive -group [get_clocks test_clk] \
     -group [get_clocks {core_clk core_clk_tx_* rx_clk_* tx_clk_* ring_clk}]
 
-# Drop the derates, since the top derates the partition's arcs as a whole
-unset_timing_derate
-
 # Drop the transmit lane pins' source latency, which the top's own tree supplies
 unset_clock_latency -source [get_clocks core_clk_tx_*]
+
+# Write the view once with the derates in place, for its check arcs
+# The top derates a view's delay arcs as a whole but not its setup and hold arcs, so each check arc must
+# carry the late clock and early data paths inside the partition, or the reverse, itself. Flat timing
+# read 6 ps less hold at a scan input at FF than the top did through a view written without them.
+file mkdir build/port/views
+write_timing_model -corner $view_corner -library_name xbar_port_$view_corner \
+    build/port/views/xbar_port_${view_corner}_derated.lib
+
+# Drop the derates for the other arcs, since the top derates them as a whole
+unset_timing_derate
 
 # Record the mean core and tester clock insertion of this corner, which the top's trees add at the
 # macros and its own flops, and the transmit lane trees' own insertion below their pins, which the top
 # takes off the delay to those pins, so that the lane flops take the clock with the core flops
-file mkdir build/port/views
 set insertion [mean_clock_arrival core_clk]
 set file [open build/port/views/xbar_port_$view_corner.insertion w]
 puts $file [format %.1f $insertion]
@@ -54,7 +61,12 @@ puts $file [format %.1f $insertion]
 close $file
 puts [format "views: mean test_clk insertion at %s %.1f ps" $view_corner $insertion]
 
-write_timing_model -corner $view_corner -library_name xbar_port_$view_corner build/port/views/xbar_port_$view_corner.lib
+# Write the other arcs without the derates, and take the check arcs from the derated view
+write_timing_model -corner $view_corner -library_name xbar_port_$view_corner \
+    build/port/views/xbar_port_${view_corner}_plain.lib
+puts [exec python3 flow/view_checks.py --plain build/port/views/xbar_port_${view_corner}_plain.lib \
+    --derated build/port/views/xbar_port_${view_corner}_derated.lib --output build/port/views/xbar_port_$view_corner.lib]
+file delete build/port/views/xbar_port_${view_corner}_plain.lib build/port/views/xbar_port_${view_corner}_derated.lib
 
 # Write the abstract once, with the slow view
 if {$view_corner eq "slow"} {

@@ -25,12 +25,12 @@ if {$port_drivers} {
     set_input_transition -max 170 [get_ports test_clk]
     set_input_transition -min 80 [get_ports test_clk]
     set_input_transition -max 300 [get_ports {scan_in[*]}]
-    set_input_transition -min 5 [get_ports {scan_in[*]}]
+    set_input_transition -min 0 [get_ports {scan_in[*]}]
 }
 
-# Output loads up to the largest budget of any class
+# Output loads up to the largest budget of any class, and the transmit lane pins' floor
 set_load -max 35 [all_outputs]
-set_load -min 1 [all_outputs]
+set_load -min 0 [all_outputs]
 set_load -min 10 [get_ports {tx_clk[*] tx_data[*] tx_ctl[*]}]
 
 # On-chip variation

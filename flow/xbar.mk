@@ -22,7 +22,7 @@ XBAR_SCAN_KEY := $(call xbar_key,$(XBAR_PDN_KEY),flow/xbar/scan.tcl)
 XBAR_PLACE_KEY := $(call xbar_key,$(XBAR_SCAN_KEY),flow/xbar/place.tcl)
 XBAR_PICTURE_KEY := $(call xbar_key,$(XBAR_PLACE_KEY),scripts/picture.tcl)
 XBAR_CTS_KEY := $(call xbar_key,$(XBAR_PLACE_KEY),flow/xbar/cts.tcl)
-XBAR_ROUTE_KEY := $(call xbar_key,$(XBAR_CTS_KEY),flow/xbar/route.tcl)
+XBAR_ROUTE_KEY := $(call xbar_key,$(XBAR_CTS_KEY),flow/xbar/route.tcl tools/route_hooks.tcl)
 XBAR_ECO_KEY := $(call xbar_key,$(XBAR_ROUTE_KEY),flow/xbar/eco.tcl)
 XBAR_GDS_KEY := $(call xbar_key,$(XBAR_ECO_KEY) $(PORT_GDS_KEY),flow/port/gds.py scripts/picture.tcl)
 

@@ -219,11 +219,10 @@ foreach bterm [$block getBTerms] {
 puts "route: $lane_nets lane nets kept from the shift repair"
 
 # Repair hold in shift, and keep the new cells
-# Shift hold takes a margin of 10 ps, since the view's hold arc at a partition's scan input carries no
-# derate on the partition's tester clock path to the capture flop, about 175 ps at FF, which flat timing
-# derates by 5%. Flat timing read -1.8 ps at a partition's scan input with 5 ps (run release-1.0) and
-# -0.5 ps with 10 ps (run xbar-fourth-pass); with 15 ps the detailed route stopped with 332 violations
-# on M6 and M7 over u_port5 (run closure-trials).
+# Shift hold takes a margin of 10 ps. A larger one crowds the routes over the partitions: with 15 ps the
+# detailed route stopped with 332 violations on M6 and M7 over u_port5 (run closure-trials). The views'
+# hold arcs at the scan inputs carry the partitions' derated tester clock paths, without which flat
+# timing read up to 6 ps less hold there than this repair.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
@@ -256,6 +255,18 @@ set report [open build/xbar/reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "route: $violations router violations"
+
+# Route again where violations are left, with the router's own budget for new starts
+# The first call ends after three rounds that do not close, which left 476 violations over u_port5 on
+# the views of commit decf318.
+if {$violations > 0} {
+    source tools/route_hooks.tcl
+    route_again build/xbar/reports/route_drc.rpt M2 M7
+    set report [open build/xbar/reports/route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    puts "route: $violations router violations after a second call"
+}
 set antennas [check_antennas -report_file build/xbar/reports/antenna_detail.txt]
 puts "route: $antennas antenna violations after detailed routing"
 

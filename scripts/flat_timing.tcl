@@ -34,15 +34,27 @@ if {$corner ni {slow typical fast}} {
     error "flat_timing: unknown corner $corner"
 }
 foreach report $reports {
-    if {$report ni {timing clocks lanes quiet}} {
+    if {$report ni {timing clocks lanes quiet scan}} {
         error "flat_timing: unknown report $report"
     }
 }
 if {$mode ne "func" && ("clocks" in $reports || "lanes" in $reports)} {
     error "flat_timing: clock and lane reports are made in the functional mode only"
 }
+if {"scan" in $reports && ($level ne "xbar" || $mode ne "shift")} {
+    error "flat_timing: the scan input report is made at the top in shift only"
+}
+
+# Take the partitions as timing views instead of netlists where FLAT_VIEW names one, for a comparison
+# with the flat session on the same constraints and reference registers
+set view [setting FLAT_VIEW none]
+if {$view ne "none" && ($level ne "xbar" || $reports ne "scan")} {
+    error "flat_timing: a session on the partitions' views makes the scan input report at the top only"
+}
 set inputs [list $netlist $spef constraints/$level.$mode.sdc]
-if {$level eq "xbar"} {
+if {$level eq "xbar" && $view ne "none"} {
+    lappend inputs $view
+} elseif {$level eq "xbar"} {
     set port_netlist [setting FLAT_PORT_NETLIST]
     set port_spef [setting FLAT_PORT_SPEF]
     lappend inputs $port_netlist $port_spef
@@ -83,9 +95,23 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+if {$view ne "none"} {
+    read_liberty -corner $corner $view
+}
 
 # Link the top over the partition's own netlist, so that every copy is timed cell by cell
-if {$level eq "xbar"} {
+if {$level eq "xbar" && $view ne "none"} {
+    read_verilog $netlist
+    link_design fragaria_xbar
+    set partitions {}
+    for {set port 0} {$port < 8} {incr port} {
+        set inst [get_cells -quiet u_port$port]
+        if {[llength $inst] != 1 || [get_property $inst ref_name] ne "xbar_port"} {
+            error "flat_timing: u_port$port is not an instance of the view xbar_port"
+        }
+    }
+    set view_partitions [lmap port {0 1 2 3 4 5 6 7} { string cat u_port $port }]
+} elseif {$level eq "xbar"} {
     read_verilog $port_netlist
     read_verilog $netlist
     link_design {*}[expr {$router_timer ? "-hier" : ""}] fragaria_xbar
@@ -187,6 +213,21 @@ set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 
+# Hold the scan flops' SE pins in shift instead of the scan_en port
+# The timer passes no rising edge through a clock gate whose SE pin is held at 1, so with the port held
+# every register behind a clock gate was left untimed in shift, the first register of chain 1 of each
+# partition among them. scan_en stays constant through the shift, so its own paths are left out.
+if {$mode eq "shift" && [setting FLAT_SHIFT_GATES 1]} {
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -from [get_ports scan_en]
+    set enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+    if {![llength $enables]} {
+        error "flat_timing: no scan flop's SE pin found"
+    }
+    set_case_analysis 1 $enables
+    puts "flat_timing: [llength $enables] scan flops held on their scan inputs, clock gates left free"
+}
+
 # Bound each receive lane's crossing into core_clk as the partition's own constraints do
 # The top's constraints see a partition through its timing view, which holds no path from a lane clock
 # to core_clk, so they carry no exception for the lane FIFOs. Flat, the Gray write pointer reaches its
@@ -265,7 +306,7 @@ proc total_negative {side} {
 }
 
 set summary [dict create level $level mode $mode corner $corner netlist $netlist spef $spef]
-if {$level eq "xbar"} {
+if {$level eq "xbar" && $view eq "none"} {
     dict set summary port_netlist $port_netlist
     dict set summary port_spef $port_spef
 }
@@ -331,6 +372,9 @@ set quiet_failures 0
 if {"quiet" in $reports} {
     if {[setting FLAT_FREE_SCAN_EN 0]} {
         unset_case_analysis [get_ports scan_en]
+        if {[info exists enables]} {
+            unset_case_analysis $enables
+        }
         puts "flat_timing: scan_en freed"
     }
     set quiet_ports [get_ports [setting FLAT_QUIET_PORTS]]
@@ -379,6 +423,70 @@ if {"quiet" in $reports} {
         dict set summary quiet FAIL
         set quiet_failures 1
     }
+}
+
+# Follow a net through buffers to the data and scan pins of the registers it reaches
+proc scan_ends {nets} {
+    set ends {}
+    for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach load [get_pins -quiet -of_objects $net] {
+                if {[get_property $load is_hierarchical] || [get_property $load direction] ne "input"} {
+                    continue
+                }
+                set output [get_pins -quiet [get_full_name [get_cells -of_objects $load]]/Y]
+                if {[get_property $load lib_pin_name] in {D SI}} {
+                    lappend ends $load
+                } elseif {[llength $output] == 1} {
+                    lappend next [get_nets -of_objects $output]
+                } else {
+                    error "flat_timing: [get_full_name $load] is neither a register's data pin nor a buffer's input"
+                }
+            }
+        }
+        set nets $next
+    }
+    return $ends
+}
+
+# Report the worst shift checks from each partition's scan inputs
+# A view session ends each path at the view's input pin, and a flat one at the register inside.
+if {"scan" in $reports} {
+    set scan_partitions [expr {$view ne "none" ? $view_partitions : $partitions}]
+    set file [open $out/scan_inputs.tsv w]
+    puts $file "pin\thold_ps\thold_endpoint\tsetup_ps\tsetup_endpoint"
+    foreach inst $scan_partitions {
+        foreach pin [get_pins $inst/scan_in*] {
+            set name [get_full_name $pin]
+            set row [list $name]
+            # End flat paths at the registers that the pin's net reaches through buffers inside the
+            # partition, since the timer did not end a report through a hierarchical pin, or from an input
+            # whose budget counts from a register behind a clock multiplexer, in ten minutes
+            if {![regexp {^u_port(\d)/scan_in\[(\d)\]$} $name -> port chain]} {
+                error "flat_timing: $name is not a partition's scan input"
+            }
+            set through [list -to $pin]
+            if {$view eq "none"} {
+                set ends [scan_ends [get_nets -quiet "u_port$port/scan_in?$chain?"]]
+                if {![llength $ends]} {
+                    error "flat_timing: $name reaches no register inside u_port$port"
+                }
+                set through [list -to $ends]
+            }
+            foreach side {min max} {
+                lassign [worst_check -path_delay $side {*}$through] slack start end checks
+                if {!$checks || ![string match u_port$port* $end]} {
+                    error "flat_timing: no shift check to $name, ending at [lmap end [lindex $through 1] { get_full_name $end }]"
+                }
+                lappend row [format %.1f $slack] $end
+            }
+            puts $file [join $row \t]
+            puts [format "flat_timing: %s hold %s ps, setup %s ps" $name [lindex $row 1] [lindex $row 3]]
+        }
+    }
+    close $file
+    dict set summary view $view
 }
 
 # Write the summary, whatever the verdict

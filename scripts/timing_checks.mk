@@ -19,7 +19,7 @@ LANE_TABLE ?= $(if $(filter xbar,$(TIMING_LEVEL)),doc/lane_table.rst,$(TIMING_DI
 TIMING_SESSION = timing_session() { \
 	local level=$$1 mode=$$2 corner=$$3 reports=$$4; shift 4; \
 	local run=$(TIMING_XBAR_RUN) code out=$${TIMING_OUT:-$(TIMING_DIR)/$$level/$${reports// /_}/$${mode}_$$corner}; \
-	local timer="$(PNR_CMD)"; [ "$$reports" = timing ] && timer="$(TIMER_CMD)"; \
+	local timer="$(PNR_CMD)"; case $$reports in timing|scan) timer="$(TIMER_CMD)" ;; esac; \
 	[ "$$level" = port ] && run=$(TIMING_PORT_RUN); \
 	case $$corner in slow) code=SS ;; typical) code=TT ;; fast) code=FF ;; *) code=$$corner ;; esac; \
 	rm -rf $$out; mkdir -p $$out; \
@@ -48,7 +48,7 @@ LAYOUT_ARGS_port = $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(call layo
 LAYOUT_ARGS_xbar = $(foreach stage,$(LAYOUT_STAGES),--stage $(stage)=$(call layout_def,xbar,$(stage))) $(TIMING_LEFS) \
 	--lef $(TIMING_PORT_LEF) --partition-def build/port/final.def
 
-.PHONY: flat-timing clock-report lane-table layout-figures shift-quiet-inputs ir-standin test-timing-checks
+.PHONY: flat-timing clock-report lane-table layout-figures shift-quiet-inputs scan-inputs ir-standin test-timing-checks
 
 # Time every mode at every corner; a session whose worst slack falls below its margin fails the target
 # (FLAT_STRICT=0 only reports it, for a look at every session while working)
@@ -84,6 +84,20 @@ shift-quiet-inputs:
 		timing_session port shift $$corner quiet FLAT_QUIET_PORTS="rx_data* rx_ctl*" || failed=$$((failed + 1)); \
 	done; \
 	echo "flat_timing: $$failed quiet sessions failed"; [ $$failed -eq 0 ]
+
+# The top's worst shift checks from each partition's scan inputs, flat and through the partition's views
+# Both sessions take sign-off's reference registers, so that the two differ only in the partition's model.
+SCAN_VIEWS ?= build/port/views
+scan-inputs:
+	@$(TIMING_SESSION); failed=0; \
+	for corner in $(TIMING_CORNERS); do \
+		TIMING_OUT=$(TIMING_DIR)/xbar/scan/flat_$$corner timing_session xbar shift $$corner scan || failed=$$((failed + 1)); \
+		TIMING_OUT=$(TIMING_DIR)/xbar/scan/view_$$corner timing_session xbar shift $$corner scan \
+			FLAT_VIEW=$(SCAN_VIEWS)/xbar_port_$$corner.lib || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ] || { echo "scan_inputs: $$failed sessions failed"; exit 1; }
+	@python3 scripts/scan_inputs.py --output $(TIMING_DIR)/xbar/scan/scan_inputs.rst \
+		$(foreach corner,$(TIMING_CORNERS),--corner $(corner)=$(TIMING_DIR)/xbar/scan/flat_$(corner)/scan_inputs.tsv,$(TIMING_DIR)/xbar/scan/view_$(corner)/scan_inputs.tsv)
 
 # The top's static drop at its own cells and macros, from sign-off's voltage files, which stands in for
 # sign-off's drop check while that check loads each partition at one node (signoff/pending)
@@ -154,6 +168,8 @@ test-timing-checks:
 	$(call expect_failure,ir_missing_file,python3 scripts/ir_standin.py --run tests/cases/no_such_run,cannot read)
 	$(call expect_failure,quiet_scan_en_free,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/quiet_scan_en_free \
 		timing_session port shift fast quiet FLAT_QUIET_PORTS="rx_data* rx_ctl*" FLAT_FREE_SCAN_EN=1,FAIL quiet: [0-9]+ of [0-9]+ checks)
+	$(call expect_failure,scan_inputs_missing,python3 scripts/scan_inputs.py --output $(TIMING_DIR)/cases/scan_inputs.rst \
+		--corner fast=$(TIMING_DIR)/cases/no_such_flat.tsv$(comma)$(TIMING_DIR)/cases/no_such_view.tsv,cannot read .*no_such_flat.tsv)
 	@echo "timing checks: partition at FF with strict flat timing and its clock report, expected to pass"
 	@$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/flat_good timing_session port func fast "timing clocks" \
 		FLAT_STRICT=1 > $(TIMING_DIR)/cases/flat_good.log

@@ -9,6 +9,8 @@ include flow/port.mk
 include flow/handoff.mk
 include scripts/sim_checks.mk
 include scripts/timing_checks.mk
+include scripts/ir_pins.mk
+include scripts/boundary.mk
 
 SIGNOFF := signoff
 
@@ -54,8 +56,8 @@ signoff:
 	for target in signoff-port signoff-xbar scan-shift-port scan-shift-xbar test-scan-shift reset-x test-reset-x \
 		grant-latency test-grant-latency \
 		"flat-timing TIMING_LEVEL=port" "clock-report TIMING_LEVEL=port" "lane-table TIMING_LEVEL=port" \
-		"layout-figures TIMING_LEVEL=port" shift-quiet-inputs flat-timing clock-report lane-table layout-figures ir-standin \
-		test-timing-checks; do \
+		"layout-figures TIMING_LEVEL=port" shift-quiet-inputs flat-timing clock-report lane-table layout-figures scan-inputs \
+		ir-standin ir-pins test-ir-pins boundary-check test-boundary-check test-timing-checks; do \
 		echo "signoff: make $$target"; \
 		$(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: make $$target failed"; }; \
 	done; \

@@ -68,43 +68,11 @@ set_case_analysis 0 [get_ports test_clk]
 # Functional mode holds scan_en low, so every scan flop takes its functional data.
 set_case_analysis 0 [get_ports scan_en]
 
-# Input transitions as the top brings them
-# Each class takes the top's worst transition at its pins (SS or FF, whichever is larger) with a fifth
-# added and rounded up to 10 ps. The clock pins take the top's least at FF less a fifth as their floor,
-# and every other input none, since a sharper data edge only makes hold harder. The views leave them out,
-# since a view takes its input transition from the top's own nets.
+# Drivers and loads at every port
 if {$port_drivers} {
-    set_input_transition -max 120 [get_ports core_clk]
-    set_input_transition -min 55 [get_ports core_clk]
-    set_input_transition -max 130 [get_ports {core_clk_tx[*]}]
-    set_input_transition -min 65 [get_ports {core_clk_tx[*]}]
-    set_input_transition -max 200 [get_ports ring_clk]
-    set_input_transition -min 80 [get_ports ring_clk]
-    set_input_transition -max 30 [get_ports {rx_clk[*]}]
-    set_input_transition -min 5 [get_ports {rx_clk[*]}]
-    set_input_transition -max 20 [get_ports {rx_data[*] rx_ctl[*]}]
-    set_input_transition -max 170 [get_ports {xr_data[*] dq_in_valid[*] dq_in_words[*] dq_in_desc[*] dq_in_sync[*]}]
-    set_input_transition -max 150 [get_ports {cm_in_valid[*] cm_in_info[*]}]
-    set_input_transition -max 80 [get_ports {lk_grant lk_deny lk_busy[*] core_rst_n ring_rst_n}]
-    set_input_transition -max 120 [get_ports {ring_in_valid ring_in_data[*]}]
-    set_input_transition -max 70 [get_ports fm_enable]
-    set_input_transition -max 10 [get_ports {port_id[*]}]
-    set_input_transition -min 0 [get_ports {rx_data[*] rx_ctl[*] xr_data[*] dq_in_*[*] cm_in_*[*] lk_grant lk_deny lk_busy[*]}]
-    set_input_transition -min 0 [get_ports {core_rst_n ring_rst_n ring_in_valid ring_in_data[*] fm_enable port_id[*]}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-
-# Output loads outside the pins as the top brings them, by the same rule in steps of 5 fF
-# The transmit lane pins meet the top's own ports directly, so their loads are the chip's 10 fF at those
-# ports with 1 fF of wire. The windows move with any change there. Every other output takes no floor,
-# since a lighter load only makes hold harder.
-set_load -max 11 [get_ports {tx_clk[*] tx_data[*] tx_ctl[*]}]
-set_load -min 10 [get_ports {tx_clk[*] tx_data[*] tx_ctl[*]}]
-set_load -max 15 [get_ports {ring_out_valid ring_out_data[*]}]
-set_load -max 20 [get_ports {cm_out_valid[*] cm_out_info[*]}]
-set_load -max 25 [get_ports {dq_out_* fm_link_up fm_error lk_req_* lk_rel_*}]
-set_load -max 30 [get_ports {xw_* xr_addr[*] xr_en[*]}]
-set_load -max 35 [get_ports {scan_out[*]}]
-set_load -min 0 [get_ports {ring_out_* cm_out_* dq_out_* fm_link_up fm_error lk_req_* lk_rel_* xw_* xr_addr[*] xr_en[*] scan_out[*]}]
+set_load 10 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95

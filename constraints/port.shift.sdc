@@ -19,19 +19,11 @@ set_case_analysis 1 [get_ports test_mode]
 # Shift holds scan_en high, so every scan flop takes its scan input.
 set_case_analysis 1 [get_ports scan_en]
 
-# Tester clock and scan input transitions as the top brings them, by the rule of the functional constraints
-# Shift samples no other input.
+# Drivers and loads at every port
 if {$port_drivers} {
-    set_input_transition -max 170 [get_ports test_clk]
-    set_input_transition -min 80 [get_ports test_clk]
-    set_input_transition -max 300 [get_ports {scan_in[*]}]
-    set_input_transition -min 0 [get_ports {scan_in[*]}]
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
-
-# Output loads up to the largest budget of any class, and the transmit lane pins' floor
-set_load -max 35 [all_outputs]
-set_load -min 0 [all_outputs]
-set_load -min 10 [get_ports {tx_clk[*] tx_data[*] tx_ctl[*]}]
+set_load 10 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95

@@ -2,6 +2,7 @@
 
 BOUNDARY_DIR ?= build/boundary
 BOUNDARY_XBAR_RUN ?= build/signoff/xbar
+BOUNDARY_PORT_RUN ?= build/signoff/port
 BOUNDARY_NETLIST ?= $(BOUNDARY_XBAR_RUN)/layout/final.v
 BOUNDARY_SPEF_DIR ?= $(BOUNDARY_XBAR_RUN)/parasitics
 BOUNDARY_VIEW_DIR ?= build/port/views
@@ -13,30 +14,37 @@ BOUNDARY_CORNERS ?= slow fast
 BOUNDARY_NOT_JUDGED ?= test_mode scan_en
 BOUNDARY_TIMEOUT ?= 900
 
-# Run one session of the timer: boundary_session MODE CORNER
-# Its log and pin table go to $(BOUNDARY_DIR)/MODE_CORNER, which is emptied first.
+# Run one session of the timer: boundary_session MODE CORNER [LEVEL]
+# Its log and pin table go to $(BOUNDARY_DIR)/MODE_CORNER, or port_MODE_CORNER for the partition alone on its
+# own constraints, which is emptied first.
 BOUNDARY_SESSION = boundary_session() { \
-	local mode=$$1 corner=$$2 code out=$(BOUNDARY_DIR)/$$1_$$2; \
+	local mode=$$1 corner=$$2 level=$${3:-xbar} code out=$(BOUNDARY_DIR)/$$1_$$2; \
+	local netlist=$(BOUNDARY_NETLIST) spefs=$(BOUNDARY_SPEF_DIR) sdc=$(BOUNDARY_TOP_SDC_DIR)/xbar.$$1.sdc; \
+	[ "$$level" = port ] && { out=$(BOUNDARY_DIR)/port_$$1_$$2; netlist=$(BOUNDARY_PORT_RUN)/layout/final.v; \
+		spefs=$(BOUNDARY_PORT_RUN)/parasitics; sdc=$$( [ $$1 = func ] && echo $(BOUNDARY_FUNC_SDC) || echo $(BOUNDARY_SHIFT_SDC) ); }; \
 	case $$corner in slow) code=SS ;; fast) code=FF ;; *) code=$$corner ;; esac; \
 	rm -rf $$out; mkdir -p $$out; \
-	echo "boundary: $$mode $$corner session started, log in $$out/log"; \
-	{ env BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner BOUNDARY_OUT=$$out BOUNDARY_NETLIST=$(BOUNDARY_NETLIST) \
-		BOUNDARY_SPEF=$(BOUNDARY_SPEF_DIR)/$$code.spef BOUNDARY_VIEW=$(BOUNDARY_VIEW_DIR)/xbar_port_$$corner.lib \
-		BOUNDARY_SDC=$(BOUNDARY_TOP_SDC_DIR)/xbar.$$mode.sdc \
+	echo "boundary: $$level $$mode $$corner session started, log in $$out/log"; \
+	{ env BOUNDARY_LEVEL=$$level BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner BOUNDARY_OUT=$$out BOUNDARY_NETLIST=$$netlist \
+		BOUNDARY_SPEF=$$spefs/$$code.spef BOUNDARY_VIEW=$(BOUNDARY_VIEW_DIR)/xbar_port_$$corner.lib \
+		BOUNDARY_SDC=$$sdc \
 		timeout $(BOUNDARY_TIMEOUT) $(TIMER_CMD) scripts/boundary.tcl 2>&1; echo $$? > $$out/status; } \
 		| tee $$out/log | grep --line-buffered -E '^boundary:|^Error'; \
 	local status=$$(cat $$out/status); \
-	[ "$$status" = 124 ] && echo "boundary: $$mode $$corner timed out after $(BOUNDARY_TIMEOUT) s"; \
-	[ "$$status" = 0 ] || echo "boundary: $$mode $$corner failed, status $$status"; \
+	[ "$$status" = 124 ] && echo "boundary: $$level $$mode $$corner timed out after $(BOUNDARY_TIMEOUT) s"; \
+	[ "$$status" = 0 ] || echo "boundary: $$level $$mode $$corner failed, status $$status"; \
 	return $$status; \
 }
 
 # Compare the pin tables with the budgets: $(call boundary_compare,PINS,OUTPUT[,FUNC_SDC[,SHIFT_SDC]])
+# An input that a driving cell drives takes the slew that the partition's own sessions give it.
 boundary_compare = python3 scripts/boundary.py --view $(BOUNDARY_VIEW_DIR)/xbar_port_slow.lib \
+	$(foreach assumed,$(BOUNDARY_ASSUMED),--assumed $(assumed)) \
 	--constraints func=$(or $(3),$(BOUNDARY_FUNC_SDC)) --constraints shift=$(or $(4),$(BOUNDARY_SHIFT_SDC)) \
 	--corners $(BOUNDARY_CORNERS) --not-judged $(BOUNDARY_NOT_JUDGED) $(foreach pins,$(1),--pins $(pins)) --output $(2)
 
 BOUNDARY_PINS = $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(BOUNDARY_DIR)/$(mode)_$(corner)/pins.tsv))
+BOUNDARY_ASSUMED = $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(BOUNDARY_DIR)/port_$(mode)_$(corner)/assumed.tsv))
 
 .PHONY: boundary-check test-boundary-check
 
@@ -45,6 +53,7 @@ BOUNDARY_RUN = boundary_run() { \
 	local failed=0 started=$$(date +%s) mode corner; \
 	for mode in $(BOUNDARY_MODES); do for corner in $(BOUNDARY_CORNERS); do \
 		boundary_session $$mode $$corner || failed=$$((failed + 1)); \
+		boundary_session $$mode $$corner port || failed=$$((failed + 1)); \
 	done; done; \
 	echo "boundary: $$failed sessions failed, $$(( $$(date +%s) - started )) s"; \
 	[ $$failed -eq 0 ] && $(call boundary_compare,$(BOUNDARY_PINS),$(BOUNDARY_DIR)/boundary.rst); \
@@ -66,31 +75,36 @@ define boundary_failure
 	@echo "boundary checks: $(1) failed as it must"
 endef
 
-# The real run must pass, and each bad input must fail the comparison once
-# The cases read the real run's pin tables, so they run even where the real run misses a budget, and
-# the target fails at its end on that miss.
+# Each bad input must fail the comparison once, and loose budgets must pass
+# The cases read the real run's pin tables, so they run whatever the real run's verdict, which
+# boundary-check gives.
 test-boundary-check:
-	@mkdir -p $(BOUNDARY_DIR); $(BOUNDARY_SESSION); $(BOUNDARY_RUN); boundary_run; echo $$? > $(BOUNDARY_DIR)/real_status
+	@mkdir -p $(BOUNDARY_DIR); $(BOUNDARY_SESSION); $(BOUNDARY_RUN); boundary_run || true
 	@rm -rf $(BOUNDARY_DIR)/cases; mkdir -p $(BOUNDARY_DIR)/cases
 
-# Tighten the core clock's budget below the top's figure
-	@sed 's/^\( *set_input_transition -max\) [0-9]* \(\[get_ports core_clk\]\)$$/\1 50 \2/' $(BOUNDARY_FUNC_SDC) \
-		> $(BOUNDARY_DIR)/cases/tight.func.sdc
-	@grep -q -- '-max 50 \[get_ports core_clk\]' $(BOUNDARY_DIR)/cases/tight.func.sdc || \
-		{ echo "boundary checks: the core clock budget was not found to tighten"; exit 1; }
-	$(call boundary_failure,tight_budget,$(call boundary_compare,$(BOUNDARY_PINS),$(BOUNDARY_DIR)/cases/tight.rst,$(BOUNDARY_DIR)/cases/tight.func.sdc),FAIL core_clk: .* budget 50/)
+# Tighten the output loads below the top's figure, and loosen every budget far above it
+	@sed 's/^set_load 10 \[all_outputs\]$$/set_load 1 [all_outputs]/' $(BOUNDARY_FUNC_SDC) > $(BOUNDARY_DIR)/cases/tight.func.sdc
+	@grep -q '^set_load 1 \[all_outputs\]' $(BOUNDARY_DIR)/cases/tight.func.sdc || \
+		{ echo "boundary checks: the output load was not found to tighten"; exit 1; }
+	$(call boundary_failure,tight_budget,$(call boundary_compare,$(BOUNDARY_PINS),$(BOUNDARY_DIR)/cases/tight.rst,$(BOUNDARY_DIR)/cases/tight.func.sdc),FAIL xw_data: .* budget 1/)
+	@for mode in func shift; do \
+		sed -e 's/^\( *\)set_driving_cell .*\[all_inputs\]$$/\1set_input_transition 1000 [all_inputs]/' \
+			-e 's/^set_load 10 \[all_outputs\]$$/set_load 1000 [all_outputs]/' constraints/port.$$mode.sdc \
+			> $(BOUNDARY_DIR)/cases/loose.$$mode.sdc; \
+	done
+	@echo "boundary checks: loose budgets, expected to pass"
+	@$(call boundary_compare,$(BOUNDARY_PINS),$(BOUNDARY_DIR)/cases/loose.rst,$(BOUNDARY_DIR)/cases/loose.func.sdc,$(BOUNDARY_DIR)/cases/loose.shift.sdc) \
+		> $(BOUNDARY_DIR)/cases/loose.log || { tail -n 5 $(BOUNDARY_DIR)/cases/loose.log; echo "boundary checks: loose budgets failed"; exit 1; }
 
 # Leave out the shift session at FF
 	$(call boundary_failure,missing_pins,$(call boundary_compare,$(filter-out %/shift_fast/pins.tsv,$(BOUNDARY_PINS)) \
 		$(BOUNDARY_DIR)/cases/no_such_session/pins.tsv,$(BOUNDARY_DIR)/cases/missing.rst),cannot read .*no_such_session/pins.tsv)
 
-# Add the old port drivers, which name a cell and no transition
-	@{ cat $(BOUNDARY_FUNC_SDC); echo 'set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]'; } \
+# Add a driver that names a cell by another form
+	@{ cat $(BOUNDARY_FUNC_SDC); echo 'set_driving_cell -cell BUFx4_ASAP7_75t_L [all_inputs]'; } \
 		> $(BOUNDARY_DIR)/cases/driver.func.sdc
 	$(call boundary_failure,unparsed_line,$(call boundary_compare,$(BOUNDARY_PINS),$(BOUNDARY_DIR)/cases/driver.rst,$(BOUNDARY_DIR)/cases/driver.func.sdc),cannot parse .set_driving_cell)
 
 # Give the slow corner only
 	$(call boundary_failure,missing_corner,$(call boundary_compare,$(filter %_slow/pins.tsv,$(BOUNDARY_PINS)),$(BOUNDARY_DIR)/cases/corner.rst),sessions missing: func at fast)
 	@echo "boundary checks: every bad input failed as it must"
-	@[ "$$(cat $(BOUNDARY_DIR)/real_status)" = 0 ] || { echo "boundary checks: FAIL, the real run misses its budgets"; exit 1; }
-	@echo "boundary checks: PASS, the real run meets its budgets"

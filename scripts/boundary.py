@@ -13,6 +13,9 @@ WATCHED = ("set_input_transition", "set_load", "set_driving_cell", "set_drive")
 BUDGET_LINE = re.compile(
     r"^(set_input_transition|set_load)(?:\s+-(max|min))?\s+([0-9]+(?:\.[0-9]+)?)\s+"
     r"\[(?:get_ports\s+(?:\{([^{}]*)\}|([^\s{}\[\]]+))|(all_outputs|all_inputs))\]$")
+DRIVER_LINE = re.compile(
+    r"^set_driving_cell\s+-lib_cell\s+(\S+)\s+-pin\s+\S+\s+"
+    r"\[(?:get_ports\s+(?:\{([^{}]*)\}|([^\s{}\[\]]+))|(all_inputs))\]$")
 CASE_LINE = re.compile(r"^set_case_analysis\s+([01])\s+\[get_ports\s+(?:\{([^{}]*)\}|([^\s{}\[\]]+))\]$")
 
 
@@ -90,6 +93,16 @@ def read_constraints(path, ports):
             continue
         if not any(re.search(rf"(^|[\s\[{{;]){name}\b", command) for name in WATCHED):
             continue
+        driver = DRIVER_LINE.match(command)
+        if driver:
+            # A driving cell sets no figure of its own: its slew at each pin comes from the partition's session
+            cell, braced, bare, collection = driver.groups()
+            targets = ([port for port, way in ports.items() if way == "input"] if collection
+                       else pattern_ports(braced or bare, ports, where))
+            for port in targets:
+                budgets[(port, "max")] = f"driver {cell}"
+                budgets.setdefault((port, "min"), 0.0)
+            continue
         found = BUDGET_LINE.match(command)
         if not found:
             raise InputError(f"{where}: cannot parse '{command}'")
@@ -104,9 +117,12 @@ def read_constraints(path, ports):
         wrong = [port for port in targets if ports[port] != direction]
         if wrong:
             raise InputError(f"{where}: {name} names {wrong[0]}, which is not an {direction}")
-        for edge in ([side] if side else ["max", "min"]):
-            for port in targets:
-                budgets[(port, edge)] = float(value)
+        # A load given for both sides is judged as a ceiling only, since the check looks for what the top
+        # brings beyond the assumption
+        for port in targets:
+            budgets[(port, side or "max")] = float(value)
+            if not side:
+                budgets.setdefault((port, "min"), 0.0)
     return budgets, held
 
 
@@ -166,6 +182,32 @@ def read_pins(path):
     return header, rows
 
 
+def read_assumed(path):
+    """Read one partition session's slews at its inputs."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}") from None
+    header = {}
+    slews = {}
+    for count, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if line.startswith("# ") and len(fields) == 2:
+            header[fields[0][2:]] = fields[1]
+        elif fields == ["port", "direction", "slew_max", "slew_min"]:
+            continue
+        elif len(fields) == 4 and fields[1] == "input":
+            try:
+                slews[fields[0]] = float(fields[2])
+            except ValueError:
+                raise InputError(f"{path}:{count}: slew '{fields[2]}' is not a number") from None
+        else:
+            raise InputError(f"{path}:{count}: cannot read the line '{line}'")
+    if header.get("level") != "port" or header.get("corner") not in CORNER_CODES or not slews:
+        raise InputError(f"{path}: not a partition session's table of input slews")
+    return header, slews
+
+
 def judge_port(port, direction, budget, sessions, copies):
     """Give one port's worst figures over every copy and its margin, with the pin that sets it."""
     unit = "ps" if direction == "input" else "fF"
@@ -189,7 +231,8 @@ def judge_port(port, direction, budget, sessions, copies):
                 worst[corner] = (high, pin)
             if least is None or low < least[0]:
                 least = (low, pin)
-            for side, pin_margin in (("max", budget["max"] - high), ("min", low - budget["min"])):
+            ceiling = budget["max"][corner] if isinstance(budget["max"], dict) else budget["max"]
+            for side, pin_margin in (("max", ceiling - high), ("min", low - budget["min"])):
                 if margin is None or pin_margin < margin[0]:
                     margin = (pin_margin, pin, side, CORNER_CODES[corner])
     return {"worst": worst, "least": least, "margin": margin, "unit": unit}
@@ -217,6 +260,9 @@ def main():
     parser.add_argument("--view", required=True, help="the partition's Liberty view, for its port list")
     parser.add_argument("--pins", action="append", required=True, metavar="FILE",
                         help="one session's pin table, as scripts/boundary.tcl writes it")
+    parser.add_argument("--assumed", action="append", default=[], metavar="FILE",
+                        help="one partition session's slews at its inputs, as scripts/boundary.tcl writes them, "
+                        "which stand for the budget of every input that a driving cell drives")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], help="corners that must be given")
     parser.add_argument("--copies", type=int, default=8, help="number of copies u_port0 and up")
     parser.add_argument("--not-judged", nargs="*", default=[], metavar="PORT",
@@ -238,7 +284,10 @@ def main():
               f"{len(held[mode])} ports held by case analysis")
         for (port, edge), value in found.items():
             current = budgets.setdefault(port, {}).setdefault(edge, {"value": value, "modes": set()})
-            if (value < current["value"]) if edge == "max" else (value > current["value"]):
+            if isinstance(value, str) or isinstance(current["value"], str):
+                if value != current["value"]:
+                    raise InputError(f"{port} has a driving cell in one mode and another budget in the other")
+            elif (value < current["value"]) if edge == "max" else (value > current["value"]):
                 current["value"] = value
             current["modes"].add(mode)
     modes = sorted(held)
@@ -272,6 +321,24 @@ def main():
         raise InputError(f"the sessions read different top netlists, rerun them: {sorted(netlists)}")
     netlist = next(iter(netlists))[0]
 
+    # Take each driven input's budget at each corner from the partition's own sessions, the worst mode
+    assumed = {}
+    for path in options.assumed:
+        header, slews = read_assumed(path)
+        for port, slew in slews.items():
+            if port not in ports:
+                raise InputError(f"{path}: {port} is no port of the view")
+            key = (port, header["corner"])
+            assumed[key] = max(assumed.get(key, slew), slew)
+        print(f"boundary: {len(slews)} assumed input slews of the {header['mode']} session at {header['corner']} from {path}")
+    for port, budget in budgets.items():
+        if isinstance(budget.get("max", {}).get("value"), str):
+            absent = [corner for corner in options.corners if (port, corner) not in assumed]
+            if absent:
+                raise InputError(f"{port} has a driving cell but no assumed slew at {absent[0]}")
+            budget["driver"] = budget["max"]["value"]
+            budget["max"]["value"] = {corner: assumed[(port, corner)] for corner in options.corners}
+
     # Judge every port from the sessions of the modes that budget it
     results = {}
     unjudged = []
@@ -281,8 +348,6 @@ def main():
             free = [mode for mode in modes if port not in held[mode]]
             if free:
                 raise InputError(f"{port} is listed as not judged, but the {free[0]} constraints do not hold it")
-            if port in budgets:
-                raise InputError(f"{port} is listed as not judged, but carries a budget")
             unjudged.append(port)
             continue
         budget = budgets.get(port, {})
@@ -293,7 +358,7 @@ def main():
             continue
         sources = budget["max"]["modes"] | budget["min"]["modes"] if direction == "input" else set(modes)
         chosen = {key: rows for key, rows in sessions.items() if key[0] in sources and key[1] in options.corners}
-        result = judge_port(port, direction, {edge: budget[edge]["value"] for edge in budget}, chosen, copies)
+        result = judge_port(port, direction, {edge: budget[edge]["value"] for edge in ("max", "min")}, chosen, copies)
         result.update(direction=direction, budget=budget)
         results[port] = result
     for port in options.not_judged:
@@ -317,7 +382,9 @@ def main():
         unit = figures[0]["unit"]
         rows[direction].append([
             f"``{name}``", str(len(members) * len(copies)),
-            span([result["budget"]["max"]["value"] for result in figures], 0),
+            span([max(value.values()) if isinstance(value, dict) else value
+                  for value in (result["budget"]["max"]["value"] for result in figures)], 0)
+            + (f" ({figures[0]['budget']['driver']})" if "driver" in figures[0]["budget"] else ""),
             span([result["budget"]["min"]["value"] for result in figures], 0),
             *[f"{worst[corner][0]:.{digits}f}" for corner in options.corners],
             f"{least[0]:.{digits}f}", f"{margin[0]:+.{digits}f}", "PASS" if passed else "FAIL",

@@ -11,6 +11,7 @@ proc setting {name {default ""}} {
     return $default
 }
 
+set level [setting BOUNDARY_LEVEL xbar]
 set mode [setting BOUNDARY_MODE]
 set corner [setting BOUNDARY_CORNER]
 set out [setting BOUNDARY_OUT]
@@ -20,11 +21,14 @@ if {$mode ni {func shift}} {
 if {$corner ni {slow fast}} {
     error "boundary: unknown corner $corner"
 }
+if {$level ni {xbar port}} {
+    error "boundary: unknown level $level"
+}
 set code [dict get {slow SS fast FF} $corner]
-set netlist [setting BOUNDARY_NETLIST build/signoff/xbar/layout/final.v]
-set spef [setting BOUNDARY_SPEF build/signoff/xbar/parasitics/$code.spef]
+set netlist [setting BOUNDARY_NETLIST build/signoff/$level/layout/final.v]
+set spef [setting BOUNDARY_SPEF build/signoff/$level/parasitics/$code.spef]
 set view [setting BOUNDARY_VIEW build/port/views/xbar_port_$corner.lib]
-set sdc [setting BOUNDARY_SDC constraints/xbar.$mode.sdc]
+set sdc [setting BOUNDARY_SDC constraints/$level.$mode.sdc]
 set lib_dir [setting BOUNDARY_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 set macro [setting BOUNDARY_MACRO $lib_dir/fakeregfile_128x64.lib]
 foreach input [list $netlist $spef $view $sdc $macro] {
@@ -55,6 +59,39 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 read_liberty -corner $corner $macro
+
+# Time the partition alone on its own constraints, whose drivers and loads set what it assumes at its pins
+if {$level eq "port"} {
+    read_verilog $netlist
+    link_design xbar_port
+    read_spef $spef
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+    set table $out/assumed.tsv
+    set file [open $table.part w]
+    puts $file "# level\tport"
+    puts $file "# mode\t$mode"
+    puts $file "# corner\t$corner"
+    dict for {key input} $inputs {
+        puts $file "# $key\t[lindex $input 0]"
+        puts $file "# ${key}_time\t[lindex $input 1]"
+    }
+    puts $file "port\tdirection\tslew_max\tslew_min"
+    set count 0
+    foreach port [get_ports *] {
+        set direction [get_property $port direction]
+        if {$direction ne "input"} {
+            continue
+        }
+        puts $file [join [list [get_full_name $port] $direction [get_property $port slew_max] [get_property $port slew_min]] \t]
+        incr count
+    }
+    close $file
+    file rename -force $table.part $table
+    puts "boundary: $count input ports of the partition in $table, [expr {[clock seconds] - $started}] s"
+    exit
+}
 read_liberty -corner $corner $view
 
 # Link the top over the partition's view

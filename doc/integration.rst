@@ -50,9 +50,12 @@ each instance ``u_port0`` to ``u_port7`` the partition's SPEF.
 Note the following about the files:
 
 - Each timing model was written in a session of its own corner, from the
-  extracted layout with propagated clocks. The plane's own derates were
-  removed, so your OCV applies to its arcs as a whole. No driving cell was set
-  at the ports, because its delay would go into every arc.
+  extracted layout with propagated clocks. Its delay arcs carry no derate, so
+  your OCV applies to them as a whole. Its setup, hold, recovery and removal
+  arcs carry the plane's own 5% derates on the clock and data paths behind
+  them, since an OCV derate does not scale a check arc. The partition's
+  views are written the same way. No driving cell was set at the ports,
+  because its delay would go into every arc.
 - One timing model serves both modes. ``test_mode``, ``scan_en`` and the scan
   inputs were left free and ``test_clk`` is a clock of its own, so the arcs
   exist on each functional clock and on ``test_clk``. In functional mode hold

@@ -19,17 +19,17 @@ port,wire_length_um,123698
 xbar,bench_egress_rate_pct,99.78
 xbar,bench_window_end_ns,5591.5
 xbar,bench_window_start_ns,1591.5
-xbar,cell_area_um2,1904.98
+xbar,cell_area_um2,2267.34
 xbar,core_area_um2,103664
 xbar,die_area_um2,103664
 xbar,excepted_endpoints,1782
 xbar,exceptions,21
-xbar,hold_slack_ns,-0.008228
+xbar,hold_slack_ns,-0.008261
 xbar,max_delays_ns,11
 xbar,multicycles,-1
 xbar,period_ns,1
-xbar,power_mw,232.77
-xbar,setup_slack_ns,-0.008964
-xbar,synth_cells,1740
+xbar,power_mw,233.793
+xbar,setup_slack_ns,-0.008988
+xbar,synth_cells,1738
 xbar,timed_endpoints,24198
-xbar,wire_length_um,1.08311e+06
+xbar,wire_length_um,1.07639e+06

@@ -33,6 +33,8 @@ closure-trials      795f6bd  both   trials      -3.8        see record  --     0
 port-fifth-pass     ecc69d0  port   sign-off    +4.1        0           +5.1   0         0      24,412 cells, 4,551 um2
 xbar-fourth-pass    ecc69d0  xbar   sign-off    -9.0 (tx)   see record  -8.2   0         0      12,466 cells, 505 x 205 um
 closure-clean       66fc353  both   sign-off    -9.0 (tx)   see record  -8.2   0         0      24,412 and 12,466 cells
+port-budget-trial   e95fa3b  port   sign-off    +3.4        0           +3.3   0         0      4,595 um2 of cells; sdc failed
+xbar-fifth-pass     3378000  xbar   sign-off    -9.0 (tx)   see record  -8.2   0         0      15,131 cells, 505 x 205 um
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -70,3 +72,9 @@ sign-off trial stopped before its DRC. Run port-fifth-pass is the partition's fi
 sign-off with nothing open. The fourth top run and the clean run miss setup
 and hold only on the transmit windows through the partition's views, a
 ``tool:`` row; flat, those windows meet (see their records).
+
+The budget trial laid the partition out on the top's own transitions and
+loads and failed sign-off's constraint check, which wants a driving cell at
+every input; its top, laid out on its views, is in the same record. The
+fifth top run is the first on views whose check arcs carry the derates; its
+partition is that of run closure-clean.

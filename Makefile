@@ -11,6 +11,7 @@ include scripts/sim_checks.mk
 include scripts/timing_checks.mk
 include scripts/ir_pins.mk
 include scripts/boundary.mk
+include scripts/view_check.mk
 
 SIGNOFF := signoff
 
@@ -57,7 +58,7 @@ signoff:
 		grant-latency test-grant-latency \
 		"flat-timing TIMING_LEVEL=port" "clock-report TIMING_LEVEL=port" "lane-table TIMING_LEVEL=port" \
 		"layout-figures TIMING_LEVEL=port" shift-quiet-inputs flat-timing clock-report lane-table layout-figures scan-inputs \
-		ir-standin ir-pins test-ir-pins boundary-check test-boundary-check test-timing-checks; do \
+		ir-standin ir-pins test-ir-pins boundary-check test-boundary-check view-check test-view-check test-timing-checks; do \
 		echo "signoff: make $$target"; \
 		$(MAKE) --no-print-directory $$target || { failed=$$((failed + 1)); echo "signoff: make $$target failed"; }; \
 	done; \

@@ -35,6 +35,7 @@ xbar-fourth-pass    ecc69d0  xbar   sign-off    -9.0 (tx)   see record  -8.2   0
 closure-clean       66fc353  both   sign-off    -9.0 (tx)   see record  -8.2   0         0      24,412 and 12,466 cells
 port-budget-trial   e95fa3b  port   sign-off    +3.4        0           +3.3   0         0      4,595 um2 of cells; sdc failed
 xbar-fifth-pass     3378000  xbar   sign-off    -9.0 (tx)   see record  -8.2   0         0      15,131 cells, 505 x 205 um
+release-1.1         0fb84f6  both   sign-off    -9.0 (tx)   see record  -8.2   0         0      24,412 and 15,131 cells
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old

@@ -39,3 +39,6 @@ database, with a wall-time budget, closed them in about four minutes
 (``tools/route_hooks.tcl``, commits ad577b1 and 0459bd1). On the views of
 the e95fa3b partition the first call closed, and the top's eco stage read
 +30.0 ps of setup and +32.4 ps of hold at SS, the transmit windows aside.
+
+``runs/port-budget-trial/`` holds every check of that sign-off
+(``signoff.txt``) and the routed partition (``partition.png``).

@@ -83,3 +83,9 @@ IR stand-in                     1.90% (VDD), 1.97% (VSS)
 Boundary check                  39 of 47 classes of partition pin above the
                                 partition's assumption (``make boundary-check``)
 ==============================  ================================================
+
+``runs/xbar-fifth-pass/`` holds every check of the sign-off
+(``signoff.txt``), the route stage's lines (``route.txt``), the scan input
+tables before and after (``scan_inputs_before.rst``,
+``scan_inputs_after.rst``) and the routed top (``top.png``), which equals
+``runs/xbar_final.png`` of run release-1.1.

@@ -15,6 +15,7 @@ parser = argparse.ArgumentParser(
 parser.add_argument("--plain", required=True, help="view written without derates")
 parser.add_argument("--derated", required=True, help="view written with the derates in place")
 parser.add_argument("--output", required=True, help="merged view")
+parser.add_argument("--limits", help="table of input ports and the largest transition that each may take")
 options = parser.parse_args()
 
 
@@ -108,8 +109,55 @@ pieces.append(plain[position:])
 if not replaced:
     fail(f"{options.plain} holds no check arc")
 
+merged = "".join(pieces)
+
+
+# Give each input pin its budget as its transition limit
+def set_limits(text, path):
+    limits = {}
+    for number, line in enumerate(read(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        try:
+            limits[fields[0]] = float(fields[1])
+        except (IndexError, ValueError):
+            fail(f"{path}:{number}: cannot parse '{line}'")
+    if not limits:
+        fail(f"{path} holds no limit")
+    pieces = []
+    position = 0
+    done = set()
+    for match in re.finditer(r'\bpin\("([^"]+)"\) \{', text):
+        name = match.group(1)
+        end = block_end(text, match.start())
+        nested = re.search(r"\b\w+\([^)]*\) \{", text[match.end():end])
+        head_end = match.end() + nested.start() if nested else end
+        head = text[match.start():head_end]
+        if "direction : input;" not in head or name not in limits:
+            continue
+        line = f"max_transition : {limits[name]:.2f};"
+        if "max_transition :" in head:
+            head = re.sub(r"max_transition : [^;]*;", line, head)
+        else:
+            head = re.sub(r"(\n(\s*)direction : input;)", rf"\1\n\2{line}", head)
+        pieces += [text[position:match.start()], head]
+        position = head_end
+        done.add(name)
+    pieces.append(text[position:])
+    missing = sorted(set(limits) - done)
+    if missing:
+        fail(f"{len(missing)} ports of {path} are no input pin of the view, {missing[0]} the first")
+    print(f"view_checks: {len(done)} input pins limited to their budget transitions, "
+          f"{min(limits.values()):.1f} to {max(limits.values()):.1f} (library time unit)")
+    return "".join(pieces)
+
+
+if options.limits:
+    merged = set_limits(merged, options.limits)
+
 with open(options.output, "w") as file:
-    file.write("".join(pieces))
+    file.write(merged)
 print(f"view_checks: {replaced} check arcs taken from {options.derated}, "
       f"largest change {max(shifts):.2f}, smallest {min(shifts):.2f} (library time unit)")
 print(f"view_checks: wrote {options.output}")

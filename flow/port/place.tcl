@@ -331,8 +331,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "scan: $lockups lockup latches"
 global_connect
 
-# Buffer the ports
+# Buffer the ports, and note the inputs that took a buffer
 buffer_ports
+proc port_buffered {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set iterms [$net getITerms]
+    expr {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]}
+}
+set buffered_inputs [lmap bterm [$block getBTerms] {
+    expr {[$bterm getIoType] eq "INPUT" && [port_buffered $bterm] ? $bterm : [continue]}
+}]
 
 # Build every transmit path of the same port buffer, in its fence, and keep it so
 # Repair would size the data paths and leave the forwarded clock's alone, since it is a clock. Each data
@@ -353,6 +364,24 @@ dict for {port name} $port_fence {
 
 # Place for timing
 global_placement -timing_driven
+
+# Buffer again every input whose buffer the timing-driven placement took out
+# Its repair dropped the buffers of two scan inputs that carry a budget of 60 fF, and sign-off wants a
+# buffer at every input that switches.
+set dbu [$block getDbUnitsPerMicron]
+set rebuffered 0
+foreach bterm $buffered_inputs {
+    if {[port_buffered $bterm]} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set name [string map {[ _ ] ""} [$bterm getName]]_input
+    insert_buffer -buffer_cell BUFx3_ASAP7_75t_L -net [get_nets [[$bterm getNet] getName]] \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name $name -net_name $name
+    incr rebuffered
+}
+puts "place: $rebuffered inputs buffered again after placement"
 
 # Repair slew, load and fan-out, scan_en's too, and legalize
 estimate_parasitics -placement

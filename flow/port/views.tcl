@@ -9,8 +9,21 @@ source flow/common.tcl
 read_db build/port/eco.odb
 set ::clock_tree_built 1
 
-# Extract the routed wires before the constraints, whose port budgets follow the tree
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+# Read sign-off's extraction of the routed partition before the constraints, whose port budgets follow the tree
+# The router's own extraction reads up to a third more capacitance on some clock and data nets than
+# sign-off's, which flat timing of the plane reads too. Views written on it gave the outputs 6 to 9 ps
+# later at SS than flat timing did.
+set view_spef $::env(VIEW_PARASITICS)/[dict get {slow SS typical TT fast FF} $view_corner].spef
+if {![file isfile $view_spef]} {
+    error "views: $view_spef is missing"
+}
+read_spef $view_spef
+
+# Time a gate's inputs that share one net one by one, as flat timing of the plane does
+# Taken as switching together, they took 15 ps off the early delay of the AO32 cells whose A2 and A3
+# carry one ring data bit, and the hold arcs at ring_in_data[6] read 9 to 11 ps above flat timing.
+source tools/timer_hooks.tcl
+time_tied_inputs_apart
 
 # Read the functional constraints without port drivers, which the top's own nets replace
 set port_drivers 0
@@ -64,8 +77,24 @@ puts [format "views: mean test_clk insertion at %s %.1f ps" $view_corner $insert
 # Write the other arcs without the derates, and take the check arcs from the derated view
 write_timing_model -corner $view_corner -library_name xbar_port_$view_corner \
     build/port/views/xbar_port_${view_corner}_plain.lib
+
+# Measure each input's edge under the partition's own drivers and loads, which the view gives the top
+# as the pin's transition limit
+# The mode pins are held by case analysis in every mode and take no budget.
+set port_drivers 1
+read_sdc constraints/port.func.sdc
+set file [open build/port/views/xbar_port_$view_corner.limits w]
+foreach port [get_ports *] {
+    if {[get_property $port direction] eq "input" && [get_name $port] ni {scan_en test_mode}} {
+        puts $file [format "%s %.2f" [get_name $port] [get_property $port slew_max]]
+    }
+}
+close $file
+
+# Merge the views, and set the input limits
 puts [exec python3 flow/view_checks.py --plain build/port/views/xbar_port_${view_corner}_plain.lib \
-    --derated build/port/views/xbar_port_${view_corner}_derated.lib --output build/port/views/xbar_port_$view_corner.lib]
+    --derated build/port/views/xbar_port_${view_corner}_derated.lib --limits build/port/views/xbar_port_$view_corner.limits \
+    --output build/port/views/xbar_port_$view_corner.lib]
 file delete build/port/views/xbar_port_${view_corner}_plain.lib build/port/views/xbar_port_${view_corner}_derated.lib
 
 # Write the abstract once, with the slow view

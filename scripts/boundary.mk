@@ -10,7 +10,7 @@ BOUNDARY_TOP_SDC_DIR ?= constraints
 BOUNDARY_FUNC_SDC ?= constraints/port.func.sdc
 BOUNDARY_SHIFT_SDC ?= constraints/port.shift.sdc
 BOUNDARY_MODES ?= func shift
-BOUNDARY_CORNERS ?= slow fast
+BOUNDARY_CORNERS ?= slow typical fast
 BOUNDARY_NOT_JUDGED ?= test_mode scan_en
 BOUNDARY_TIMEOUT ?= 900
 
@@ -22,7 +22,7 @@ BOUNDARY_SESSION = boundary_session() { \
 	local netlist=$(BOUNDARY_NETLIST) spefs=$(BOUNDARY_SPEF_DIR) sdc=$(BOUNDARY_TOP_SDC_DIR)/xbar.$$1.sdc; \
 	[ "$$level" = port ] && { out=$(BOUNDARY_DIR)/port_$$1_$$2; netlist=$(BOUNDARY_PORT_RUN)/layout/final.v; \
 		spefs=$(BOUNDARY_PORT_RUN)/parasitics; sdc=$$( [ $$1 = func ] && echo $(BOUNDARY_FUNC_SDC) || echo $(BOUNDARY_SHIFT_SDC) ); }; \
-	case $$corner in slow) code=SS ;; fast) code=FF ;; *) code=$$corner ;; esac; \
+	case $$corner in slow) code=SS ;; typical) code=TT ;; fast) code=FF ;; *) code=$$corner ;; esac; \
 	rm -rf $$out; mkdir -p $$out; \
 	echo "boundary: $$level $$mode $$corner session started, log in $$out/log"; \
 	{ env BOUNDARY_LEVEL=$$level BOUNDARY_MODE=$$mode BOUNDARY_CORNER=$$corner BOUNDARY_OUT=$$out BOUNDARY_NETLIST=$$netlist \
@@ -82,14 +82,14 @@ test-boundary-check:
 	@mkdir -p $(BOUNDARY_DIR); $(BOUNDARY_SESSION); $(BOUNDARY_RUN); boundary_run || true
 	@rm -rf $(BOUNDARY_DIR)/cases; mkdir -p $(BOUNDARY_DIR)/cases
 
-# Tighten the output loads below the top's figure, and loosen every budget far above it
-	@sed 's/^set_load 10 \[all_outputs\]$$/set_load 1 [all_outputs]/' $(BOUNDARY_FUNC_SDC) > $(BOUNDARY_DIR)/cases/tight.func.sdc
-	@grep -q '^set_load 1 \[all_outputs\]' $(BOUNDARY_DIR)/cases/tight.func.sdc || \
+# Tighten the crosspoint write data's load below the top's figure, and loosen every budget far above it
+	@sed 's/^set_load [0-9]* \(\[get_ports {.*xw_data\)/set_load 1 \1/' $(BOUNDARY_FUNC_SDC) > $(BOUNDARY_DIR)/cases/tight.func.sdc
+	@grep -q '^set_load 1 \[get_ports {.*xw_data' $(BOUNDARY_DIR)/cases/tight.func.sdc || \
 		{ echo "boundary checks: the output load was not found to tighten"; exit 1; }
 	$(call boundary_failure,tight_budget,$(call boundary_compare,$(BOUNDARY_PINS),$(BOUNDARY_DIR)/cases/tight.rst,$(BOUNDARY_DIR)/cases/tight.func.sdc),FAIL xw_data: .* budget 1/)
 	@for mode in func shift; do \
 		sed -e 's/^\( *\)set_driving_cell .*\[all_inputs\]$$/\1set_input_transition 1000 [all_inputs]/' \
-			-e 's/^set_load 10 \[all_outputs\]$$/set_load 1000 [all_outputs]/' constraints/port.$$mode.sdc \
+			-e '/^ \+set_load /d' -e 's/^set_load [0-9]* /set_load 1000 /' constraints/port.$$mode.sdc \
 			> $(BOUNDARY_DIR)/cases/loose.$$mode.sdc; \
 	done
 	@echo "boundary checks: loose budgets, expected to pass"
@@ -106,5 +106,5 @@ test-boundary-check:
 	$(call boundary_failure,unparsed_line,$(call boundary_compare,$(BOUNDARY_PINS),$(BOUNDARY_DIR)/cases/driver.rst,$(BOUNDARY_DIR)/cases/driver.func.sdc),cannot parse .set_driving_cell)
 
 # Give the slow corner only
-	$(call boundary_failure,missing_corner,$(call boundary_compare,$(filter %_slow/pins.tsv,$(BOUNDARY_PINS)),$(BOUNDARY_DIR)/cases/corner.rst),sessions missing: func at fast)
+	$(call boundary_failure,missing_corner,$(call boundary_compare,$(filter %_slow/pins.tsv,$(BOUNDARY_PINS)),$(BOUNDARY_DIR)/cases/corner.rst),sessions missing: func at typical)
 	@echo "boundary checks: every bad input failed as it must"

@@ -8,7 +8,7 @@ import sys
 from pathlib import Path
 
 COLUMNS = ["pin", "direction", "slew_max", "slew_min", "cap_min", "cap_max", "pin_cap_min", "pin_cap_max"]
-CORNER_CODES = {"slow": "SS", "fast": "FF"}
+CORNER_CODES = {"slow": "SS", "typical": "TT", "fast": "FF"}
 WATCHED = ("set_input_transition", "set_load", "set_driving_cell", "set_drive")
 BUDGET_LINE = re.compile(
     r"^(set_input_transition|set_load)(?:\s+-(max|min))?\s+([0-9]+(?:\.[0-9]+)?)\s+"
@@ -108,6 +108,15 @@ def read_constraints(path, ports):
             raise InputError(f"{where}: cannot parse '{command}'")
         name, side, value, braced, bare, collection = found.groups()
         direction = "input" if name == "set_input_transition" else "output"
+        if name == "set_load" and not collection:
+            targets = pattern_ports(braced or bare, ports, where)
+            if all(ports[port] == "input" for port in targets):
+                # A load on an input adds to what its driving cell drives, and sets no figure of its own
+                missing = [port for port in targets if (port, "max") not in budgets
+                           or not str(budgets[(port, "max")]).startswith("driver ")]
+                if missing:
+                    raise InputError(f"{where}: set_load names the input {missing[0]}, which has no driving cell above it")
+                continue
         if collection:
             if collection != f"all_{direction}s":
                 raise InputError(f"{where}: {name} on {collection} is not a budget form this check reads")

@@ -18,13 +18,13 @@ set out [setting BOUNDARY_OUT]
 if {$mode ni {func shift}} {
     error "boundary: unknown mode $mode"
 }
-if {$corner ni {slow fast}} {
+if {$corner ni {slow typical fast}} {
     error "boundary: unknown corner $corner"
 }
 if {$level ni {xbar port}} {
     error "boundary: unknown level $level"
 }
-set code [dict get {slow SS fast FF} $corner]
+set code [dict get {slow SS typical TT fast FF} $corner]
 set netlist [setting BOUNDARY_NETLIST build/signoff/$level/layout/final.v]
 set spef [setting BOUNDARY_SPEF build/signoff/$level/parasitics/$code.spef]
 set view [setting BOUNDARY_VIEW build/port/views/xbar_port_$corner.lib]

@@ -68,6 +68,143 @@ file mkdir $out
 set started [clock seconds]
 puts "flat_timing: $level, $mode mode, $corner corner, reports: $reports"
 
+# Copy a SPEF with the coupling of each boundary net grounded on the net's own node
+# Read with -path, a boundary net's parasitics join the top's net. The open timer grounds a coupling
+# capacitor only where its node lies on the net being read, and the port's own node lies on the top's
+# net, so the coupling at every partition port was dropped (the router's timer keeps it). The boundary
+# nets' coupling is grounded in the copy, and interior nets are copied as they are, since the timer
+# grounds theirs in just this way. Returns each boundary net's ports, ground and coupling in fF, and
+# the coupling at its ports.
+proc ground_boundary_coupling {source target} {
+    set in [open $source]
+    set out [open $target w]
+    set scale ""
+    set names [dict create]
+    set boundary [dict create]
+    set net ""
+    set ports {}
+    set section ""
+    while {[gets $in line] >= 0} {
+        if {[string index $line 0] eq "*"} {
+            set fields [regexp -all -inline {\S+} $line]
+            set word [lindex $fields 0]
+            switch -- $word {
+                *C_UNIT {
+                    set units {PF 1e3 FF 1.0}
+                    if {![dict exists $units [string toupper [lindex $fields 2]]]} {
+                        error "flat_timing: unknown capacitance unit in '$line' of $source"
+                    }
+                    set scale [expr {[lindex $fields 1] * [dict get $units [string toupper [lindex $fields 2]]]}]
+                }
+                *NAME_MAP {
+                    set section names
+                }
+                *PORTS - *POWER_NETS - *GROUND_NETS {
+                    set section ""
+                }
+                *D_NET {
+                    set net [lindex $fields 1]
+                    set section ""
+                    set ports {}
+                    set pins [dict create]
+                    set port_nodes [dict create]
+                    set ground 0.0
+                    set coupling 0.0
+                    set at_port 0.0
+                    set count 0
+                }
+                *CONN - *CAP {
+                    set section [string tolower [string range $word 1 end]]
+                }
+                *RES - *INDUC {
+                    set section ""
+                }
+                *END {
+                    if {[llength $ports]} {
+                        dict set boundary $net [dict create ports $ports ground $ground coupling $coupling \
+                            at_port $at_port count $count]
+                    }
+                    set section ""
+                }
+                *P - *I {
+                    if {$section eq "conn"} {
+                        set name [lindex $fields 1]
+                        dict set pins $name 1
+                        if {$word eq "*P"} {
+                            dict set port_nodes $name 1
+                            lappend ports [expr {[dict exists $names $name] ? [dict get $names $name] : $name}]
+                        }
+                    }
+                }
+                default {
+                    if {$section eq "names" && [regexp {^\*[0-9]+$} $word] && [llength $fields] == 2} {
+                        dict set names $word [lindex $fields 1]
+                    }
+                }
+            }
+            puts $out $line
+            continue
+        }
+        if {$section ne "cap" || ![llength $ports]} {
+            puts $out $line
+            continue
+        }
+        if {$scale eq ""} {
+            error "flat_timing: $source gives no capacitance unit before its nets"
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        if {![llength $fields]} {
+            puts $out $line
+        } elseif {[llength $fields] == 3} {
+            set ground [expr {$ground + [lindex $fields 2] * $scale}]
+            puts $out $line
+        } elseif {[llength $fields] == 4} {
+            lassign $fields id first second value
+            set prefix [string length $net:]
+            if {[string equal -length $prefix $net: $first] || [dict exists $pins $first]} {
+                set node $first
+            } elseif {[string equal -length $prefix $net: $second] || [dict exists $pins $second]} {
+                set node $second
+            } else {
+                error "flat_timing: neither node of '$line' in $source lies on net $net"
+            }
+            puts $out "$id $node $value"
+            set coupling [expr {$coupling + $value * $scale}]
+            if {[dict exists $port_nodes $node]} {
+                set at_port [expr {$at_port + $value * $scale}]
+            }
+            incr count
+        } else {
+            error "flat_timing: cannot read the capacitor '$line' of net $net in $source"
+        }
+    }
+    close $in
+    close $out
+    return $boundary
+}
+
+# Ground the partition's boundary coupling once for all copies
+if {$level eq "xbar" && $view eq "none"} {
+    set partition_spef $out/port_grounded.spef
+    set boundary_nets [ground_boundary_coupling $port_spef $partition_spef]
+    set coupling_count 0
+    set coupling_total 0.0
+    set coupling_at_ports 0.0
+    dict for {net figures} $boundary_nets {
+        incr coupling_count [dict get $figures count]
+        set coupling_total [expr {$coupling_total + [dict get $figures coupling]}]
+        set coupling_at_ports [expr {$coupling_at_ports + [dict get $figures at_port]}]
+    }
+    if {![dict size $boundary_nets]} {
+        error "flat_timing: $port_spef names no port on any net"
+    }
+    if {!$coupling_count || $coupling_total <= 0} {
+        error "flat_timing: FAIL coupling: none on the [dict size $boundary_nets] boundary nets of $port_spef, so none was grounded"
+    }
+    puts [format "flat_timing: %d coupling capacitors of %.1f fF grounded on %d boundary nets of %s, %.1f fF of them at the ports" \
+        $coupling_count $coupling_total [dict size $boundary_nets] $port_spef $coupling_at_ports]
+}
+
 # Load one corner's cells and the crosspoint macro
 # The layout's own library script also bars cells and sets wire estimates, which a timing session of
 # routed netlists does not need, and which the timer refuses before a netlist is linked.
@@ -132,10 +269,13 @@ if {$level eq "xbar" && $view ne "none"} {
 }
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances, [llength $partitions] partitions"
 
-# Read the parasitics, the partition's once for each copy
+# Read the parasitics, the partition's grounded copy once for each copy
 read_spef $spef
 foreach inst $partitions {
-    read_spef -path $inst $port_spef
+    read_spef -path $inst $partition_spef
+}
+if {[llength $partitions]} {
+    file delete $partition_spef
 }
 
 # Count the drivers of loaded nets that lack parasitics, since outputs that drive nothing have none
@@ -489,6 +629,116 @@ if {"scan" in $reports} {
     dict set summary view $view
 }
 
+# Check that every copy holds the coupling grounded on its boundary nets
+# The timer's wire load on a top net that meets a partition's pin, less the top's own parasitics and
+# the ground capacitance of the partition's side, is the coupling that reached the net. The loads are
+# asked for only after the reports, because asking makes the timer reduce a net's parasitics.
+set coupling_failures 0
+if {[llength $partitions]} {
+    set file [open $spef]
+    set scale ""
+    set top_names [dict create]
+    set top_caps [dict create]
+    while {[gets $file line] >= 0} {
+        if {[string index $line 0] ne "*"} {
+            continue
+        }
+        if {[regexp {^\*D_NET (\S+) (\S+)} $line -> name total]} {
+            if {[dict exists $top_names $name]} {
+                set name [dict get $top_names $name]
+            }
+            dict set top_caps [string map {\\ ""} $name] [expr {$total * $scale}]
+        } elseif {[regexp {^\*([0-9]+) (\S+)$} $line -> index name]} {
+            dict set top_names *$index $name
+        } elseif {[regexp {^\*C_UNIT (\S+) (PF|FF)} [string toupper $line] -> number unit]} {
+            set scale [expr {$number * ($unit eq "PF" ? 1e3 : 1.0)}]
+        }
+    }
+    close $file
+    if {![dict size $top_caps] || $scale eq ""} {
+        error "flat_timing: cannot read the nets' capacitance in $spef"
+    }
+
+    # Find the top net at each boundary pin of each copy
+    set attached [dict create]
+    set top_nets [dict create]
+    set unconnected 0
+    foreach inst $partitions {
+        dict for {net figures} $boundary_nets {
+            foreach port [dict get $figures ports] {
+                set pin [sta::find_pin $inst/$port]
+                if {$pin eq "NULL"} {
+                    error "flat_timing: $port of the partition's parasitics is no pin of $inst"
+                }
+                set top_net [$pin net]
+                if {$top_net eq "NULL"} {
+                    incr unconnected
+                    continue
+                }
+                set top_net [$top_net highest_connected_net]
+                set name [get_full_name $top_net]
+                dict set top_nets $name $top_net
+                dict lappend attached $name [list $inst $net]
+            }
+        }
+    }
+
+    # Share out each net's coupling among the copies that meet it
+    set coupling_held [dict create]
+    set coupling_grounded [dict create]
+    set coupling_at_pins [dict create]
+    set coupling_nets [dict create]
+    foreach inst $partitions {
+        dict set coupling_held $inst 0.0
+        dict set coupling_grounded $inst 0.0
+        dict set coupling_at_pins $inst 0.0
+        dict set coupling_nets $inst 0
+    }
+    set missing 0
+    set scene [sta::cmd_scene]
+    dict for {name attachments} $attached {
+        set key [string map {\\ ""} $name]
+        if {![dict exists $top_caps $key]} {
+            incr missing
+            continue
+        }
+        set load [expr {[[dict get $top_nets $name] wire_capacitance $scene max] * 1e15}]
+        set excess [expr {$load - [dict get $top_caps $key]}]
+        set coupling 0.0
+        foreach attachment $attachments {
+            set figures [dict get $boundary_nets [lindex $attachment 1]]
+            set excess [expr {$excess - [dict get $figures ground]}]
+            set coupling [expr {$coupling + [dict get $figures coupling]}]
+        }
+        foreach attachment $attachments {
+            lassign $attachment inst net
+            set figures [dict get $boundary_nets $net]
+            if {$coupling > 0} {
+                dict set coupling_held $inst [expr {[dict get $coupling_held $inst] + $excess * [dict get $figures coupling] / $coupling}]
+            }
+            dict set coupling_grounded $inst [expr {[dict get $coupling_grounded $inst] + [dict get $figures coupling]}]
+            dict set coupling_at_pins $inst [expr {[dict get $coupling_at_pins $inst] + [dict get $figures at_port]}]
+            dict incr coupling_nets $inst
+        }
+    }
+    puts "flat_timing: [dict size $attached] top nets meet the partitions' boundary nets, $missing of them without the top's parasitics, $unconnected pins unconnected"
+
+    # Fail a copy that falls short by over a tenth of the coupling at its pins, which a plain read drops
+    foreach inst $partitions {
+        set held [dict get $coupling_held $inst]
+        set grounded [dict get $coupling_grounded $inst]
+        set at_pins [dict get $coupling_at_pins $inst]
+        set verdict PASS
+        if {![dict get $coupling_nets $inst] || $grounded - $held > max(0.01, 0.1 * $at_pins)} {
+            set verdict FAIL
+            incr coupling_failures
+        }
+        puts [format "flat_timing: %s coupling: %s holds %.2f fF on %d boundary nets, of %.2f fF grounded, %.2f fF of them at its pins" \
+            $verdict $inst $held [dict get $coupling_nets $inst] $grounded $at_pins]
+        dict set summary ${inst}_boundary_coupling_fF [format "%.2f of %.2f, %.2f at its pins" $held $grounded $at_pins]
+    }
+}
+
 # Write the summary, whatever the verdict
 if {"timing" in $reports} {
     dict set summary setup_margin_ps $setup_margin
@@ -511,6 +761,6 @@ if {"timing" in $reports} {
 if {[info exists clock_failures] && $clock_failures} {
     exit 1
 }
-if {$quiet_failures} {
+if {$quiet_failures || $coupling_failures} {
     exit 1
 }

@@ -162,6 +162,10 @@ test-timing-checks:
 		$(TIMING_PORT_RUN)/timing/shift/FF/effective.sdc > $(TIMING_DIR)/cases/wrong_reference.sdc
 	$(call expect_failure,flat_wrong_reference,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/flat_wrong_reference \
 		timing_session port shift fast timing FLAT_REFERENCE_SDC=$(TIMING_DIR)/cases/wrong_reference.sdc,no_such_flop/CLK is not in this netlist)
+	@awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } !(cap && NF == 4)' \
+		$(TIMING_PORT_RUN)/parasitics/FF.spef > $(TIMING_DIR)/cases/no_coupling.spef
+	$(call expect_failure,flat_no_coupling,$(TIMING_SESSION); TIMING_OUT=$(TIMING_DIR)/cases/flat_no_coupling \
+		timing_session xbar func fast timing FLAT_PORT_SPEF=$(TIMING_DIR)/cases/no_coupling.spef,FAIL coupling: none on the [0-9]+ boundary nets)
 	@echo "timing checks: IR drop stand-in on good voltages, expected to pass"
 	@python3 scripts/ir_standin.py --run tests/cases/ir_good > $(TIMING_DIR)/cases/ir_good.log
 	$(call expect_failure,ir_cell_over_limit,python3 scripts/ir_standin.py --run tests/cases/ir_bad,FAIL drop/VDD 2.50%)

@@ -11,6 +11,7 @@ VIEW_CHECK_WORST ?= 3
 VIEW_CHECK_CHECK_ARCS ?= auto
 VIEW_CHECK_GROUND_COUPLING ?= 1
 VIEW_CHECK_TIMEOUT ?= 2400
+VIEW_CHECK_LISTED ?= scripts/view_check_listed.tsv
 
 # Inputs of each session, where {corner}, {code} and {mode} stand for slow, SS and func and the like
 VIEW_CHECK_LIBERTY ?= $(VIEW_CHECK_VIEWS)/xbar_port_{corner}.lib
@@ -55,7 +56,8 @@ view-check:
 	done; done; done; \
 	[ $$failed -eq 0 ] || { echo "view_check: $$failed sessions failed"; exit 1; }
 	@python3 scripts/view_check.py --tolerance $(VIEW_CHECK_TOLERANCE) --worst $(VIEW_CHECK_WORST) \
-		--check-arcs $(VIEW_CHECK_CHECK_ARCS) --output $(VIEW_CHECK_DIR)/view_check.rst $(VIEW_CHECK_FIGURES)
+		--check-arcs $(VIEW_CHECK_CHECK_ARCS) --listed $(VIEW_CHECK_LISTED) --output $(VIEW_CHECK_DIR)/view_check.rst \
+		$(VIEW_CHECK_FIGURES)
 
 # Run a case that must fail, and check that it failed for the reason given
 # $(call view_check_failure,NAME,COMMAND,PATTERN)
@@ -70,12 +72,19 @@ define view_check_failure
 endef
 
 VIEW_CHECK_CASES = $(VIEW_CHECK_DIR)/cases
-VIEW_CHECK_COMPARE = python3 scripts/view_check.py --tolerance $(VIEW_CHECK_TOLERANCE) --worst 2
+VIEW_CHECK_COMPARE = python3 scripts/view_check.py --tolerance $(VIEW_CHECK_TOLERANCE) --worst 2 \
+	--listed $(VIEW_CHECK_LISTED)
+
+# Copy a scan input's setup figure as the setup figures of u_port4/ring_in_data[0] and [2]
+VIEW_CHECK_RING_ROWS = awk -F '\t' -v OFS='\t' '{ print } $$2 == "u_port5/scan_in[2]" && $$3 == "setup_slack" { \
+	$$1 = "ring"; for (bit = 0; bit <= 2; bit += 2) { $$2 = "u_port4/ring_in_data[" bit "]"; print } }'
 
 # The session and the comparison each pass on a good input and fail once on a bad one
 # The comparison's cases start from one view session of shift at FF, whose figures, taken as both kinds of
 # session, must agree. A copy with one arc 20 ps late must fail, and one whose flat check has a partition
-# share behind it that a derate explains must pass when the arcs are taken as plain.
+# share behind it that a derate explains must pass when the arcs are taken as plain. A ring input's setup
+# figure, copied from a scan input's, must pass 10 ps pessimistic at u_port4/ring_in_data[2], whose port_id[2]
+# the top ties to 1, and fail 10 ps optimistic there or 10 ps pessimistic at ring_in_data[0], tied to 0.
 test-view-check:
 	@mkdir -p $(VIEW_CHECK_CASES)
 	@echo "view checks: view session of shift at FF, expected to pass"
@@ -109,4 +118,23 @@ test-view-check:
 	@grep -v -F 'u_port7/scan_in[3]' $(VIEW_CHECK_CASES)/flat_same.tsv > $(VIEW_CHECK_CASES)/flat_short.tsv
 	$(call view_check_failure,compare_missing_pin,$(VIEW_CHECK_COMPARE) --output $(VIEW_CHECK_CASES)/short.rst \
 		$(VIEW_CHECK_CASES)/session/figures.tsv $(VIEW_CHECK_CASES)/flat_short.tsv,2 figures only in the view session)
+	@$(VIEW_CHECK_RING_ROWS) $(VIEW_CHECK_CASES)/session/figures.tsv > $(VIEW_CHECK_CASES)/view_ring.tsv
+	@$(VIEW_CHECK_RING_ROWS) $(VIEW_CHECK_CASES)/flat_same.tsv > $(VIEW_CHECK_CASES)/flat_ring.tsv
+	@awk -F '\t' -v OFS='\t' '$$2 == "u_port4/ring_in_data[2]" && $$3 == "setup_slack" { $$4 = sprintf("%.3f", $$4 - 10) } \
+		{ print }' $(VIEW_CHECK_CASES)/view_ring.tsv > $(VIEW_CHECK_CASES)/view_listed.tsv
+	@echo "view checks: a listed figure on the pessimistic side at a copy with port_id[2] tied 1, expected to pass"
+	@$(VIEW_CHECK_COMPARE) --output $(VIEW_CHECK_CASES)/listed.rst $(VIEW_CHECK_CASES)/view_listed.tsv \
+		$(VIEW_CHECK_CASES)/flat_ring.tsv > $(VIEW_CHECK_CASES)/listed.log
+	@grep -q 'listed 1 figure under line' $(VIEW_CHECK_CASES)/listed.log || \
+		{ tail -n 5 $(VIEW_CHECK_CASES)/listed.log; echo "view checks: the listed figure was not listed"; exit 1; }
+	@awk -F '\t' -v OFS='\t' '$$2 == "u_port4/ring_in_data[2]" && $$3 == "setup_slack" { $$4 = sprintf("%.3f", $$4 + 10) } \
+		{ print }' $(VIEW_CHECK_CASES)/view_ring.tsv > $(VIEW_CHECK_CASES)/view_optimistic.tsv
+	$(call view_check_failure,compare_listed_optimistic,$(VIEW_CHECK_COMPARE) \
+		--output $(VIEW_CHECK_CASES)/listed_optimistic.rst $(VIEW_CHECK_CASES)/view_optimistic.tsv \
+		$(VIEW_CHECK_CASES)/flat_ring.tsv,FAIL u_port4/ring_in_data\[2\] setup slack at FF: .* \+10.0 ps unexplained .*pessimistic side only)
+	@awk -F '\t' -v OFS='\t' '$$2 == "u_port4/ring_in_data[0]" && $$3 == "setup_slack" { $$4 = sprintf("%.3f", $$4 - 10) } \
+		{ print }' $(VIEW_CHECK_CASES)/view_ring.tsv > $(VIEW_CHECK_CASES)/view_tied_low.tsv
+	$(call view_check_failure,compare_listed_tied_low,$(VIEW_CHECK_COMPARE) \
+		--output $(VIEW_CHECK_CASES)/listed_tied_low.rst $(VIEW_CHECK_CASES)/view_tied_low.tsv \
+		$(VIEW_CHECK_CASES)/flat_ring.tsv,FAIL u_port4/ring_in_data\[0\] setup slack at FF: .* -10.0 ps unexplained .*port_id\[0\] tied 1.* is tied 0)
 	@echo "view checks: every bad input failed as it must"

@@ -1,15 +1,6 @@
 # Partition views against flat timing
 
-# Read the session's settings
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
-        error "view_check: $name is not set"
-    }
-    return $default
-}
+source scripts/view_check_procs.tcl
 
 set kind [setting VIEW_CHECK_KIND]
 set mode [setting VIEW_CHECK_MODE]
@@ -55,19 +46,7 @@ set started [clock seconds]
 puts "view_check: $kind session, $mode mode, $corner corner"
 
 # Load one corner's cells and the crosspoint macro
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-define_corners $corner
-foreach vt {LVT RVT SLVT} {
-    foreach file [list \
-        AO_${vt}_${code}_nldm_211120.lib.gz \
-        INVBUF_${vt}_${code}_nldm_220122.lib.gz \
-        OA_${vt}_${code}_nldm_211120.lib.gz \
-        SEQ_${vt}_${code}_nldm_220123.lib \
-        SIMPLE_${vt}_${code}_nldm_211120.lib.gz] {
-        read_liberty -corner $corner $lib_dir/asap7sc7p5t_$file
-    }
-}
-read_liberty -corner $corner $lib_dir/fakeregfile_128x64.lib
+read_corner_cells $corner $code
 
 # Link the top over the partition's view or over its netlist
 # A view of another corner would still link, so its library name, which the view script takes from the
@@ -99,60 +78,11 @@ for {set port 0} {$port < 8} {incr port} {
 }
 puts "view_check: linked [llength [get_cells -hierarchical *]] instances, [llength $partitions] partitions"
 
-# Copy a SPEF with each coupling capacitor grounded on its node of the net being described
-proc ground_coupling {source target} {
-    set in [open $source]
-    set out [open $target w]
-    set net ""
-    set section ""
-    set pins {}
-    while {[gets $in line] >= 0} {
-        if {[string index $line 0] eq "*"} {
-            set word [lindex [split $line] 0]
-            switch -- $word {
-                *D_NET {
-                    set net [lindex [split $line] 1]
-                    set section ""
-                    set pins [dict create]
-                }
-                *CONN - *CAP {
-                    set section [string tolower [string range $word 1 end]]
-                }
-                *RES - *INDUC - *END {
-                    set section ""
-                }
-                *P - *I {
-                    if {$section eq "conn"} {
-                        dict set pins [lindex [split $line] 1] 1
-                    }
-                }
-            }
-            puts $out $line
-            continue
-        }
-        set fields [regexp -all -inline {\S+} $line]
-        if {$section eq "cap" && [llength $fields] == 4} {
-            lassign $fields id first second value
-            set prefix [string length $net:]
-            if {[string equal -length $prefix $net: $first] || [dict exists $pins $first]} {
-                puts $out "$id $first $value"
-            } elseif {[string equal -length $prefix $net: $second] || [dict exists $pins $second]} {
-                puts $out "$id $second $value"
-            } else {
-                error "view_check: neither node of '$line' in $source lies on net $net"
-            }
-            continue
-        }
-        puts $out $line
-    }
-    close $in
-    close $out
-}
-
 # Read the parasitics, the partition's once for each copy
-# Read with -path, the partition's coupling capacitors on the nets that cross its boundary are lost,
-# 4.0 of the 5.2 fF on xw_data[19], while the timer grounds them on every net inside. The flat session
-# therefore reads a copy with every coupling capacitor grounded, unless VIEW_CHECK_GROUND_COUPLING is 0.
+# Read with -path, the open timer drops the partition's coupling capacitors that sit on a boundary net's
+# port node (10.9 of the 284.7 fF on a copy's boundary nets in release 1.1), while it grounds the others.
+# The flat session therefore reads a copy with every coupling capacitor grounded, unless
+# VIEW_CHECK_GROUND_COUPLING is 0.
 read_spef $spef
 if {$kind eq "flat"} {
     set partition_spef $port_spef
@@ -169,25 +99,8 @@ if {$kind eq "flat"} {
     }
 }
 
-# Count the drivers of loaded nets that lack parasitics, since outputs that drive nothing have none
-with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-    error "view_check: cannot read the parasitic annotation report"
-}
-set bare {}
-foreach line [split $annotation \n] {
-    if {![regexp {^ (\S+)$} $line -> name]} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-        lappend bare $name
-    }
-}
-puts "view_check: $unannotated drivers without parasitics, [llength $bare] of them loaded"
-if {[llength $bare]} {
-    error "view_check: [llength $bare] loaded drivers lack parasitics, such as [lrange $bare 0 4]"
-}
+# Count the drivers of loaded nets that lack parasitics
+check_annotation
 
 # Take the registers that the port budgets count from out of sign-off's own timing run
 # Both sessions then give the top's ports the same budgets as sign-off, whatever mean clock arrival

@@ -12,6 +12,7 @@ include scripts/timing_checks.mk
 include scripts/ir_pins.mk
 include scripts/boundary.mk
 include scripts/view_check.mk
+include scripts/plane_view_check.mk
 
 SIGNOFF := signoff
 

@@ -13,6 +13,7 @@ include scripts/ir_pins.mk
 include scripts/boundary.mk
 include scripts/view_check.mk
 include scripts/plane_view_check.mk
+include scripts/hold_cells.mk
 
 SIGNOFF := signoff
 

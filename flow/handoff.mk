@@ -12,9 +12,9 @@ HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.rst
 # own scripts and the constraints it copies.
 handoff_key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
-HANDOFF_PORT_KEY := $(call handoff_key,$(PORT_ECO_KEY) $(PORT_VIEWS_KEY) $(PORT_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py \
+HANDOFF_PORT_KEY := $(call handoff_key,$(PORT_ECO_KEY) $(PORT_VIEWS_KEY) $(PORT_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py tools/timer_hooks.tcl \
 	scripts/handoff_manifest.py $(PORT_SDC) /opt/signoff/sdc.tcl)
-HANDOFF_XBAR_KEY := $(call handoff_key,$(XBAR_ROUTE_KEY) $(XBAR_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py \
+HANDOFF_XBAR_KEY := $(call handoff_key,$(XBAR_ROUTE_KEY) $(XBAR_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py tools/timer_hooks.tcl \
 	scripts/handoff_manifest.py $(XBAR_SDC) /opt/signoff/sdc.tcl)
 
 # Layout stages that each level's files come from
@@ -36,6 +36,7 @@ endef
 # One session of the router on a level at a corner
 # $(call handoff_session,LEVEL,CORNER)
 handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK) \
+	HANDOFF_PARASITICS=$(if $(filter port,$(1)),$(PORT_DIR)/views_parasitics,$(XBAR_DIR)/eco_parasitics)/parasitics \
 	PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/handoff/views.tcl
 
 # Record the commit, the database and the layout stamps, then empty the level's folder
@@ -66,7 +67,6 @@ $(HANDOFF_STAMP)/xbar.$(HANDOFF_XBAR_KEY):
 		&& cp $(XBAR_DIR)/final.gds $(HANDOFF_DIR)/xbar/fragaria_xbar.gds \
 		&& cp $(XBAR_SDC) /opt/signoff/sdc.tcl $(HANDOFF_DIR)/xbar \
 		$(foreach corner,$(HANDOFF_CORNERS),&& $(call handoff_session,xbar,$(corner))))
-	@grep -h -o -E '[0-9]+ faults of the layout' $(HANDOFF_LOG)/xbar.log | sort -u | sed 's/^/handoff: xbar extraction found /'
 
 # List every file with its size and checksum, on every call
 # A layout stage that runs again with unchanged inputs keeps its key, so the levels' stamps cannot tell

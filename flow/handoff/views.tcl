@@ -16,7 +16,7 @@ if {$level eq "xbar"} {
 read_db [dict get {port build/port/eco.odb xbar build/xbar/route.odb} $level]
 set ::clock_tree_built 1
 
-# Write the netlist and the top's abstract once, before extraction drops the router's patches
+# Write the netlist and the top's abstract once
 if {$corner eq "slow"} {
     write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} $output/$design.v
     puts "handoff: wrote $output/$design.v"
@@ -26,29 +26,26 @@ if {$corner eq "slow"} {
     }
 }
 
-# Extract the routed wires with their couplings and write them
-# The kit's rules hold one model, so every corner's SPEF carries the same resistance and capacitance.
-# Extraction keeps nothing from a layout with shorts or opens, and the top's open router violations
-# are such faults. At the top they are let through on a second extraction, so that the chip still
-# gets parasitics, and the first extraction's error line in the log counts them.
-set rules $platform/rcx_patterns.rules
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-    if {$level ne "xbar" || $message ne "RCX-0577"} {
-        error $message
-    }
-    puts "handoff: the layout has connection faults, extracted again despite them"
-    extract_parasitics -ext_model_file $rules -allow_connection_faults
+# Hand on sign-off's extraction of the routed layout, which flat timing of the plane reads too
+# The router's own extraction reads more capacitance on some nets, and the plane's views written on it
+# read the outputs up to 16 ps earlier and the hold arcs up to 17 ps looser than flat timing did.
+set code [dict get {slow SS typical TT fast FF} $corner]
+set spef $::env(HANDOFF_PARASITICS)/$code.spef
+if {![file isfile $spef]} {
+    error "handoff: $spef is missing"
 }
-write_spef $output/${design}_$corner.spef
-puts "handoff: wrote $output/${design}_$corner.spef"
+file copy -force $spef $output/${design}_$corner.spef
+puts "handoff: wrote $output/${design}_$corner.spef from $spef"
 
 # Stop here for the partition, whose timing views are the ones the top was timed with
 if {$level eq "port"} {
     exit
 }
 
-# Extract again for the timer, as the layout stages do
-extract_parasitics -ext_model_file $rules -for_timing
+# Time on that extraction, with a gate's inputs that share one net timed one by one, as flat timing does
+read_spef $spef
+source tools/timer_hooks.tcl
+time_tied_inputs_apart
 
 # Read the functional constraints without their port drivers
 # write_timing_model counts a driving cell's delay into every arc of the model, and the chip's own

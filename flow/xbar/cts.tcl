@@ -148,6 +148,31 @@ proc drive {pins x y name {cell ""}} {
     return [get_pins [$buffer getName]/A]
 }
 
+# Drive a partition's clock pin from a buffer of its own set just outside the pin
+# Straight from a trunk node, the pins took edges of 100 to 155 ps through the long wires, against the
+# sharp edge that the partition's constraints assume. The buffer sits 1 um out from the partition's
+# edge, level with the pin, and legalizing moves it to the nearest free site.
+set pin_buffer BUFx6f_ASAP7_75t_SL
+unset_dont_use $pin_buffer
+proc pin_buffer {pin name} {
+    global dbu pin_buffer
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    if {[$pin_box xMin] <= [$box xMin]} {
+        set x [expr {$x - 1.0}]
+    } elseif {[$pin_box xMax] >= [$box xMax]} {
+        set x [expr {$x + 1.0}]
+    } elseif {[$pin_box yMin] <= [$box yMin]} {
+        set y [expr {$y - 1.0}]
+    } else {
+        set y [expr {$y + 1.0}]
+    }
+    drive [list $pin] $x $y $name $pin_buffer
+}
+
 # Build an H-tree from the west pin along the spine to the column centres
 # Each column node drives the loads of its north and south partition, and the centre node drives its
 # own loads as well. Every path to a column node runs the same length, so the partitions' pins see
@@ -195,10 +220,10 @@ dict for {port inst} $partitions {
     set column [expr {$port % 4}]
     set side [expr {$port < 4 ? 1 : -1}]
     set y [expr {$middle + $side * 3.0}]
-    set transmit_pins [lmap lane {0 1 2 3} { get_pins "u_port$port/core_clk_tx\[$lane\]" }]
+    set transmit_pins [lmap lane {0 1 2 3} { pin_buffer [get_pins "u_port$port/core_clk_tx\[$lane\]"] transmit_pin_${port}_$lane }]
     set head [drive $transmit_pins [lindex $columns $column] $y transmit_clock_$port]
     dict set transmit_heads $port $head
-    dict lappend column_loads $column {*}[inst_pins $core_net $inst] $head
+    dict lappend column_loads $column [pin_buffer [inst_pins $core_net $inst] core_pin_$port] $head
 }
 # Move a multiplexer to a place, with the select inverter that drives it
 proc move_mux {mux x y} {
@@ -219,7 +244,7 @@ foreach {port prefix} {ring_clk ring_trunk test_clk test_trunk} {
     set net [port_net $port]
     set column_loads [dict create]
     dict for {number inst} $partitions {
-        dict lappend column_loads [expr {$number % 4}] {*}[inst_pins $net $inst]
+        dict lappend column_loads [expr {$number % 4}] [pin_buffer [inst_pins $net $inst] ${prefix}_pin_$number]
     }
     set centre_loads [concat [inst_pins $net $core_mux] [inst_pins $net $ring_mux]]
     build_trunk $prefix $column_loads $centre_loads

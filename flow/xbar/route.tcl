@@ -55,8 +55,9 @@ set block [ord::get_db_block]
 # the write enable of its own row's macro held, a partition's direct wire left that macro's hold
 # 1.7 ps above its limit at FF, and the setup repair on the global routes, whose sizing took it 4.1 ps
 # below, was taken back whole.
-proc keep_crosspoint_buses {block} {
+proc keep_crosspoint_buses {block {keep 1}} {
     set kept 0
+    set seen [dict create]
     set nets {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "xbar_port"} {
@@ -71,11 +72,14 @@ proc keep_crosspoint_buses {block} {
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
-        if {[$net isDoNotTouch]} {
+        if {[dict exists $seen [$net getName]]} {
             continue
         }
-        $net setDoNotTouch 1
-        incr kept
+        dict set seen [$net getName] 1
+        if {[$net isDoNotTouch] != $keep} {
+            $net setDoNotTouch $keep
+            incr kept
+        }
         foreach iterm [$net getITerms] {
             set cell [$iterm getInst]
             if {[$iterm isInputSignal] && [string match BUF* [[$cell getMaster] getName]]} {
@@ -174,6 +178,11 @@ foreach net $held {
 }
 puts "route: [dict size [limit_nets]] nets over 220 ps or their load limits after the repair"
 set_max_transition 320 [current_design]
+
+# Release the crosspoint buses, which the tree stage kept from its hold repair, for the setup repair
+# Kept, they left the setup repair no way to mend the write buses that the slew repair above had rebuilt
+# on the global routes' detours: in one build a partition's write data reached a far macro 115 ps late.
+puts "route: [keep_crosspoint_buses $block 0] crosspoint bus nets released for the setup repair"
 
 # Setup takes a margin of 10 ps, since extraction read a notice path from a partition of column 0 to
 # one of column 3 4.4 ps short after a repair on these estimates.

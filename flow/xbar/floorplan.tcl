@@ -263,6 +263,44 @@ tapcell -distance 20 -tapcell_master TAPCELL_ASAP7_75t_R \
 foreach strip $access_strips {
     odb::dbBlockage_create $block {*}$strip
 }
+
+# Block the bands between the die's north and south edges and the partitions' outer edges for cells,
+# and take out their taps, which no cell there needs
+# The grid leaves M5 and M6 out of these bands for the lane wires, so their rails are fed only from the
+# channels up to 78 um away. Cells that the repairs and the lane clock pins' buffers put there read up
+# to 3.7% of static drop in the own grid model, against the top's 2%.
+set die_box [$block getDieArea]
+set bands {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "xbar_port"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] - [$die_box yMin] < [$die_box yMax] - [$box yMax]} {
+        lappend bands [list [$box xMin] [$die_box yMin] [$box xMax] [$box yMin]]
+    } else {
+        lappend bands [list [$box xMin] [$box yMax] [$box xMax] [$die_box yMax]]
+    }
+}
+set band_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach band $bands {
+        lassign $band left bottom right top
+        if {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top} {
+            odb::dbInst_destroy $inst
+            incr band_taps
+            break
+        }
+    }
+}
+foreach band $bands {
+    odb::dbBlockage_create $block {*}$band
+}
+puts "floorplan: cells kept out of the [llength $bands] bands beyond the partitions' outer edges, $band_taps taps taken out"
 # Each row piece that loses its tap there gets a new one right outside the strip, so that the cells
 # west of the strip keep a tapped well.
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]

@@ -109,6 +109,33 @@ dict for {bottom top} $macro_rows {
 }
 puts "route: M6 capacity lowered over [dict size $macro_rows] macro rows"
 
+# Lower M6's capacity by 70% along each partition's inner edge, from the macro row to 5 um into the
+# partition, past its first M6 strap pair
+# The band's M6 tracks serve the access to the partition's 801 inner edge pins, whose M5 pins are reached
+# from M6. The global router also ran the read data of the partition's eight macros along it and, over
+# the middle columns, the buses between other partitions. Over u_port5, which carries the most of them,
+# the first detailed route of run release-1.1 left 447 violations on M6, M7 and V6 at the read data
+# pins, and builds of the next partition left 378 to 535, which a second call closed. With the band
+# lowered these wires run further in over the partition, and one call ends clean.
+set macro_bottom [tcl::mathfunc::min {*}[dict keys $macro_rows]]
+set macro_top [tcl::mathfunc::max {*}[dict values $macro_rows]]
+set band_depth [expr {round(5.0 * $dbu)}]
+set band_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "xbar_port"} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMax] <= $macro_bottom} {
+        set band [list [$box xMin] [expr {[$box yMax] - $band_depth}] [$box xMax] $macro_bottom]
+    } else {
+        set band [list [$box xMin] $macro_top [$box xMax] [expr {[$box yMin] + $band_depth}]]
+    }
+    set_global_routing_region_adjustment [lmap value $band { expr {$value / double($dbu)} }] -layer M6 -adjustment 0.7
+    incr band_count
+}
+puts "route: M6 capacity lowered along the inner edges of $band_count partitions"
+
 # Route globally
 global_route -verbose -congestion_report_file build/xbar/reports/congestion.rpt
 
@@ -178,6 +205,61 @@ foreach net $held {
 }
 puts "route: [dict size [limit_nets]] nets over 220 ps or their load limits after the repair"
 set_max_transition 320 [current_design]
+
+# Buffer each partition input that comes near its own limit right beside the pin, and keep the buffer
+# A partition pin's limit is its budget edge, which a driving cell gives and which halves from SS to
+# FF, while the top's long wires keep most of their edge. The repair above judges slew at SS, and on
+# the global routes it left two notice inputs over their FF limits, where extraction then read eight
+# notice and lock inputs over them, up to 127 ps against 89.5 ps. Every data pin above three quarters
+# of its limit at either corner is therefore buffered 1 um out from the partition's edge, which leaves
+# only the buffer's stub to the pin, and the ECO stage buffers those that extraction still reads over.
+# Clock pins are left to the tree stage's buffers. The setup repair took ten such buffers out again,
+# so they are kept.
+set pin_buffer BUFx6f_ASAP7_75t_R
+unset_dont_use $pin_buffer
+set pin_buffers 0
+set over [dict create]
+foreach scene {slow fast} {
+    with_output_to_variable text [list report_check_types -max_slew -scenes $scene -max_count 20000]
+    foreach line [split $text \n] {
+        if {[regexp {^(u_port[0-7]/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> name limit slew] && $slew > 0.75 * $limit} {
+            dict set over $name 1
+        }
+    }
+}
+foreach name [dict keys $over] {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![$iterm isInputSignal] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    if {[$pin_box yMin] <= [$box yMin]} {
+        set y [expr {$y - 1.0}]
+    } elseif {[$pin_box yMax] >= [$box yMax]} {
+        set y [expr {$y + 1.0}]
+    } elseif {[$pin_box xMin] <= [$box xMin]} {
+        set x [expr {$x - 1.0}]
+    } else {
+        set x [expr {$x + 1.0}]
+    }
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set name [string map {/ _ [ _ ] ""} $name]_buffer
+    set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -load_pins $pin \
+        -location [list $x $y] -buffer_name $name -net_name $name]]]
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    $net setDoNotTouch $held
+    incr pin_buffers
+}
+detailed_placement
+estimate_parasitics -global_routing
+puts "route: $pin_buffers partition inputs near their limits buffered beside their pins"
 
 # Release the crosspoint buses, which the tree stage kept from its hold repair, for the setup repair
 # Kept, they left the setup repair no way to mend the write buses that the slew repair above had rebuilt
@@ -263,6 +345,7 @@ detailed_route -output_drc build/xbar/reports/route_drc.rpt -bottom_routing_laye
 set report [open build/xbar/reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
+file copy -force build/xbar/reports/route_drc.rpt build/xbar/reports/route_drc_first.rpt
 puts "route: $violations router violations"
 
 # Route again where violations are left, with the router's own budget for new starts

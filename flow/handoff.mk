@@ -14,12 +14,12 @@ handoff_key = $(shell { echo '$(1)'; cat $(2); } | sha256sum | cut -c1-16)
 
 HANDOFF_PORT_KEY := $(call handoff_key,$(PORT_ECO_KEY) $(PORT_VIEWS_KEY) $(PORT_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py tools/timer_hooks.tcl \
 	scripts/handoff_manifest.py $(PORT_SDC) /opt/signoff/sdc.tcl)
-HANDOFF_XBAR_KEY := $(call handoff_key,$(XBAR_ROUTE_KEY) $(XBAR_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py tools/timer_hooks.tcl \
+HANDOFF_XBAR_KEY := $(call handoff_key,$(XBAR_ECO_KEY) $(XBAR_GDS_KEY),flow/handoff/views.tcl flow/view_checks.py tools/timer_hooks.tcl \
 	scripts/handoff_manifest.py $(XBAR_SDC) /opt/signoff/sdc.tcl)
 
 # Layout stages that each level's files come from
 HANDOFF_PORT_STAMPS := $(PORT_STAMP)/eco.$(PORT_ECO_KEY) $(PORT_STAMP)/views.$(PORT_VIEWS_KEY) $(PORT_STAMP)/gds.$(PORT_GDS_KEY)
-HANDOFF_XBAR_STAMPS := $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY) $(XBAR_STAMP)/gds.$(XBAR_GDS_KEY)
+HANDOFF_XBAR_STAMPS := $(XBAR_STAMP)/eco.$(XBAR_ECO_KEY) $(XBAR_STAMP)/gds.$(XBAR_GDS_KEY)
 
 # Run one step into its log, with its time, and show the log's end if it fails
 # $(call handoff_stage,NAME,COMMAND)
@@ -36,7 +36,7 @@ endef
 # One session of the router on a level at a corner
 # $(call handoff_session,LEVEL,CORNER)
 handoff_session = HANDOFF_LEVEL=$(1) HANDOFF_CORNER=$(2) HANDOFF_OUTPUT=$(HANDOFF_DIR)/$(1) HANDOFF_WORK=$(HANDOFF_WORK) \
-	HANDOFF_PARASITICS=$(if $(filter port,$(1)),$(PORT_DIR)/views_parasitics,$(XBAR_DIR)/eco_parasitics)/parasitics \
+	HANDOFF_PARASITICS=$(if $(filter port,$(1)),$(PORT_DIR)/views_parasitics,$(XBAR_DIR)/final_parasitics)/parasitics \
 	PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/handoff/views.tcl
 
 # Record the commit, the database and the layout stamps, then empty the level's folder
@@ -63,7 +63,7 @@ $(HANDOFF_STAMP)/port.$(HANDOFF_PORT_KEY):
 
 # Copy the top's GDS and constraints, and write its netlist, abstract, timing models and SPEF
 $(HANDOFF_STAMP)/xbar.$(HANDOFF_XBAR_KEY):
-	$(call handoff_stage,xbar,$(call handoff_origin,xbar,$(XBAR_DIR)/route.odb,$(HANDOFF_XBAR_STAMPS)) \
+	$(call handoff_stage,xbar,$(call handoff_origin,xbar,$(XBAR_DIR)/eco.odb,$(HANDOFF_XBAR_STAMPS)) \
 		&& cp $(XBAR_DIR)/final.gds $(HANDOFF_DIR)/xbar/fragaria_xbar.gds \
 		&& cp $(XBAR_SDC) /opt/signoff/sdc.tcl $(HANDOFF_DIR)/xbar \
 		$(foreach corner,$(HANDOFF_CORNERS),&& $(call handoff_session,xbar,$(corner))))
@@ -121,7 +121,7 @@ test-handoff: handoff
 		&& $(call handoff_case_manifest,wrong_corner),does not hold .library \(xbar_port_fast\).)
 	$(call handoff_expect_failure,manifest_database_changed,$(call handoff_case,database_changed) \
 		&& sed -i -E 's/("database_sha256": ")[0-9a-f]+/\1changed/' $(HANDOFF_CASES)/database_changed/xbar.origin \
-		&& $(call handoff_case_manifest,database_changed),route.odb changed after the xbar hand-off was made)
+		&& $(call handoff_case_manifest,database_changed),eco.odb changed after the xbar hand-off was made)
 	@echo "handoff: pin table of $(PIN_TABLE_DEF), expected to pass"
 	@python3 scripts/pin_table.py $(PIN_TABLE_DEF) --run case > $(HANDOFF_CASES)/pins_good.log 2>&1 || \
 		{ tail -n 5 $(HANDOFF_CASES)/pins_good.log; echo "handoff: the pin table failed on $(PIN_TABLE_DEF)"; exit 1; }

@@ -13,7 +13,7 @@ set design [dict get {port xbar_port xbar fragaria_xbar} $level]
 if {$level eq "xbar"} {
     read_liberty -corner $corner $::env(PORT_VIEWS)/xbar_port_$corner.lib
 }
-read_db [dict get {port build/port/eco.odb xbar build/xbar/route.odb} $level]
+read_db [dict get {port build/port/eco.odb xbar build/xbar/eco.odb} $level]
 set ::clock_tree_built 1
 
 # Write the netlist and the top's abstract once

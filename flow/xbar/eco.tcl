@@ -8,7 +8,7 @@
 # routes sized against estimates: in one run extraction read a write bus bit 3.8 ps short in sign-off
 # and 15.8 ps in the flow, where the global routes had left it 10 ps over.
 set step $::env(ECO_STEP)
-set corner [expr {$step eq "check" ? $::env(ECO_CORNER) : "slow"}]
+set corner [expr {$step eq "check" ? $::env(ECO_CORNER) : $step in {decide_limits buffer_limits} ? "fast" : "slow"}]
 set flow_corners [list $corner]
 source flow/common.tcl
 read_liberty -corner $corner $::env(PORT_VIEWS)/xbar_port_$corner.lib
@@ -36,10 +36,75 @@ if {$step eq "apply"} {
     exit
 }
 
+# Buffer each partition input that the routed top leaves over its limit right beside its pin, and route
+# the touched nets again
+# A partition pin's limit is its budget edge at the corner, which halves from SS to FF while the top's
+# long wires keep most of theirs, and the route stage chooses its pin buffers on the global routes'
+# estimates, which read the far pins of some notice nets at half of what extraction gives.
+set limit_file build/xbar/reports/eco_limit_pins.txt
+if {$step eq "buffer_limits"} {
+    read_db build/xbar/eco.odb
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set file [open $limit_file]
+    set names [read $file]
+    close $file
+    if {![llength $names]} {
+        puts "eco: no partition input over its limit"
+        exit
+    }
+    set_routing_layers -signal M2-M7 -clock M6-M7
+    remove_fillers
+    global_route -start_incremental
+    set pin_buffer BUFx6f_ASAP7_75t_R
+    unset_dont_use $pin_buffer
+    set touched {}
+    foreach name $names {
+        set iterm [$block findITerm $name]
+        set box [[$iterm getInst] getBBox]
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        set y [expr {[$pin_box yMin] <= [$box yMin] ? $y - 1.0 : [$pin_box yMax] >= [$box yMax] ? $y + 1.0 : $y}]
+        set net [$iterm getNet]
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set buffer_name [string map {/ _ [ _ ] ""} $name]_eco
+        set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -load_pins [sta::db_to_sta_pin $iterm] \
+            -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]]]
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch $held
+        lappend touched $net [[$buffer findITerm Y] getNet]
+    }
+    detailed_placement
+    global_route -end_incremental
+    foreach net $touched {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
+        FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    global_connect
+    check_placement
+    detailed_route -output_drc build/xbar/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    set report [open build/xbar/reports/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+    if {$violations > 0} {
+        error "eco: $violations router violations after buffering [llength $names] partition inputs"
+    }
+    puts "eco: [llength $names] partition inputs buffered beside their pins, 0 router violations"
+    write_db build/xbar/eco.odb
+    write_def build/xbar/final.def
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} build/xbar/final.v
+    exit
+}
+
 read_db [expr {$step eq "decide" ? "build/xbar/route.odb" : "build/xbar/eco.odb"}]
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-if {$step eq "decide"} {
+if {$step in {decide decide_limits}} {
     read_spef $::env(ECO_PARASITICS)
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -92,6 +157,27 @@ proc put_master {inst master} {
     $inst setDoNotTouch 0
     $inst swapMaster $master
     $inst setDoNotTouch $kept
+}
+
+if {$step eq "decide_limits"} {
+    # List the partition inputs within 5% of their limits at FF on sign-off's extraction; clocks aside,
+    # since the tree stage drives their pins from buffers beside them
+    set names {}
+    with_output_to_variable text [list report_check_types -max_slew -max_count 20000]
+    foreach line [split $text \n] {
+        if {![regexp {^(u_port[0-7]/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> name limit slew] || $slew <= 0.95 * $limit} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin [get_pins $name]]
+        if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
+            lappend names $name
+        }
+    }
+    set file [open $limit_file w]
+    puts $file [join $names \n]
+    close $file
+    puts "eco: [llength $names] partition inputs within 5% of their limits at FF"
+    exit
 }
 
 if {$step eq "decide"} {

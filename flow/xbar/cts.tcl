@@ -152,8 +152,8 @@ proc drive {pins x y name {cell ""}} {
 # Straight from a trunk node, the pins took edges of 100 to 155 ps through the long wires, against the
 # sharp edge that the partition's constraints assume. The buffer sits 1 um out from the partition's
 # edge, level with the pin, and legalizing moves it to the nearest free site. The transmit lane pins
-# lie on the outer edge, whose band the floorplan keeps free of cells, so their buffers stand at the
-# nearer end of the band, in the channel beside the partition.
+# lie on the outer edge, whose band the floorplan keeps free of cells but for 20 um at each end, so a
+# buffer whose pin lies further in stands at the nearer open end.
 set pin_buffer BUFx6f_ASAP7_75t_SL
 unset_dont_use $pin_buffer
 proc pin_buffer {pin name} {
@@ -169,9 +169,11 @@ proc pin_buffer {pin name} {
         set x [expr {$x + 1.0}]
     } else {
         set y [expr {[$pin_box yMin] <= [$box yMin] ? $y - 1.0 : $y + 1.0}]
-        set west [expr {double([$box xMin]) / $dbu - 1.0}]
-        set east [expr {double([$box xMax]) / $dbu + 1.0}]
-        set x [expr {$x - $west < $east - $x ? $west : $east}]
+        set west [expr {double([$box xMin]) / $dbu + 19.0}]
+        set east [expr {double([$box xMax]) / $dbu - 19.0}]
+        if {$x > $west && $x < $east} {
+            set x [expr {$x - $west < $east - $x ? $west : $east}]
+        }
     }
     drive [list $pin] $x $y $name $pin_buffer
 }

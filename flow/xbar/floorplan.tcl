@@ -264,22 +264,25 @@ foreach strip $access_strips {
     odb::dbBlockage_create $block {*}$strip
 }
 
-# Block the bands between the die's north and south edges and the partitions' outer edges for cells,
-# and take out their taps, which no cell there needs
+# Block the middle of each band between the die's north and south edges and a partition's outer edge
+# for cells, and take out its taps, which no cell there needs
 # The grid leaves M5 and M6 out of these bands for the lane wires, so their rails are fed only from the
-# channels up to 78 um away. Cells that the repairs and the lane clock pins' buffers put there read up
-# to 3.7% of static drop in the own grid model, against the top's 2%.
+# ends. Cells that the repairs and the lane clock pins' buffers put 47 to 75 um from the ends read up to
+# 3.7% of static drop in the own grid model, against the top's 2%. The 20 um at each end stay open.
 set die_box [$block getDieArea]
+set band_end [expr {round(20.0 * $dbu)}]
 set bands {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "xbar_port"} {
         continue
     }
     set box [$inst getBBox]
+    set left [expr {[$box xMin] + $band_end}]
+    set right [expr {[$box xMax] - $band_end}]
     if {[$box yMin] - [$die_box yMin] < [$die_box yMax] - [$box yMax]} {
-        lappend bands [list [$box xMin] [$die_box yMin] [$box xMax] [$box yMin]]
+        lappend bands [list $left [$die_box yMin] $right [$box yMin]]
     } else {
-        lappend bands [list [$box xMin] [$box yMax] [$box xMax] [$die_box yMax]]
+        lappend bands [list $left [$box yMax] $right [$die_box yMax]]
     }
 }
 set band_taps 0
@@ -300,7 +303,7 @@ foreach inst [$block getInsts] {
 foreach band $bands {
     odb::dbBlockage_create $block {*}$band
 }
-puts "floorplan: cells kept out of the [llength $bands] bands beyond the partitions' outer edges, $band_taps taps taken out"
+puts "floorplan: cells kept out of the middle of the [llength $bands] bands beyond the partitions' outer edges, $band_taps taps taken out"
 # Each row piece that loses its tap there gets a new one right outside the strip, so that the cells
 # west of the strip keep a tapped well.
 set tap_master [$db findMaster TAPCELL_ASAP7_75t_R]

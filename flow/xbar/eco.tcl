@@ -85,6 +85,19 @@ if {$step eq "buffer_limits"} {
     }
     filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
         FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+    set areas [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    foreach inst [$block getInsts] {
+        if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $areas {
+            if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+                odb::dbInst_destroy $inst
+                break
+            }
+        }
+    }
     global_connect
     check_placement
     detailed_route -output_drc build/xbar/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -90,6 +90,26 @@ proc keep_crosspoint_buses {block {keep 1}} {
     return $kept
 }
 
+# Take the fill out of the placement blockages, whose rows hold no cell and no tap
+proc clear_blockages {block} {
+    set areas [lmap blockage [$block getBlockages] { $blockage getBBox }]
+    set cleared 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach area $areas {
+            if {[$box xMax] > [$area xMin] && [$box xMin] < [$area xMax] && [$box yMax] > [$area yMin] && [$box yMin] < [$area yMax]} {
+                odb::dbInst_destroy $inst
+                incr cleared
+                break
+            }
+        }
+    }
+    return $cleared
+}
+
 # Lower M6's capacity over the two macro rows, so that the horizontal buses also take the M6 over
 # the partitions
 # In the first routed top, every M5 to M7 violation lay over the macro rows, while M6 over the
@@ -330,6 +350,7 @@ global_route -end_incremental
 # Fill every gap in the rows before detailed routing, so that the router sees the fill
 filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
     FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+puts "route: [clear_blockages $block] fill cells taken out of the placement blockages"
 global_connect
 check_placement
 

@@ -19,7 +19,7 @@ PORT_CTS_KEY := $(call port_key,$(PORT_PLACE_KEY),flow/port/cts.tcl)
 PORT_ROUTE_KEY := $(call port_key,$(PORT_CTS_KEY),flow/port/route.tcl)
 PORT_ECO_KEY := $(call port_key,$(PORT_ROUTE_KEY),flow/port/eco.tcl)
 PORT_GDS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/gds.py scripts/picture.tcl)
-PORT_VIEWS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/views.tcl flow/view_checks.py tools/timer_hooks.tcl)
+PORT_VIEWS_KEY := $(call port_key,$(PORT_ECO_KEY),flow/port/views.tcl flow/port/budgets.tcl flow/view_checks.py tools/timer_hooks.tcl)
 PORT_EQUIV_KEY := $(call port_key,$(PORT_PLACE_KEY) $(PORT_SYNTH_KEY),tools/equiv.sh)
 
 PORT_STAMP := $(PORT_DIR)/stamp
@@ -100,8 +100,11 @@ $(PORT_STAMP)/gds.$(PORT_GDS_KEY): | $(PORT_STAMP)/eco.$(PORT_ECO_KEY)
 # Write each corner's view in a session of its own, on sign-off's extraction of the routed DEF
 $(PORT_STAMP)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMP)/eco.$(PORT_ECO_KEY)
 	$(call port_stage,views,$(SIGNOFF) run signoff/port.toml --only parasitics --out $(PORT_DIR)/views_parasitics \
+		&& VIEW_PARASITICS=$(PORT_DIR)/views_parasitics/parasitics VIEW_CORNER=slow $(TIMER_CMD) flow/port/budgets.tcl \
 		&& VIEW_PARASITICS=$(PORT_DIR)/views_parasitics/parasitics VIEW_CORNER=slow $(PNR_CMD) flow/port/views.tcl \
+		&& VIEW_PARASITICS=$(PORT_DIR)/views_parasitics/parasitics VIEW_CORNER=typical $(TIMER_CMD) flow/port/budgets.tcl \
 		&& VIEW_PARASITICS=$(PORT_DIR)/views_parasitics/parasitics VIEW_CORNER=typical $(PNR_CMD) flow/port/views.tcl \
+		&& VIEW_PARASITICS=$(PORT_DIR)/views_parasitics/parasitics VIEW_CORNER=fast $(TIMER_CMD) flow/port/budgets.tcl \
 		&& VIEW_PARASITICS=$(PORT_DIR)/views_parasitics/parasitics VIEW_CORNER=fast $(PNR_CMD) flow/port/views.tcl)
 
 $(PORT_STAMP)/equiv.$(PORT_EQUIV_KEY): | $(PORT_STAMP)/place.$(PORT_PLACE_KEY)

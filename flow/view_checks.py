@@ -16,6 +16,7 @@ parser.add_argument("--plain", required=True, help="view written without derates
 parser.add_argument("--derated", required=True, help="view written with the derates in place")
 parser.add_argument("--output", required=True, help="merged view")
 parser.add_argument("--limits", help="table of input ports and the largest transition that each may take")
+parser.add_argument("--loads", help="table of output ports and the largest load that each may drive")
 options = parser.parse_args()
 
 
@@ -112,8 +113,8 @@ if not replaced:
 merged = "".join(pieces)
 
 
-# Give each input pin its budget as its transition limit
-def set_limits(text, path):
+# Give each input pin its budget as its transition limit, or each output pin its budget as its load limit
+def set_limits(text, path, direction="input", attribute="max_transition", what="transition"):
     limits = {}
     for number, line in enumerate(read(path).splitlines(), 1):
         if not line.strip() or line.startswith("#"):
@@ -134,27 +135,29 @@ def set_limits(text, path):
         nested = re.search(r"\b\w+\([^)]*\) \{", text[match.end():end])
         head_end = match.end() + nested.start() if nested else end
         head = text[match.start():head_end]
-        if "direction : input;" not in head or name not in limits:
+        if f"direction : {direction};" not in head or name not in limits:
             continue
-        line = f"max_transition : {limits[name]:.2f};"
-        if "max_transition :" in head:
-            head = re.sub(r"max_transition : [^;]*;", line, head)
+        line = f"{attribute} : {limits[name]:.2f};"
+        if f"{attribute} :" in head:
+            head = re.sub(rf"{attribute} : [^;]*;", line, head)
         else:
-            head = re.sub(r"(\n(\s*)direction : input;)", rf"\1\n\2{line}", head)
+            head = re.sub(rf"(\n(\s*)direction : {direction};)", rf"\1\n\2{line}", head)
         pieces += [text[position:match.start()], head]
         position = head_end
         done.add(name)
     pieces.append(text[position:])
     missing = sorted(set(limits) - done)
     if missing:
-        fail(f"{len(missing)} ports of {path} are no input pin of the view, {missing[0]} the first")
-    print(f"view_checks: {len(done)} input pins limited to their budget transitions, "
-          f"{min(limits.values()):.1f} to {max(limits.values()):.1f} (library time unit)")
+        fail(f"{len(missing)} ports of {path} are no {direction} pin of the view, {missing[0]} the first")
+    print(f"view_checks: {len(done)} {direction} pins limited to their budget {what}s, "
+          f"{min(limits.values()):.1f} to {max(limits.values()):.1f} (library unit)")
     return "".join(pieces)
 
 
 if options.limits:
     merged = set_limits(merged, options.limits)
+if options.loads:
+    merged = set_limits(merged, options.loads, "output", "max_capacitance", "load")
 
 with open(options.output, "w") as file:
     file.write(merged)

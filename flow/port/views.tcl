@@ -78,23 +78,29 @@ puts [format "views: mean test_clk insertion at %s %.1f ps" $view_corner $insert
 write_timing_model -corner $view_corner -library_name xbar_port_$view_corner \
     build/port/views/xbar_port_${view_corner}_plain.lib
 
-# Measure each input's edge under the partition's own drivers and loads, which the view gives the top
-# as the pin's transition limit
-# The mode pins are held by case analysis in every mode and take no budget.
-set port_drivers 1
-read_sdc constraints/port.func.sdc
-set file [open build/port/views/xbar_port_$view_corner.limits w]
-foreach port [get_ports *] {
-    if {[get_property $port direction] eq "input" && [get_name $port] ni {scan_en test_mode}} {
-        puts $file [format "%s %.2f" [get_name $port] [get_property $port slew_max]]
+# Take each output's budget load from the constraints, which the view gives the top as the pin's
+# load limit
+set file [open constraints/port.func.sdc]
+set budget_lines [split [read $file] \n]
+close $file
+set loads [dict create]
+foreach line $budget_lines {
+    if {[regexp {^set_load ([0-9.]+) \[get_ports \{([^\}]*)\}\]$} $line -> load patterns]} {
+        foreach port [get_ports $patterns] {
+            dict set loads [get_name $port] $load
+        }
     }
+}
+set file [open build/port/views/xbar_port_$view_corner.loads w]
+dict for {name load} $loads {
+    puts $file "$name $load"
 }
 close $file
 
-# Merge the views, and set the input limits
+# Merge the views, and set the input limits that the open timer measured and the output limits
 puts [exec python3 flow/view_checks.py --plain build/port/views/xbar_port_${view_corner}_plain.lib \
     --derated build/port/views/xbar_port_${view_corner}_derated.lib --limits build/port/views/xbar_port_$view_corner.limits \
-    --output build/port/views/xbar_port_$view_corner.lib]
+    --loads build/port/views/xbar_port_$view_corner.loads --output build/port/views/xbar_port_$view_corner.lib]
 file delete build/port/views/xbar_port_${view_corner}_plain.lib build/port/views/xbar_port_${view_corner}_derated.lib
 
 # Write the abstract once, with the slow view

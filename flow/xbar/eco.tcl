@@ -8,7 +8,7 @@
 # routes sized against estimates: in one run extraction read a write bus bit 3.8 ps short in sign-off
 # and 15.8 ps in the flow, where the global routes had left it 10 ps over.
 set step $::env(ECO_STEP)
-set corner [expr {$step eq "check" ? $::env(ECO_CORNER) : $step in {decide_limits buffer_limits} ? "fast" : "slow"}]
+set corner [expr {$step in {check decide_limits} ? $::env(ECO_CORNER) : $step eq "buffer_limits" ? "fast" : "slow"}]
 set flow_corners [list $corner]
 source flow/common.tcl
 read_liberty -corner $corner $::env(PORT_VIEWS)/xbar_port_$corner.lib
@@ -36,21 +36,28 @@ if {$step eq "apply"} {
     exit
 }
 
-# Buffer each partition input that the routed top leaves over its limit right beside its pin, and route
-# the touched nets again
+# Buffer each partition input or output that the routed top leaves near its limit at any corner right
+# beside its pin, and route the touched nets again
 # A partition pin's limit is its budget edge at the corner, which halves from SS to FF while the top's
 # long wires keep most of theirs, and the route stage chooses its pin buffers on the global routes'
 # estimates, which read the far pins of some notice nets at half of what extraction gives.
-set limit_file build/xbar/reports/eco_limit_pins.txt
+set limit_file build/xbar/reports/eco_limit_pins_$corner.txt
 if {$step eq "buffer_limits"} {
     read_db build/xbar/eco.odb
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set file [open $limit_file]
-    set names [read $file]
-    close $file
+    set names {}
+    foreach list_corner {slow typical fast} {
+        set file [open build/xbar/reports/eco_limit_pins_$list_corner.txt]
+        foreach name [read $file] {
+            if {$name ni $names} {
+                lappend names $name
+            }
+        }
+        close $file
+    }
     if {![llength $names]} {
-        puts "eco: no partition input over its limit"
+        puts "eco: no partition pin near its limits"
         exit
     }
     set_routing_layers -signal M2-M7 -clock M6-M7
@@ -70,11 +77,16 @@ if {$step eq "buffer_limits"} {
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
         set buffer_name [string map {/ _ [ _ ] ""} $name]_eco
-        set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -load_pins [sta::db_to_sta_pin $iterm] \
-            -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]]]
+        if {[$iterm isOutputSignal]} {
+            set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] \
+                -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]]]
+        } else {
+            set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -load_pins [sta::db_to_sta_pin $iterm] \
+                -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]]]
+        }
         $buffer setDoNotTouch 1
         $net setDoNotTouch $held
-        lappend touched $net [[$buffer findITerm Y] getNet]
+        lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
     }
     detailed_placement
     global_route -end_incremental
@@ -105,9 +117,9 @@ if {$step eq "buffer_limits"} {
     set violations [regexp -all -line {^\s*violation type} [read $report]]
     close $report
     if {$violations > 0} {
-        error "eco: $violations router violations after buffering [llength $names] partition inputs"
+        error "eco: $violations router violations after buffering [llength $names] partition pins"
     }
-    puts "eco: [llength $names] partition inputs buffered beside their pins, 0 router violations"
+    puts "eco: [llength $names] partition pins buffered beside their pins, 0 router violations"
     write_db build/xbar/eco.odb
     write_def build/xbar/final.def
     write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} build/xbar/final.v
@@ -173,23 +185,27 @@ proc put_master {inst master} {
 }
 
 if {$step eq "decide_limits"} {
-    # List the partition inputs within 5% of their limits at FF on sign-off's extraction; clocks aside,
-    # since the tree stage drives their pins from buffers beside them
+    # List the partition inputs within 5% of their edge limits and the outputs within 2% of their load
+    # limits at this corner on sign-off's extraction; clocks aside, since the tree stage drives their pins
+    # from buffers beside them
     set names {}
-    with_output_to_variable text [list report_check_types -max_slew -max_count 20000]
-    foreach line [split $text \n] {
-        if {![regexp {^(u_port[0-7]/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> name limit slew] || $slew <= 0.95 * $limit} {
-            continue
-        }
-        set iterm [sta::sta_to_db_pin [get_pins $name]]
-        if {[$iterm isInputSignal] && [[$iterm getNet] getSigType] ne "CLOCK"} {
-            lappend names $name
+    foreach {kind margin} {-max_slew 0.95 -max_capacitance 0.98} {
+        with_output_to_variable text [list report_check_types $kind -max_count 20000]
+        foreach line [split $text \n] {
+            if {![regexp {^(u_port[0-7]/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> name limit figure] || $figure <= $margin * $limit} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin [get_pins $name]]
+            set direction [expr {$kind eq "-max_slew" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
+            if {$direction && [[$iterm getNet] getSigType] ne "CLOCK" && $name ni $names} {
+                lappend names $name
+            }
         }
     }
     set file [open $limit_file w]
     puts $file [join $names \n]
     close $file
-    puts "eco: [llength $names] partition inputs within 5% of their limits at FF"
+    puts "eco: [llength $names] partition pins near their limits at $corner"
     exit
 }
 

@@ -230,9 +230,9 @@ set_max_transition 320 [current_design]
 # A partition pin's limit is its budget edge, which a driving cell gives and which halves from SS to
 # FF, while the top's long wires keep most of their edge. The repair above judges slew at SS, and on
 # the global routes it left two notice inputs over their FF limits, where extraction then read eight
-# notice and lock inputs over them, up to 127 ps against 89.5 ps. Every data pin above three quarters
-# of its limit at either corner is therefore buffered 1 um out from the partition's edge, which leaves
-# only the buffer's stub to the pin, and the ECO stage buffers those that extraction still reads over.
+# notice and lock inputs over them, up to 127 ps against 89.5 ps. Every data pin above nine tenths of
+# its limit at either corner is therefore buffered 1 um out from the partition's edge, which leaves
+# only the buffer's stub to the pin, and the ECO stage buffers those that extraction still reads near it.
 # Clock pins are left to the tree stage's buffers. The setup repair took ten such buffers out again,
 # so they are kept.
 set pin_buffer BUFx6f_ASAP7_75t_R
@@ -242,7 +242,7 @@ set over [dict create]
 foreach scene {slow fast} {
     with_output_to_variable text [list report_check_types -max_slew -scenes $scene -max_count 20000]
     foreach line [split $text \n] {
-        if {[regexp {^(u_port[0-7]/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> name limit slew] && $slew > 0.75 * $limit} {
+        if {[regexp {^(u_port[0-7]/\S+)\s+([0-9.]+)\s+([0-9.]+)\s+[-0-9.]+} $line -> name limit slew] && $slew > 0.9 * $limit} {
             dict set over $name 1
         }
     }
@@ -385,6 +385,7 @@ puts "route: $antennas antenna violations after detailed routing"
 
 # Write the database, the DEF and the netlist before any extraction, which drops the router's patches
 write_db build/xbar/route.odb
+write_def build/xbar/route.def
 write_def build/xbar/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER* DECAP*} build/xbar/final.v
 

@@ -79,18 +79,20 @@ Note the following about the files:
 - The kit's extraction rules hold one model, so the three SPEF files of a
   level carry the same resistance and capacitance.
 
-The files that ``make handoff`` wrote from the layouts of run release-1.1,
-at the commit tagged ``v1.1``, make up release 1.1, and its
-``MANIFEST.rst`` names that commit. Release 1.0 (run release-1.0, commit
-4728052) stays under tag ``v1.0``. Both levels route clean, so every SPEF was
-extracted without connection faults. The files of runs port-second-pass and
-xbar-first-pass were checked once by hand: their timing models read into
-OpenSTA without a warning, and their netlists equal the ``final.v`` that each
-level's layout flow writes. The partition's views of release 1.1 were
-compared with flat timing of the plane by ``make view-check``
-(``runs/release-1.1.rst``). Neither the plane's abstract nor its timing
-model has been used in a chip run, and the plane's timing model has not been
-compared with flat timing.
+The files that ``make handoff`` wrote from the layouts of run release-1.1
+make up release 1.1, from commit 0fb84f6, and its ``MANIFEST.rst`` names
+that commit. Release 1.0 was made from commit 4728052 (run release-1.0).
+A clone holds no tags, so the README's release table names each release by
+its commit. Both levels route clean, so every SPEF was extracted without
+connection faults. Since release 1.1 the hand-off takes both levels' SPEF
+from sign-off's extraction and writes the plane's views on it. For runs
+port-second-pass and xbar-first-pass the timing models were read into
+OpenSTA, which gave no warning, and the netlists were compared with the
+``final.v`` that each level's layout flow writes; no later hand-off was
+read in this way. ``make view-check`` compares the partition's views, and
+``make plane-view-check`` the plane's own views, with flat timing of the
+plane. Neither the plane's abstract nor its timing model has been used in a
+chip run.
 
 Outline and pins
 ----------------
@@ -308,42 +310,71 @@ codes and the registers of each node are given in the specification, section
 Partition boundary
 ------------------
 
-Each partition is signed off on its own with a BUFx4 driver
-(``BUFx4_ASAP7_75t_L``) at every input, clock pins included, and 10 fF at
-every output. At the partition's pins that driver gives 13 to 16 ps of
-transition at SS. These are the partition's budgets, and the routed top
-exceeds them at most classes of pin. ``make boundary-check`` reads every pin
-of the eight copies at SS and FF and compares it with the budgets:
+Each partition is signed off on a budget at every class of pin, and the top
+is held to the same budget. An input's budget is the edge that a BUFx4
+driver (``BUFx4_ASAP7_75t_L``) gives with an external load on the port,
+chosen so that the driver's edge covers what the top delivers with drivers
+near the pins. A driving cell speeds up about twice from SS to FF while the
+top's long wires do not, so the loads are set at FF. An output's budget is
+the largest load that the top hangs on it. The partition's timing views
+carry each input's budget edge at their corner as the pin's
+``max_transition`` and each output's budget load as its
+``max_capacitance``. The top's repair, its ECO and its electrical check
+therefore hold the top to the budget, and ``make boundary-check`` compares
+every pin of the eight copies with it at SS, TT and FF.
 
-=====================================  ==============  =========================
-Pins                                   Budget          Top, worst (run
-                                                       release-1.1)
-=====================================  ==============  =========================
-``core_clk``, ``core_clk_tx``          16 ps           99.7 ps, 111.4 ps
-``ring_clk``, ``test_clk``             16 ps           155.0 ps, 131.5 ps
-``rx_clk``, ``rx_data``, ``rx_ctl``    13 to 17 ps     17.0 ps at SS
-``xr_data``                            13 to 15 ps     140.3 ps
-``dq_in_*``, ``cm_in_*``               13 to 14 ps     103.1 ps, 154.0 ps
-``lk_*``, ``fm_enable``, resets        13 ps           43.3 to 61.4 ps
-``ring_in_*``                          13 ps           117.9 ps
-``scan_in``                            13 to 16 ps     210.8 ps
-Crosspoint outputs (``xw_*``,          10 fF           10.2 to 13.9 fF
-``xr_*``)
-Notices and lock requests              10 fF           up to 16.1 fF
-``scan_out``                           10 fF           14.2 fF
-``tx_*``                               10 fF           10.2 fF
-Ring and status outputs, lock          10 fF           at most 9.9 fF
-releases
-=====================================  ==============  =========================
+The top drives every clock pin from a buffer of its own beside the pin. The
+transmit lane clock pins lie on the partition's outer edge, where the band up
+to the die edge is kept free of cells but for 20 um at each end, since its
+rails are fed only from the ends, so the middle lanes are driven from the
+nearer open end. The top buffers a data input beside its pin where the edge
+comes near the budget.
 
-The top's timing through the partition's views and flat timing read the
-top's real transitions and loads, so both levels are timed on what is built.
-What the partition's own sign-off does not cover is the extra delay and
-slew at its first and last cells. A trial that set each class's budget to
-the top's figure met timing in the partition's flow, but sign-off's
-constraint check wants a driving cell at every input and failed it (run
-port-budget-trial). Either the budgets are written as driving cells with
-input loads, or the top drives each pin as the budget assumes.
+The budget edges are the views' limits, which the open timer measured on the
+routed partition (run port-sixth-pass); the boundary check's own sessions of
+the partition read them up to 7 ps higher. The top's figures are those of
+run xbar-sixth-pass.
+
+=====================================  ========  =====================  ===================
+Inputs                                 Load      Budget SS / TT / FF    Top, worst SS / TT
+                                                 (ps)                   / FF (ps)
+=====================================  ========  =====================  ===================
+``rx_clk``, ``rx_data``, ``rx_ctl``    5 fF      22 to 26 / 15 to 18    16.9 / 11.9 / 9.3
+                                                 / 12 to 14
+``core_clk``, ``core_clk_tx``,         6 fF      28 / 19 / 15           20.8 / 16.1 / 14.8
+``ring_clk``, ``test_clk``
+``core_rst_n``, ``ring_rst_n``,        30 fF     72 / 51 / 39           33.9 / 28.3 / 25.7
+``fm_enable``
+``lk_grant``, ``lk_deny``,             40 fF     92 / 65 / 50           76.0 / 51.2 / 45.9
+``lk_busy``
+``cm_in_valid``, ``dq_in_*``           55 fF     122 / 87 / 67          125.6 / 90.3 / 73.9
+                                                                        (``dq_in_words``,
+                                                                        over)
+``cm_in_info``, ``ring_in_*``,         60 fF     132 / 94 / 73          119.7 / 80.2 / 68.0
+``scan_in``
+``xr_data``                            75 fF     163 / 117 / 90         153.8 / 103.6 / 80.1
+``port_id``                            none      13 / 8 / 6             3.0 (tied)
+=====================================  ========  =====================  ===================
+
+=========================================================  ===========  =====================
+Outputs                                                    Budget load  Top, worst (fF)
+=========================================================  ===========  =====================
+``fm_link_up``, ``fm_error``                               10 fF        5.9
+``tx_*``, ``ring_out_*``, ``lk_rel_*``, ``xw_en``          12 fF        10.2
+``lk_req_*``, ``xr_addr``, ``xw_addr``                     14 fF        9.6
+``cm_out_info``, ``dq_out_*``, ``xr_en``, ``xw_data``      16 fF        14.5
+``scan_out``                                               18 fF        12.3
+``cm_out_valid``                                           20 fF        18.8
+=========================================================  ===========  =====================
+
+Every class is inside its budget but ``dq_in_words``, three of whose inputs
+on ``u_port1`` the top leaves up to 6.8 ps over the views' limit at FF after the
+ECO's two rounds of pin buffers (``runs/xbar-sixth-pass/boundary.rst``). The
+budgets cost the partition little: it meets setup with +3.2 ps and hold with
++4.2 ps at SS on its transmit windows, as before. Note that the router's own
+timer gives the same driver and load a slower edge than the open timer (191
+against 132 ps at SS for 60 fF), so the views take their limits from the
+open timer, which sign-off uses.
 
 Power
 -----

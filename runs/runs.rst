@@ -36,6 +36,8 @@ closure-clean       66fc353  both   sign-off    -9.0 (tx)   see record  -8.2   0
 port-budget-trial   e95fa3b  port   sign-off    +3.4        0           +3.3   0         0      4,595 um2 of cells; sdc failed
 xbar-fifth-pass     3378000  xbar   sign-off    -9.0 (tx)   see record  -8.2   0         0      15,131 cells, 505 x 205 um
 release-1.1         0fb84f6  both   sign-off    -9.0 (tx)   see record  -8.2   0         0      24,412 and 15,131 cells
+port-sixth-pass     e16cdb4  port   sign-off    +3.2        0           +5.8   0         0      23,430 cells, 4,465 um2, 64%
+xbar-sixth-pass     bffbc61  xbar   sign-off    -8.6 (tx)   see record  -8.0   0         0      13,860 cells, 505 x 205 um
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -79,3 +81,8 @@ loads and failed sign-off's constraint check, which wants a driving cell at
 every input; its top, laid out on its views, is in the same record. The
 fifth top run is the first on views whose check arcs carry the derates; its
 partition is that of run closure-clean.
+
+The sixth runs put the partition on budgets of its own at every class of pin
+and hold the top to them; both were made in the build folder, not from a
+clean checkout, and the top's sign-off failed on the edge of three partition
+inputs (``runs/sixth-pass.rst``).

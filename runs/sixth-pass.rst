@@ -1,0 +1,78 @@
+Partition budgets and the top held to them
+==========================================
+
+Both levels laid out again with ``THREADS=8`` in the build folder, not from a
+clean checkout. Run port-sixth-pass is the partition on its per-class
+budgets (layout of commit e16cdb4, views of commit 20c5794), signed off with
+``signoff run signoff/port.toml --record``. Run xbar-sixth-pass is the top of
+commit bffbc61 on those views, signed off with ``signoff run
+signoff/xbar.toml --record``. Neither ``--release`` run was made.
+
+Cause and fix
+-------------
+
+In release 1.1 the partition was signed off with a BUFx4 driver and 10 fF at
+every pin, and the routed top brought more at 39 of 47 classes of pin. Each
+class now has a budget: a BUFx4 driver with an external load on each input
+and a load of 10 to 20 fF on each output (``doc/integration.rst``). The
+views give every input its budget edge as ``max_transition`` and every
+output its budget load as ``max_capacitance``, so that the top's repair and
+its electrical check hold the top to them. The budget edges come from an
+open timer session, since the router's timer read 191 ps at SS for a BUFx4
+with 60 fF where the open timer, as sign-off, reads 132 ps.
+
+The top drives each partition clock pin from a buffer beside it. Cells in
+the middle of the bands beyond the partitions' outer edges read 3.2 to 3.7%
+of static drop, since the grid keeps M5 and M6 out of the bands for the lane
+wires, so those middles are placement blockages and the middle lanes' clock
+pins are driven from the open band ends. Partition data inputs near their
+limits on the global routes, and those that sign-off's extraction reads near
+their limits after routing, are buffered beside their pins, the latter by
+the ECO stage in two rounds (52 and 6 pins). The route stage releases the
+crosspoint buses for its setup repair; kept, they left a write data bit
+115 to 225 ps short at SS in two trial builds.
+
+The views are now written on sign-off's extraction of the routed partition,
+with inputs on one net timed one by one (``tools/timer_hooks.tcl``). On the
+router's own extraction the outputs read 6 to 9 ps later through the views
+than flat timing. The output load in the constraints was not the cause: a
+view written with and without it was the same file.
+
+Results
+-------
+
+=================================  ======================  ======================
+Figure                             Release 1.1             This run
+=================================  ======================  ======================
+Sign-off, ``port``                 PASS, 28 checks         PASS, 27 checks, the
+                                                           record written
+Sign-off, ``xbar``                 OPEN (tool rows)        FAIL on the electrical
+                                                           slew of 3 inputs, else
+                                                           open on tool rows
+Boundary classes inside budget     8 of 47                 46 of 47
+Clock pin edges at the top, SS     99.7 to 155.0 ps        10.4 to 20.8 ps
+Partition setup / hold, SS         +4.1 / +5.1 ps          +3.2 / +4.2 ps
+Top windows via views, SS          -9.0 / -8.2 ps          -8.6 / -8.0 ps
+Flat windows, SS                   +4.0 / +5.1 ps          +4.2 / +4.3 ps
+First detailed route               447 violations, second  clean in one call
+                                   call
+Top ECO                            0 swaps                 58 pin buffers in two
+                                                           rounds, 0 swaps
+=================================  ======================  ======================
+
+``runs/xbar-sixth-pass/`` holds the sign-off verdict lines of both levels
+(``signoff.txt``), the boundary tables (``boundary.rst``) and the routed top
+(``top.png``).
+
+What failed or went unchecked
+-----------------------------
+
+- Three ``dq_in_words`` inputs of ``u_port1`` stay over their limit after the
+  ECO's second round, up to 73.9 ps against 67.1 ps at FF: sign-off's
+  electrical check fails them, and ``make boundary-check`` fails the class.
+  A third round was not tried.
+- The boundary check's own sessions of the partition read the budget edges
+  up to 7 ps above the views' limits, from the same netlist, parasitics and
+  constraints. The cause was not traced.
+- No clean ``make signoff`` run and no ``--release`` run was made of this
+  commit, so release 1.2 is not made.

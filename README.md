@@ -12,76 +12,85 @@ crosspoint buffers, the lock arbiter and the status registers.
 
 ![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run release-1.1](runs/xbar_final.png)
 
-The plane is not signed off. Release 1.1 (tag `v1.1`, run release-1.1) is
-`make signoff` from a clean checkout of commit 0fb84f6, with `build/` empty,
-which built both levels from the RTL to GDS, signed off each in both modes
-and ran every own check. The partition ends in `SIGNOFF PASS`, with all 28
-of its checks passed. The top ends in `SIGNOFF OPEN`: 27 checks pass, routing,
-DRC, LVS, the levels check and the record among them, and three stay open
-(slack, electrical and ir), each on one `tool:` row in `signoff/pending`,
-where the sign-off command cannot judge the design as built and the smallest
-own check stands in. Every own check passes but two listed misses: the
-boundary check, since the routed top brings more transition and load to
-most classes of partition pin than the partition's constraints assume, and
-the view check, run on the same build afterwards, where the partition's
-views and flat timing differ beyond what the common-path credit and the
-derates explain. `runs/` has the
-records of every run.
+The plane is not signed off. The latest release is 1.1. On the current
+commit both levels were built and signed off in this build folder, not from a
+clean checkout (runs port-sixth-pass and xbar-sixth-pass, at commit bffbc61).
+The partition ends in `SIGNOFF PASS`. The top ends in `SIGNOFF FAIL` on
+one design miss, three lane-adjacent `dq_in_words` inputs of `u_port1` whose
+edge stays up to 10% over the budget that the partition's views give them as
+a limit, and is otherwise open only on its `tool:` rows (slack on the transmit
+windows through the views, the lane port buffers, and ir), where the sign-off
+command cannot judge the design as built and the smallest own check stands
+in. `runs/` has the records of every run.
+
+## Releases
+
+A clone of this repository holds no tags, so each release is named by the
+commit that its clean `make signoff` run was made from.
+
+| Release | Commit | Run | `port` | `xbar` |
+|---|---|---|---|---|
+| 1.0 | 4728052 | release-1.0 | `SIGNOFF OPEN`; `--release` `SIGNOFF FAIL` | `SIGNOFF OPEN`; `--release` `SIGNOFF FAIL` |
+| 1.1 | 0fb84f6 | release-1.1 | `SIGNOFF PASS`; `--release` `SIGNOFF PASS` | `SIGNOFF OPEN` on three `tool:` rows; `--release` `SIGNOFF FAIL` |
+| 1.2 | not made | | | |
+
+Release 1.2 is not made: its clean `make signoff` run was not done, and
+neither were the `--release` runs. The figures below for the current commit
+come from runs port-sixth-pass and xbar-sixth-pass in the build folder.
 
 ## Open items
 
 | Item | Figure | Cause | Stands in |
 |---|---|---|---|
-| Transmit windows through the partition's views (`xbar:slack:output_*`) | -9.0 ps setup, -8.2 ps hold at SS; -2.9 ps setup at TT | `tool:` the top times the partitions through Liberty views, which cannot carry the 11.8 ps of clock path that a lane's data and forwarded clock share inside the partition; the partition alone meets the same pins with +4.2 and +5.1 ps, and the rest of the gap, 1.4 to 1.5 ps, is the derate on the arcs at the slew that the top brings to the lane clock pins; each miss is smaller than the credit | Flat timing and the lane table: all 64 lanes met at SS and FF, the transmit windows with +4.0 ps of setup and +5.1 ps of hold at SS at worst |
+| Transmit windows through the partition's views (`xbar:slack:output_*`) | -8.6 ps setup, -8.0 ps hold at SS; -2.7 ps setup, -0.1 ps hold at TT | `tool:` the top times the partitions through Liberty views, which cannot carry the 13.3 ps of clock path that a lane's data and forwarded clock share inside the partition; the partition alone meets the same pins with +3.2 and +4.2 ps, 11.8 and 12.2 ps apart, each less than the credit | Flat timing and the lane table: the transmit windows meet flat with +4.2 ps of setup and +4.3 ps of hold at SS |
 | Port buffer check on the 1,120 lane pins (`xbar:electrical:port_buffers`) | fails | `tool:` the check cannot see the partitions' own port buffers through their abstract | The partition's own port buffer check, which passes |
-| Static IR drop at the top (`xbar:ir:drop/*`) | 2.98% (VDD) and 2.93% (VSS) at the nodes where the check loads the partitions | `tool:` the check draws each partition's 15.0 mA at the centres of its 11 supply stripes, where the partition takes it through some 1,200 cuts along them | `make ir-pins`: 1.40% (VDD) and 1.38% (VSS) at the partitions' pins, against 2%, and 2.14% and 2.02% with the partition's own drop, against 3%; `make ir-standin`: 1.90% and 1.97% at the top's own cells and macros |
-| Views against flat timing (`make view-check`) | 2,193 of 31,200 figures differ by over 3 ps beyond the credit and derates: outputs 3 to 9 ps later through the views at SS, ring inputs up to 32.8 ps | Not found in the view script; the transmit lanes and the input check arcs agree once the credit is counted | Flat timing, which reads every partition cell; its reading of the partitions' boundary nets drops their coupling on the partition side (listed in `signoff/pending`) |
-| Partition boundary (`make boundary-check`) | 39 of 47 classes of pin above the assumption: inputs up to 210.8 ps (`scan_in`), clock pins 99.7 to 155.0 ps, outputs up to 16.1 fF | The partition's constraints assume a BUFx4 driver (13 to 16 ps at SS) and 10 fF at every pin. Budgets of the top's own figures met timing in the partition's flow, but sign-off's constraint check wants a driving cell at every input (run port-budget-trial), so they were taken back | None: listed as a miss. The top's timing through the views and flat timing read the top's real slews and loads |
+| Static IR drop at the top (`xbar:ir:drop/*`) | 3.00% (VDD) and 2.96% (VSS) at the nodes where the check loads the partitions | `tool:` the check draws each partition's 15.1 mA at the centres of its 11 supply stripes, where the partition takes it through some 1,200 cuts along them | `make ir-pins` at the partitions' pins and `make ir-standin` at the top's own cells and macros |
+| Partition input edges at the top (`xbar:electrical:slew/*`, `make boundary-check`) | 3 `dq_in_words` inputs of `u_port1` up to 125.6 ps against 121.9 ps at SS and 73.9 ps against 67.1 ps at FF; 46 of 47 classes of pin inside their budgets | The ECO's two rounds of pin buffers leave them over; each round's routes moved other pins of the class | None: listed as a miss |
 
-## Release 1.1
+## Changes since release 1.1
 
-Release 1.0 (tag `v1.0`, run release-1.0) was built from commit 4728052,
-when both levels failed sign-off; its notes are in `runs/release-1.0.rst`.
-Since then:
-
-- The lane flops are SDFHx4 in fences of four pins, and the partition's
-  transmit windows meet at both corners (run port-fifth-pass).
-- The top keeps its setup repair on the global routes, closes its last setup
-  path by a scripted ECO, and routes a second time where its first detailed
-  route leaves violations (runs closure-trials and xbar-fifth-pass).
-- The timing views' setup and hold arcs carry the block's own derated clock
-  and data paths, so the top's hold repair sees what flat timing reads. Flat
-  shift hold at FF went from -0.5 ps to +7.2 ps, and the views and flat
-  timing now agree within 1.8 ps at every partition's worst scan input (run
-  xbar-fifth-pass).
-- Flat timing runs in the open timer, and in shift it times the registers
-  behind clock gates, which it had left untimed.
-- New own checks: the drop at the partitions' supply pins (`make ir-pins`),
-  the slew and load at every partition pin against the partition's
-  assumption (`make boundary-check`), the scan inputs flat and through the
-  views (`make scan-inputs`) and the views against flat timing (`make
-  view-check`).
-
-The items still open are those in the table above, each with its figure and
-cause. Under `signoff run ... --release`, which admits no open item, the
-partition ends in `SIGNOFF PASS` and the top in `SIGNOFF FAIL` on its three
-open checks, so the top does not meet the release bars
-(`runs/release-1.1.rst`).
+- Every class of partition pin has a budget that the top meets, derived in
+  `doc/integration.rst`: each input a BUFx4 driver with an external load,
+  each output a load of 10 to 20 fF. The partition's views carry the budgets
+  as pin limits, so the top's repair, its ECO and its electrical check hold
+  the top to them. In release 1.1, 39 of 47 classes were over the BUFx4 and
+  10 fF assumption; now 46 are inside their budgets at SS, TT and FF (`make
+  boundary-check`, which now also reads TT).
+- The top drives every partition clock pin from a buffer beside it, so the
+  clock pins take 10.4 to 20.8 ps of edge, down from 99.7 to 155.0 ps.
+- The partition's views are written on sign-off's extraction, with inputs
+  on one net timed one by one as flat timing does. The outputs had read 6 to
+  9 ps later through the views than flat timing. A view written with and
+  without the constraints' output load was the same, so that load was not
+  the cause. The view check lists the one remaining cause, the ring inputs'
+  compare with the tied port number, with its condition.
+- The hand-off views and SPEF come from sign-off's extraction, and `make
+  plane-view-check` compares the plane's own views with flat timing.
+- Flat timing grounds the partition side's coupling on boundary nets. No
+  worst figure moved on the build of release 1.1.
+- The top keeps cells out of the middle of the bands beyond the partitions'
+  outer edges, where the rails are fed only from the ends, lowers M6 along
+  the partitions' inner edges, and releases the crosspoint buses for the
+  setup repair on the global routes. Its first detailed route now ends clean
+  in one call.
+- `make hold-cells` counts the top's hold cells by class of path, against
+  flat timing.
 
 ## Targets
 
 Each figure names the run that made it; the runs are in `runs/runs.rst`, with
 a record of each. Figures that rest on the crosspoint macro's abstract,
-typical-only model are estimates. The partition of run release-1.1 equals
-that of run closure-clean, and its top equals that of run xbar-fifth-pass.
+typical-only model are estimates. Figures of runs port-sixth-pass and
+xbar-sixth-pass are of the current commit's layouts; those of run
+release-1.1 are of the last release and were not measured again.
 
 | Target | Limit | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Partition setup, SS and FF, 5% OCV | 1.0 GHz | +4.1 ps at SS, +7.9 ps at FF, both on transmit lanes | release-1.1 (0fb84f6) | met |
-| Partition hold, SS and FF | 0 | +5.1 ps at SS, +7.3 ps at FF; shift +5.7 ps at FF | release-1.1 (0fb84f6) | met |
-| Top setup, SS and FF | 1.0 GHz | +49.9 ps at SS; met on every path but the transmit windows through the views | release-1.1 (0fb84f6) | met; windows pending (`tool:`) |
-| Top hold, FF and shift | 0 | +16.5 ps at FF, +12.5 ps in shift at FF through the views; flat in shift at FF +7.2 ps | release-1.1 (0fb84f6) | met |
-| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | partition and flat: all 64 lanes met, +4.0 ps setup and +5.1 ps hold at SS at worst; through the views: -9.0 ps setup, -8.2 ps hold at SS | release-1.1 (0fb84f6) | met flat; views pending (`tool:`) |
+| Partition setup, SS and FF, 5% OCV | 1.0 GHz | +3.2 ps at SS, +7.5 ps at FF, both on transmit lanes | port-sixth-pass (e16cdb4) | met |
+| Partition hold, SS and FF | 0 | +4.2 ps at SS, +5.8 ps at FF; shift +5.8 ps at FF | port-sixth-pass (e16cdb4) | met |
+| Top setup, SS and FF | 1.0 GHz | met on every path but the transmit windows through the views; +0.7 ps at FF | xbar-sixth-pass (bffbc61) | met; windows pending (`tool:`) |
+| Top hold, FF and shift | 0 | +3.0 ps at FF, +5.2 ps in shift at FF through the views | xbar-sixth-pass (bffbc61) | met |
+| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | flat: +4.2 ps setup and +4.3 ps hold at SS at worst; through the views: -8.6 ps setup, -8.0 ps hold at SS | xbar-sixth-pass (bffbc61) | met flat; views pending (`tool:`) |
 | Receive lane capture spread | 20 ps | at most 1.4 ps on every one of the 32 lanes, flat | release-1.1 (0fb84f6) | met |
 | Core clock insertion, top pin to every flop and macro | 595 ps | 487 to 544 ps at SS, 315 to 376 ps at FF, flat | release-1.1 (0fb84f6) | met |
 | Core clock skew | 100 ps | 56.3 ps at SS, 60.9 ps at FF, flat; the partition alone 21.7 ps against its 40 ps share | release-1.1 (0fb84f6) | met |
@@ -97,12 +106,12 @@ that of run closure-clean, and its top equals that of run xbar-fifth-pass.
 | Egress rate, workload | at least 99.5% | 99.8% | release-1.1 (0fb84f6) | met |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 27 of 30 and 19 of 20 | release-1.1 (0fb84f6) | met |
 | Line and branch coverage | 90% | partition 98.6% and 98.9%, plane 98.7% and 98.9% | release-1.1 (0fb84f6) | met |
-| Power, workload at TT |  | 233.8 mW for the plane, 10.49 mW for a partition | release-1.1 (0fb84f6) | estimate |
-| Partition cells | 22,000 planned | 20,049 synthesized, 24,412 placed and routed | release-1.1 (0fb84f6) | a plan, not a limit; routed above it |
-| Top cells | 10,000 planned | 1,738 synthesized, 15,131 placed and routed | release-1.1 (0fb84f6) | a plan, not a limit; routed above it |
+| Power, workload at TT |  | 234.0 mW for the plane, 10.59 mW for a partition | xbar-sixth-pass (bffbc61) | estimate |
+| Partition cells | 22,000 planned | 19,980 synthesized, 23,430 placed and routed | port-sixth-pass (e16cdb4) | a plan, not a limit; routed above it |
+| Top cells | 10,000 planned | 1,739 synthesized, 13,860 placed and routed | xbar-sixth-pass (bffbc61) | a plan, not a limit; routed above it |
 | All levels | 186,000 planned | 162,076 synthesized, 210,427 placed and routed | release-1.1 (0fb84f6) | a plan, not a limit; routed above it |
-| Sign-off, `port` | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed | release-1.1 (0fb84f6) | met |
-| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed; slack, electrical and ir open on `tool:` rows | release-1.1 (0fb84f6) | open |
+| Sign-off, `port` | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, the record written | port-sixth-pass (e16cdb4) | met |
+| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical failed on the slew of 3 partition inputs, now listed; slack and ir open on `tool:` rows | xbar-sixth-pass (bffbc61) | not met |
 
 The first synthesis counted the partition at 17,918 cells with 8 egress FIFO
 entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below
@@ -125,12 +134,15 @@ spread and the transmit lane pins' latency bounds), the lane table
 inputs' false path in shift (`make shift-quiet-inputs`), the scan inputs
 flat and through the views (`make scan-inputs`), the top's IR drop at its own
 cells and macros (`make ir-standin`) and at the partitions' supply pins
-(`make ir-pins`), which stand in for the sign-off drop check, and the
-partition pins' slews and loads against the partition's constraints (`make
-boundary-check`). The views against flat timing (`make view-check`) ran on
-the build of run release-1.1 after it. Each is shown failing on bad inputs
-by its `test-` target. In run release-1.1 every one of them passes but the
-boundary check and the view check, as listed above.
+(`make ir-pins`), which stand in for the sign-off drop check, the partition
+pins' slews and loads against the partition's budgets (`make
+boundary-check`) and the partition's views against flat timing (`make
+view-check`). `make hold-cells` and, after `make handoff`, `make
+plane-view-check` run apart from `make signoff`. Each is shown failing on
+bad inputs by its `test-` target. In run release-1.1 every one of them
+passed but the boundary check and the view check. On the build of the sixth
+runs the boundary check fails on one class, as listed above; the others ran
+as `runs/sixth-pass.rst` says.
 
 ## Building
 

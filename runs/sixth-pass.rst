@@ -60,9 +60,55 @@ Top ECO                            0 swaps                 58 pin buffers in two
                                                            rounds, 0 swaps
 =================================  ======================  ======================
 
+The own checks ran on the same build, each as its make target:
+
+=================================  ============================================
+Check                              Result
+=================================  ============================================
+Flat timing, top                   all four sessions pass: func SS setup
+                                   +4.2 ps, hold +4.3 ps (transmit windows);
+                                   FF setup +7.8 ps, hold +2.3 ps; shift FF
+                                   hold +5.8 ps
+Clock report, top                  pass: core insertion 487.6 to 542.5 ps at
+                                   SS, 316.7 to 369.0 ps at FF, skew 54.9 and
+                                   52.3 ps, capture spread at most 1.2 ps
+Lane table                         64 of 64 lanes met (``doc/lane_table.rst``)
+Layout figures, top                pass, widest channel 11.00 um
+Scan inputs                        worst flat shift hold at FF +6.1 ps
+                                   (``u_port0/scan_in[1]``)
+Boundary check                     FAIL, 46 of 47 classes inside budget;
+                                   its test target passed
+IR at the partitions' pins         pass: 1.43% (VDD), 1.41% (VSS) against 2%;
+                                   2.20% and 1.99% with the partition's own
+IR stand-in at the top's cells     FAIL: 2.29% (VDD), 2.50% (VSS) at the lane
+                                   clock buffers at the west band ends
+=================================  ============================================
+
+Flat timing now grounds the partition side's coupling on boundary nets. On
+the build of release 1.1, read before and after the change, the open timer
+had dropped 10.85 of the 284.74 fF of coupling on a copy's 985 boundary
+nets, and no worst figure moved:
+
+=====  ======  =====  =======  ======  =========================================
+Mode   Corner  Check  Before   After   Worst endpoint
+=====  ======  =====  =======  ======  =========================================
+func   SS      setup  +4.0     +4.0    ``tx_data[407]``
+func   SS      hold   +5.1     +5.1    ``tx_data[114]``
+func   FF      setup  +7.8     +7.8    ``tx_data[366]``
+func   FF      hold   +7.2     +7.2    ``u_port4`` egress FIFO scan input
+shift  FF      hold   +7.2     +7.2    the same
+=====  ======  =====  =======  ======  =========================================
+
+The top's hold cells by class of path on the build of release 1.1 are in
+``runs/xbar-sixth-pass/hold_cells_release-1.1.rst``: 284 cells, 185 of which
+flat timing asks for, 144 of these on the ring node's holding flops in shift.
+The growth from 12,466 to 15,131 cells in release 1.1 was setup rebuffering
+of the write buses at placement, not hold cells. The top of this run has
+13,860 cells.
+
 ``runs/xbar-sixth-pass/`` holds the sign-off verdict lines of both levels
-(``signoff.txt``), the boundary tables (``boundary.rst``) and the routed top
-(``top.png``).
+(``signoff.txt``), the boundary tables (``boundary.rst``), the hold cells of
+release 1.1 and the routed top (``top.png``).
 
 What failed or went unchecked
 -----------------------------
@@ -74,5 +120,8 @@ What failed or went unchecked
 - The boundary check's own sessions of the partition read the budget edges
   up to 7 ps above the views' limits, from the same netlist, parasitics and
   constraints. The cause was not traced.
+- The lane clock buffers at the west ends of the bands beyond ``u_port0``
+  and ``u_port4`` read 2.29% and 2.50% of static drop in sign-off's solution
+  (``make ir-standin``), since those band ends have no channel beyond them.
 - No clean ``make signoff`` run and no ``--release`` run was made of this
   commit, so release 1.2 is not made.

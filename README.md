@@ -45,6 +45,7 @@ come from runs port-sixth-pass and xbar-sixth-pass in the build folder.
 | Transmit windows through the partition's views (`xbar:slack:output_*`) | -8.6 ps setup, -8.0 ps hold at SS; -2.7 ps setup, -0.1 ps hold at TT | `tool:` the top times the partitions through Liberty views, which cannot carry the 13.3 ps of clock path that a lane's data and forwarded clock share inside the partition; the partition alone meets the same pins with +3.2 and +4.2 ps, 11.8 and 12.2 ps apart, each less than the credit | Flat timing and the lane table: the transmit windows meet flat with +4.2 ps of setup and +4.3 ps of hold at SS |
 | Port buffer check on the 1,120 lane pins (`xbar:electrical:port_buffers`) | fails | `tool:` the check cannot see the partitions' own port buffers through their abstract | The partition's own port buffer check, which passes |
 | Static IR drop at the top (`xbar:ir:drop/*`) | 3.00% (VDD) and 2.96% (VSS) at the nodes where the check loads the partitions | `tool:` the check draws each partition's 15.1 mA at the centres of its 11 supply stripes, where the partition takes it through some 1,200 cuts along them | `make ir-pins` at the partitions' pins and `make ir-standin` at the top's own cells and macros |
+| Static drop at the top's own cells (`make ir-standin`) | 2.29% (VDD) and 2.50% (VSS) at the lane clock buffers at the west ends of the bands beyond `u_port0` and `u_port4` | The bands beyond the partitions' outer edges have no M5 or M6 straps, for the lane wires, and those two ends have no channel beyond them | None: listed as a miss; the partitions' pins read at most 1.43% and 1.41% (`make ir-pins`) |
 | Partition input edges at the top (`xbar:electrical:slew/*`, `make boundary-check`) | 3 `dq_in_words` inputs of `u_port1` up to 125.6 ps against 121.9 ps at SS and 73.9 ps against 67.1 ps at FF; 46 of 47 classes of pin inside their budgets | The ECO's two rounds of pin buffers leave them over; each round's routes moved other pins of the class | None: listed as a miss |
 
 ## Changes since release 1.1
@@ -91,9 +92,9 @@ release-1.1 are of the last release and were not measured again.
 | Top setup, SS and FF | 1.0 GHz | met on every path but the transmit windows through the views; +0.7 ps at FF | xbar-sixth-pass (bffbc61) | met; windows pending (`tool:`) |
 | Top hold, FF and shift | 0 | +3.0 ps at FF, +5.2 ps in shift at FF through the views | xbar-sixth-pass (bffbc61) | met |
 | Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | flat: +4.2 ps setup and +4.3 ps hold at SS at worst; through the views: -8.6 ps setup, -8.0 ps hold at SS | xbar-sixth-pass (bffbc61) | met flat; views pending (`tool:`) |
-| Receive lane capture spread | 20 ps | at most 1.4 ps on every one of the 32 lanes, flat | release-1.1 (0fb84f6) | met |
-| Core clock insertion, top pin to every flop and macro | 595 ps | 487 to 544 ps at SS, 315 to 376 ps at FF, flat | release-1.1 (0fb84f6) | met |
-| Core clock skew | 100 ps | 56.3 ps at SS, 60.9 ps at FF, flat; the partition alone 21.7 ps against its 40 ps share | release-1.1 (0fb84f6) | met |
+| Receive lane capture spread | 20 ps | at most 1.2 ps on every one of the 32 lanes, flat | xbar-sixth-pass (bffbc61) | met |
+| Core clock insertion, top pin to every flop and macro | 595 ps | 488 to 543 ps at SS, 317 to 369 ps at FF, flat | xbar-sixth-pass (bffbc61) | met |
+| Core clock skew | 100 ps | 54.9 ps at SS, 52.3 ps at FF, flat | xbar-sixth-pass (bffbc61) | met |
 | Transmit lane pins' latency | inside the partition's source latency bounds | inside them at SS and FF on all 32 pins | release-1.1 (0fb84f6) | met |
 | Lock request answer, first word after a grant | 4 and 6 cycles | 3 and 6 cycles, the second with every input colliding (`make grant-latency`) | release-1.1 (0fb84f6) | met |
 | SLVT share | 35% of cells | 2.1% of the partition, 1.3% of the top, 2.1% of the plane | release-1.1 (0fb84f6) | met |

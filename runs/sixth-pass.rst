@@ -78,6 +78,10 @@ Scan inputs                        worst flat shift hold at FF +6.1 ps
                                    (``u_port0/scan_in[1]``)
 Boundary check                     FAIL, 46 of 47 classes inside budget;
                                    its test target passed
+View check                         FAIL, 25 of 31,196 figures beyond 3 ps, all
+                                   ``ring_in_data`` setup on the pessimistic
+                                   side past the listed bounds (up to 45.6 ps
+                                   at SS); the outputs agree within 3 ps
 IR at the partitions' pins         pass: 1.43% (VDD), 1.41% (VSS) against 2%;
                                    2.20% and 1.99% with the partition's own
 IR stand-in at the top's cells     FAIL: 2.29% (VDD), 2.50% (VSS) at the lane
@@ -107,8 +111,9 @@ of the write buses at placement, not hold cells. The top of this run has
 13,860 cells.
 
 ``runs/xbar-sixth-pass/`` holds the sign-off verdict lines of both levels
-(``signoff.txt``), the boundary tables (``boundary.rst``), the hold cells of
-release 1.1 and the routed top (``top.png``).
+(``signoff.txt``), the boundary tables (``boundary.rst``), the view check
+(``view_check.rst``), the hold cells of release 1.1 and the routed top
+(``top.png``).
 
 What failed or went unchecked
 -----------------------------

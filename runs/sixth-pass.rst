@@ -82,6 +82,12 @@ View check                         FAIL, 25 of 31,196 figures beyond 3 ps, all
                                    ``ring_in_data`` setup on the pessimistic
                                    side past the listed bounds (up to 45.6 ps
                                    at SS); the outputs agree within 3 ps
+Plane view check                   FAIL, 4,846 of 30,096 figures beyond 3 ps
+                                   (25,509 on release 1.1's hand-off); lane
+                                   outputs up to 10.8 ps later at SS
+Hold cells                         577 in 168 chains, 226 asked for by flat
+                                   timing; 230 on the macros' read enables,
+                                   5 of them asked for
 IR at the partitions' pins         pass: 1.43% (VDD), 1.41% (VSS) against 2%;
                                    2.20% and 1.99% with the partition's own
 IR stand-in at the top's cells     FAIL: 2.29% (VDD), 2.50% (VSS) at the lane
@@ -108,12 +114,13 @@ The top's hold cells by class of path on the build of release 1.1 are in
 flat timing asks for, 144 of these on the ring node's holding flops in shift.
 The growth from 12,466 to 15,131 cells in release 1.1 was setup rebuffering
 of the write buses at placement, not hold cells. The top of this run has
-13,860 cells.
+13,860 cells, 577 of them hold cells, of which flat timing asks for 226
+(``runs/xbar-sixth-pass/hold_cells.rst``).
 
 ``runs/xbar-sixth-pass/`` holds the sign-off verdict lines of both levels
-(``signoff.txt``), the boundary tables (``boundary.rst``), the view check
-(``view_check.rst``), the hold cells of release 1.1 and the routed top
-(``top.png``).
+(``signoff.txt``), the boundary tables (``boundary.rst``), the view checks
+(``view_check.rst``, ``plane_view_check.rst``), the hold cells of this run and
+of release 1.1, and the routed top (``top.png``).
 
 What failed or went unchecked
 -----------------------------

@@ -47,6 +47,7 @@ come from runs port-sixth-pass and xbar-sixth-pass in the build folder.
 | Static IR drop at the top (`xbar:ir:drop/*`) | 3.00% (VDD) and 2.96% (VSS) at the nodes where the check loads the partitions | `tool:` the check draws each partition's 15.1 mA at the centres of its 11 supply stripes, where the partition takes it through some 1,200 cuts along them | `make ir-pins` at the partitions' pins and `make ir-standin` at the top's own cells and macros |
 | Static drop at the top's own cells (`make ir-standin`) | 2.29% (VDD) and 2.50% (VSS) at the lane clock buffers at the west ends of the bands beyond `u_port0` and `u_port4` | The bands beyond the partitions' outer edges have no M5 or M6 straps, for the lane wires, and those two ends have no channel beyond them | None: listed as a miss; the partitions' pins read at most 1.43% and 1.41% (`make ir-pins`) |
 | Views against flat timing (`make view-check`) | 25 of 31,196 figures beyond 3 ps, all `ring_in_data` setup on the pessimistic side, up to 45.6 ps at SS | The view serves every port number, so it keeps the compare's inverting arc with `port_id`; the listed bounds (30 ps at SS, 15 ps at FF) were set on release 1.1 and not widened | Flat timing, which reads every partition cell; the outputs now agree within 3 ps |
+| The plane's own views against flat timing (`make plane-view-check`) | 4,846 of 30,096 figures beyond 3 ps, down from 25,509; lane outputs up to 10.8 ps later through the view at SS, early arrivals 0.3 to 2.2 ps later | About 3 ps from the partitions' views and 1.3 ps from the view writing; not traced further | Flat timing of the plane |
 | Partition input edges at the top (`xbar:electrical:slew/*`, `make boundary-check`) | 3 `dq_in_words` inputs of `u_port1` up to 125.6 ps against 121.9 ps at SS and 73.9 ps against 67.1 ps at FF; 46 of 47 classes of pin inside their budgets | The ECO's two rounds of pin buffers leave them over; each round's routes moved other pins of the class | None: listed as a miss |
 
 ## Changes since release 1.1

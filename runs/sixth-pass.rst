@@ -38,6 +38,25 @@ router's own extraction the outputs read 6 to 9 ps later through the views
 than flat timing. The output load in the constraints was not the cause: a
 view written with and without it was the same file.
 
+Trials on the way
+-----------------
+
+Each trial ran the top's route stage alone from a copy of its tree database.
+
+- M6 lowered by 70% along the partitions' inner edges, on release 1.1's
+  database: the first detailed route went from 447 violations to none in one
+  call. On the new views without released crosspoint buses it cost 225 ps of
+  setup on a write data bit, from slew repair on the detoured routes; with
+  the buses released it kept setup at -8.6 ps (transmit windows only).
+- Partition inputs buffered at the route stage above three quarters of their
+  limits (122 pins) still left six over their FF limits in extraction, whose
+  estimates had stood below the mark. At half of their limits, 1,110 pins
+  were buffered, the clock pins among them, and setup fell to -217 ps; clock
+  pins are now left out and the ECO stage buffers what extraction reads.
+- Lane clock buffers beside their pins in the bands read 3.20% of drop in
+  sign-off and 3.70% in the own model; at the band ends with the whole band
+  blocked, the west partitions' buffers found no site within 60 um.
+
 Results
 -------
 

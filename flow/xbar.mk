@@ -88,24 +88,27 @@ $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY): | $(XBAR_STAMP)/cts.$(XBAR_CTS_KEY)
 		&& REPORT_CORNER=fast PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/route.tcl)
 	@grep -E '^(route:|Design area|tns|Total +[0-9])' $(XBAR_LOG)/route.log
 
-# One round of the ECO's pin buffers on an extraction: $(call xbar_limits,PARASITICS_FOLDER)
+# One round of the ECO's pin buffers on an extraction: $(call xbar_limits,PARASITICS_FOLDER,ROUND)
 xbar_limits = { true $(foreach corner,slow typical fast,&& ECO_STEP=decide_limits ECO_CORNER=$(corner) PORT_VIEWS=$(PORT_VIEWS) \
 	ECO_PARASITICS=$(XBAR_DIR)/$(1)/parasitics/$(if $(filter slow,$(corner)),SS,$(if $(filter fast,$(corner)),FF,TT)).spef \
-	$(PNR_CMD) flow/xbar/eco.tcl) && ECO_STEP=buffer_limits PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl; }
+	$(PNR_CMD) flow/xbar/eco.tcl) && ECO_STEP=buffer_limits ECO_ROUND=$(2) PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl; }
 
 # Swap cells to faster twins on the paths that miss setup, and buffer the partition pins near their
 # limits, on sign-off's extraction of the routed DEF, then check both corners and extract the result
 # The stage starts from the route stage's own DEF, so that a second run judges the routed top again. The
-# pin buffers take two rounds, since the first round's routes move other pins of the same classes: after
-# one round, extraction read a notice input 6% over its limit that had stood below 95% of it.
+# pin buffers take three rounds, each on a new extraction, since each round's routes move other pins of the
+# same classes: after one round, extraction read a notice input 6% over its limit that had stood below 95%
+# of it, and after two, three inputs of one class stood up to 10% over at FF.
 $(XBAR_STAMP)/eco.$(XBAR_ECO_KEY): | $(XBAR_STAMP)/route.$(XBAR_ROUTE_KEY)
 	$(call xbar_stage,eco,cp $(XBAR_DIR)/route.def $(XBAR_DIR)/final.def \
 		&& $(SIGNOFF) run signoff/xbar.toml --only parasitics --out $(XBAR_DIR)/eco_parasitics \
 		&& ECO_STEP=decide ECO_PARASITICS=$(XBAR_DIR)/eco_parasitics/parasitics/SS.spef PORT_VIEWS=$(PORT_VIEWS) \
 		$(PNR_CMD) flow/xbar/eco.tcl && ECO_STEP=apply PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl \
-		&& $(call xbar_limits,eco_parasitics) \
+		&& $(call xbar_limits,eco_parasitics,1) \
 		&& $(SIGNOFF) run signoff/xbar.toml --only parasitics --out $(XBAR_DIR)/final_parasitics \
-		&& $(call xbar_limits,final_parasitics) \
+		&& $(call xbar_limits,final_parasitics,2) \
+		&& $(SIGNOFF) run signoff/xbar.toml --only parasitics --out $(XBAR_DIR)/final_parasitics \
+		&& $(call xbar_limits,final_parasitics,3) \
 		&& ECO_STEP=check ECO_CORNER=slow PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl \
 		&& ECO_STEP=check ECO_CORNER=fast PORT_VIEWS=$(PORT_VIEWS) $(PNR_CMD) flow/xbar/eco.tcl \
 		&& $(SIGNOFF) run signoff/xbar.toml --only parasitics --out $(XBAR_DIR)/final_parasitics)

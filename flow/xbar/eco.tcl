@@ -76,7 +76,7 @@ if {$step eq "buffer_limits"} {
         set net [$iterm getNet]
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
-        set buffer_name [string map {/ _ [ _ ] ""} $name]_eco
+        set buffer_name [string map {/ _ [ _ ] ""} $name]_eco$::env(ECO_ROUND)
         if {[$iterm isOutputSignal]} {
             set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] \
                 -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]]]

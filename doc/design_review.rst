@@ -5,10 +5,11 @@ The plan was reviewed against the statement of work before any design work,
 by readers who had no part in it. Each reader worked concrete cases through
 the plan and reported only faults that a failing case shows. A second reading
 of the plan, also by case, followed once the first fixes were in (rows S1 to
-S4). The change that registers the lock requests at the arbiter's inputs and
+S6). The change that registers the lock requests at the arbiter's inputs and
 gates the crosspoint macros' clocks was read the same way, by a reader who
-had no part in it (rows T1 and T2). This page keeps the outcome. The testbench runs named here are those of
-``tb/README.rst``; runs/ holds the layout runs.
+had no part in it (rows T1 and T2). This page keeps the outcome. The
+testbench runs named here are those of ``tb/README.rst``; runs/ holds the
+layout runs.
 
 =====  ======================================  =========  ================================================  ==================================
 ID     Failing case                            Severity   Fix                                               Covered by
@@ -73,6 +74,16 @@ S4     Segments in flight during a core reset  serious    Bring-up is two-way: t
        exist                                              receiver discards everything until it has
                                                           aligned on INIT_ACK; freed counts start at minus
                                                           the words still held
+S5     An abort that arrives after the output  serious    The output ends such a packet with an abort       Bench run ``abort_race`` (the
+       has sent the packet's last queued                  segment: a header with ``start`` 0, ``end`` 1     sweep must end a packet with an
+       segment finds no segment to carry an               and ``len`` 2, one zero payload word and a        abort segment)
+       inverted CRC, so the downstream line               trailer with an inverted CRC
+       card takes the packet's start as good
+S6     Freed descriptors have no return        serious    A descriptor credit side word (type 1) carries    Bench run ``short`` (each
+       message, so a line card cannot tell                the freed-descriptor count of each output,        descriptor credit within 8 cycles
+       when a descriptor comes free and stops             cumulative modulo 256, beside the word credit     of its segment reaching egress)
+       once it has sent 12 segments to one
+       output
 T1     An ICGx1 drives each crosspoint         serious    The layout sizes each crosspoint gate to          Top sign-off slew check and the
        macro's 25 fF clock pin with no tree               ICGx5p33DC (about 54 ps, 71 ps slew) and          clock report
        below it: 181 ps and a 357 ps slew                 sets it beside its macro; the delay line of

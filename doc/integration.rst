@@ -255,10 +255,11 @@ each lane's 17 signals matched to its clock. *Lane timing*
 (``doc/lane_table.rst``) gives every lane's capture spread, pin skew and
 slack from flat timing of the plane.
 
-``tx_clk[n]`` stays high while the core domain is in reset, and its first
-rising edge comes in the fifth core cycle after ``core_rst_n`` rises. In
-shift the lane flops are in the scan chains, so the transmit lanes and their
-clocks toggle with the chain data, and the line cards must ignore them.
+``tx_clk[n]`` stays high while the core domain is in reset. Its first rising
+edge comes at the falling edge of ``core_clk`` that follows the fourth rising
+edge after ``core_rst_n`` rises. In shift the lane flops are in the scan
+chains, so the transmit lanes and their clocks toggle with the chain data, and
+the line cards must ignore them.
 
 Resets and bring-up
 -------------------

@@ -157,6 +157,9 @@ A grant arrives as its packet starts, or       The lock belongs to that packet a
 after the packet started as a complete one     released when its last segment starts to leave
 A grant arrives after its packet's last        The output sends no synchronization request
 segment started                                and releases the lock when the packet ends
+A grant meets the read of its packet's only    The synchronization request may or may not be
+segment, on ``xr_addr`` two or three cycles    sent, and the lock is released when the packet
+after ``lk_grant``                             ends
 A grant arrives for an input with nothing      The output sends no synchronization request
 queued                                         and gives the lock back in the next cycle
 A disabled output holds or asks for a lock     The arbiter frees its locks and denies it
@@ -182,3 +185,6 @@ reset
 A ``SNAPSHOT`` and a counter event in one      The order is free: the snapshot may or may
 core cycle                                     not include that event
 =============================================  ==============================================
+
+A read on ``xr_addr`` in the cycle of ``lk_grant`` or the one after belongs to
+a segment that started before the grant.

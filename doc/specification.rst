@@ -20,15 +20,8 @@ Switches* (Passas), section 4.2. Crosspoint buffer sizing follows *Design
 Issues in Next-Generation Merchant Switch Fabrics* (Abel et al.), on the
 switch-fabric-internal round trip.
 
-The RTL was first frozen at commit 9199953, which took the protocol models'
-rules. The closure work's changes followed from sign-off reports, a review
-finding and failing bench cases, each named in its commit: the receiver's
-deskew and side words (825c85b, 8172d34), the transmit lane flops (5a137cf),
-the scheduler's first read after a grant (8d36742), and the lock arbiter's
-input registers and the crosspoint clock gates (f463eda). The RTL is frozen
-again at commit f463eda. A later change to ``rtl/`` needs a reason from a
-report, a review finding or a failing test, named in its commit, as the
-receive lane's flush of commit 68ae854 has.
+The RTL is frozen. A change to ``rtl/`` needs a reason from a sign-off
+report, a review finding or a failing test, named in its commit.
 
 .. contents::
    :local:
@@ -269,10 +262,10 @@ between the two INIT bursts and then left out of its reset counts.
 
 The receiver aligns once every lane has an INIT_ACK word of the current epoch
 at the head of its FIFO with the same ``seq``. The link then comes *up*: the
-transmitter stops sending INIT and starts with a credit side word for every
-output, and the receiver accepts segments. Because the line card sends INIT_ACK only after it
-has reset its counts, no segment that was sent before the reset of the counts
-is stored.
+transmitter stops sending INIT and starts with the word and the descriptor
+credit of every output, 16 side words, and the receiver accepts segments.
+Because the line card sends INIT_ACK only after it has reset its counts, no
+segment that was sent before the reset of the counts is stored.
 
 When the link comes up, input ``p`` sets its freed-word count for each output
 ``j`` to minus the words still held in crosspoint ``(p, j)``, modulo 256, and
@@ -296,11 +289,7 @@ aligned, the deskew logic therefore empties all four lane FIFOs in the cycle
 after one of them holds 8 or more words behind its head, as the reader counts
 them, and aligns again on the words that follow. Holds add up while one lane
 delivers no INIT_ACK word of the current epoch, or while damaged INIT_ACK
-words reach each lane in turn. The RTL frozen at 9199953 discarded only the
-held word after four cycles, so the other lanes fell further behind at every
-hold and overflowed their FIFOs after about 20 such beats, and after a
-misaligned beat the link did not align again (run ``errors``, seed 4, in the
-run record *bench-first*).
+words reach each lane in turn.
 
 A lane counts as empty until its reset release has come back to ``core_clk``
 through a synchronizer, so a lane whose clock is stopped never delivers a
@@ -356,20 +345,22 @@ sent-count side word for its true destination shows the gap. Because the
 receiver reads the side word of every header, trailer, IDLE beat and whole
 payload group, that is when the line card's next sent count for that
 destination arrives, also while the line card has no credit left for it.
-The RTL frozen at 9199953 read side words only from IDLE beats, which a line
-card sending at full rate rarely sends, and the credits waited for the next
-header to that destination (run ``mixed``, seed 9, in the run record
-*bench-first*).
 
 A words-sent or segments-sent side word from the line card is judged in the
 same way: a count ahead of the received count is a gap, which is freed and
 aborts the open packet. A gap of more than 128 words or 64 segments takes the
-link down. Side words are judged in the order they arrive. A side word that
-names the destination of the segment carrying it is ignored, because it can
-count that segment before the segment is judged, and the segment's header
-carries that destination's counts anyway. The side word of an IDLE beat or a
-trailer is judged with the beat that follows it, and is ignored if that beat
-is a header for the same destination, whose counts include it.
+link down. A segment whose header shows such a gap is dropped. The credits of
+a side word's gap that is too big may reach the line card before INIT.
+Whether the segment that carries such a side word is stored before the link
+goes down is free.
+
+Side words are judged in the order they arrive. A side word that names the
+destination of the segment carrying it is ignored, because it can count that
+segment before the segment is judged, and the segment's header carries that
+destination's counts anyway. The side word of an IDLE beat or a trailer is
+judged with the beat that follows it. It is ignored if that beat is a header
+for the same destination, whose counts include it, and is not judged if that
+beat is out of alignment.
 
 A committed segment's descriptor ``{start, end, len}`` goes to output ``j`` in
 a commit notice. An abort goes to output ``j`` in an abort notice. One input
@@ -377,8 +368,11 @@ sends at most one notice per cycle to each output, and may send abort notices
 to several outputs in one cycle.
 
 When the link of port ``i`` goes down, input ``i`` aborts every open packet.
-Every rule above also raises ``fm_error`` for one cycle, except a discard of
-a continuation that follows an abort.
+Every rule above also raises ``fm_error`` for one cycle, except the discard of
+a continuation with no open packet that is a later segment of the packet just
+aborted (its packet number, and no packet stored for that output since). A
+segment raises ``fm_error`` once, however many rows it meets. A loss of
+alignment and a disable raise no ``fm_error`` of their own.
 
 Crosspoint buffers
 ------------------
@@ -402,8 +396,8 @@ Descriptor queues
 
 Output ``j`` keeps, for each input ``i``, a queue of up to 12 descriptors
 ``{abort, start, end, len}`` in commit order, the number of committed words not
-yet read, and the number of queued descriptors whose ``end`` is set
-(*complete packets*).
+yet read or freed, those of descriptors to be skipped included, and the number
+of queued descriptors whose ``end`` is set (*complete packets*).
 
 An abort notice for input ``i`` acts on the queue as it stands after that
 cycle's read, and is handled in this order:
@@ -426,7 +420,8 @@ The head packet of input ``i`` at output ``j`` is *complete* when the queue
 holds a descriptor with ``end`` set. It is *partly stored* when the queue is not
 empty and holds no such descriptor.
 
-Input ``i`` is eligible at output ``j`` when its port is enabled and either
+Input ``i`` is eligible at output ``j`` when port ``j`` is enabled and its link
+is up, and either
 
 - its head packet is complete, or
 - its head packet is partly stored, output ``j`` holds the lock on input
@@ -446,7 +441,8 @@ cycle, the first eligible input at or after its round-robin pointer, with one
 exception: an input on which it holds a lock that it has not used yet is
 served first. It then reads that input's segments until the one whose
 descriptor has ``end`` set, and moves its pointer to the next input when that
-segment's last word is read.
+segment's last word is read. A packet dropped at a link loss or a disable moves
+the pointer past its input too.
 
 The output requests a lock only for the input that round-robin order serves
 next. That is the first input, counting from the one after the input being
@@ -456,8 +452,10 @@ The output requests the lock only if that head packet is partly stored, the
 lock is not busy and the output does not hold it already. It requests while
 idle and also while busy, so that the lock for the next packet is held by the
 time the current one ends, and it keeps at most one request outstanding and at
-most one unused lock. Because the lock goes to the input that is next in turn,
-serving an unused lock first never passes over another input.
+most one unused lock. The busy mask that a request is judged on is up to three
+cycles old, so a request for a lock taken since is denied. Because the lock
+goes to the input that is next in turn, serving an unused lock first never
+passes over another input.
 
 An output that holds an unused lock whose head packet became complete serves
 it as a complete packet and releases the lock when the packet's last segment
@@ -579,13 +577,14 @@ A link goes down only on a fault or when its port is disabled, so the plane
 accepts this loss (runs ``errors``, seeds 6 and 7, in the run record
 *bench-first*).
 
-While port ``j`` is disabled, output ``j`` frees every committed segment of its
-column as it arrives, without sending it, so that line cards sending to it do
-not stall. When port ``j`` is enabled again, output ``j`` skips, for every
-input, the descriptors with ``start`` clear up to the next one with ``start``
-set, because they continue packets whose start it freed. Their words and
-descriptors are freed and credited like those of any dropped segment. While
-port ``j`` is enabled and its link is down, output ``j`` keeps its segments.
+While port ``j`` is disabled, output ``j`` frees the segments queued for it and
+every committed segment of its column as it arrives, without sending them, so
+that line cards sending to it do not stall. When port ``j`` is enabled again,
+output ``j`` skips, for every input, the descriptors with ``start`` clear up to
+the next one with ``start`` set, because they continue packets whose start it
+freed. Their words and descriptors are freed and credited like those of any
+dropped segment. While port ``j`` is enabled and its link is down, output ``j``
+keeps its segments.
 
 Output pipeline
 ~~~~~~~~~~~~~~~
@@ -619,27 +618,26 @@ every rising edge of the lane clock, two flops on the rising edge launch the
 forwarded clock's falling edges, two on the falling edge launch its rising
 edges, and one gate combines them. Each data and control flop stores the
 complement of its bit and drives the pin from its inverted output through the
-port buffer alone, so the data edges lead the forwarded clock's falling edge
-by about that gate's delay. The pins' window runs from 30 ps before to 10 ps
-after that edge once the uncertainties are taken off, so its centre lies 10 ps
-before the edge. With an inverter after each data flop, as before commit
-5a137cf, the edges were centred on the clock edge, and lane 2 left 0.7 ps late
-at SS in run port-second-pass. Each lane's flops and the forwarded clock's
-flops hang on one SLVT BUFx12f behind the lane's clock multiplexer, since the
-slew at its 23 pins is not covered by the common path's credit. The lane
-flops are SDFHx4, whose clock-to-output at SS grows by 0.8 ps for each fF of
-load, against 5.5 ps for an SDFHx1. The two flops that launch the forwarded
-clock's falling edges carry unequal loads, since one also drives a scan input
-or lockup latch, and with SDFHx1 their paths to ``tx_clk[l]`` lay 10 ps apart
-at SS. The late analysis takes one and the early the other, so with the 5%
-derates each pin kept only 2 to 7 ps of its window (run port-fourth-pass).
-With SDFHx4 the lanes leave at least 5.2 ps of hold and 4.1 ps of setup at SS
-and 7.9 ps at FF (run port-fifth-pass). A lane's data flops sit in fences of
-four pins, since a fence of two pins (1.6 um) is narrower than an SDFHx4.
-While the core domain is in reset the toggle stops and ``tx_clk[l]`` stays
-high. Its first rising edge comes in the fifth core cycle after
-``core_rst_n`` rises. In scan shift these flops are in the chains, so ``tx_clk[l]``
-follows the chain data.
+port buffer alone, so the data edges lead the forwarded clock's falling edge by
+about that gate's delay. The pins' window runs from 30 ps before to 10 ps after
+that edge once the uncertainties are taken off, so its centre lies 10 ps before
+the edge. Each lane's flops and the forwarded clock's flops hang on one SLVT
+BUFx12f behind the lane's clock multiplexer, since the slew at its 23 pins is
+not covered by the common path's credit. The lane flops are SDFHx4, whose
+clock-to-output at SS grows by 0.8 ps for each fF of load, against 5.5 ps for
+an SDFHx1. The two flops that launch the forwarded clock's falling edges carry
+unequal loads, since one also drives a scan input or lockup latch, and with
+SDFHx1 their paths to ``tx_clk[l]`` lay 10 ps apart at SS. The late analysis
+takes one and the early the other, so with the 5% derates each pin kept only 2
+to 7 ps of its window (run port-fourth-pass). With SDFHx4 the lanes leave at
+least 5.2 ps of hold and 4.1 ps of setup at SS and 7.9 ps at FF (run
+port-fifth-pass). A lane's data flops sit in fences of four pins, since a fence
+of two pins (1.6 um) is narrower than an SDFHx4. While the core domain is in
+reset the toggle stops and ``tx_clk[l]`` stays high. Its first rising edge
+comes at the falling edge of ``core_clk`` that follows the fourth rising edge
+after ``core_rst_n`` rises. After a core reset the lanes carry four beats of
+zeros, with ``c = 4'b0000``, before the first INIT. In scan shift these flops
+are in the chains, so ``tx_clk[l]`` follows the chain data.
 
 Register ring
 -------------
@@ -670,15 +668,17 @@ Status     Meaning
 ``8'h01``  Done
 ``8'h02``  Not accepted: the core domain is in reset or the node's previous
            handshake is still busy. The master retries.
-``8'h03``  No such register, or a write to a read-only register
+``8'h03``  No such register, a write to a read-only register, or a read of
+           ``SNAPSHOT``
 =========  ==================================================================
 
 A write to a core register starts a request and acknowledge handshake to
 ``core_clk`` and is answered ``8'h01``. A write that arrives while the core is
 in reset or a handshake is busy has no effect. Reads return the node's holding
 registers, which a write to ``SNAPSHOT`` loads from the core domain in one
-handshake. A read is always answered ``8'h01``, also while the core is in
-reset. Holding registers clear on a ring reset.
+handshake. A read of a register that exists, ``SNAPSHOT`` aside, is answered
+``8'h01``, also while the core is in reset. Holding registers clear on a ring
+reset.
 
 Partition registers:
 
@@ -695,14 +695,17 @@ Index  Name               Bits  Reset  Meaning
                                        the two above, into the holding
                                        registers
 4      ``RX_SEGMENTS``    32    0      Segments committed
-5      ``RX_DROPS``       32    0      Segments dropped or discarded
+5      ``RX_DROPS``       32    0      Segments dropped or discarded, those
+                                       whose header shows a gap too big
+                                       included
 6      ``TX_SEGMENTS``    32    0      Segments sent, abort segments included
 7      ``ABORTS``         32    0      Packets that the output ended as bad
-8      ``STATUS``         4     0      ``{fm_enable, lock held, link up,
-                                       lanes aligned}``
+8      ``STATUS``         4     0      ``{fm_enable, output p holds a lock,
+                                       link up, lanes aligned}``
 =====  =================  ====  =====  =========================================
 
-Indices 1 and 2 read back their holding copy. Counters wrap.
+Indices 1 and 2 read back their holding copy, which only a ``SNAPSHOT``
+loads. Counters wrap.
 
 Top registers (node 8):
 
@@ -772,7 +775,9 @@ No port accepts a transfer while the logic behind it is in reset:
 
 - While the core domain is in reset, every partition and top input on
   ``core_clk`` is ignored, every output is held at its reset value, and the
-  ring answers core register writes with ``8'h02``.
+  ring answers core register writes with ``8'h02``. Outputs take their reset
+  values by the second ``core_clk`` edge after ``core_rst_n`` falls, and
+  ``tx_clk[l]`` stays high from the third.
 - While the ring domain is in reset, ``ring_out_valid`` is low and ring input
   is ignored.
 - While a lane is in reset, its FIFO is empty.
@@ -839,15 +844,20 @@ Step                                                 Cycles
 Free report from output ``j`` to input ``i``         2
 Credit count to side word, waiting for a carrier     8
 Transmit pipeline and lane flops                     4
-Link and line card, each way                         20
+Link and line card, both ways                        40
 Receive lane FIFO and deskew                         7
 Framer and write pipeline                            4
 ===================================================  ======
 
-This is about 45 cycles, against the 55 that 128 words allow: a maximum
-segment holds its 31 words about two segment times (64 cycles) because it is
-committed only after its trailer, and 128 - 64 leaves room for about 60
-cycles of round trip. One flow of maximum segments thus runs at full rate.
+The round trip is 65 cycles. A line card that sends maximum segments at full
+rate starts one every 32 cycles and needs 31 free words to do so, so at most
+97 of the 128 words may wait for credit when it starts one. A maximum segment
+is committed only after its trailer, 31 cycles after its header, and its first
+word is read 7 cycles after the trailer leaves the deskew logic, 3 cycles
+later than the write pipeline takes. The credit of each word therefore returns
+31 + 3 + 65 = 99 cycles after the word is sent. The line card sends 94 words
+in 99 cycles and 97 in 102, so 128 words allow a round trip of 68 cycles, a
+margin of 3 cycles, and one flow of maximum segments runs at full rate.
 
 Descriptor queue depth
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -855,10 +865,9 @@ Descriptor queue depth
 A 64 B segment is 10 link beats with 9 stored words. At full rate one such
 segment arrives every 10 cycles. A descriptor is held from the segment's
 arrival at the line card's transmitter until its credit returns: 10 cycles on
-the link, up to 10 in the queue behind the segment being read, and the 45-cycle
-round trip, 65 cycles or about 7 segments. Twelve descriptors cover that with
-margin for a second flow into the same output, and 12 descriptors of 9 words
-(108) fit in 128 words.
+the link, up to 10 in the queue behind the segment being read, and the 65-cycle
+round trip, 85 cycles or about 9 segments. Twelve descriptors cover that with
+3 to spare, and 12 descriptors of 9 words (108) fit in 128 words.
 
 Partial-packet threshold
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -101,6 +101,7 @@ module out_sched
   logic [7:0] release_pending;
   logic request_open;
   logic request_started;
+  logic request_ended;
   logic fresh_start;
   logic [7:0] request_ready;
   logic [7:0] request_partial;
@@ -228,11 +229,13 @@ module out_sched
   // The requested packet can become complete and start without its lock before the grant arrives, at the
   // earliest in the request's own cycle. The lock then goes to that packet while it is being sent. One that an
   // abort cut short can start its last segment before the grant, three cycles later, so a lock that reaches a
-  // packet after that is released when the packet ends.
+  // packet after that is released when the packet ends. It can also end before the grant, and its lock is then
+  // released at once, so that the input's next packet does not take it without a request of its own.
   logic [7:0] answer_input;
   logic lock_granted;
   logic [7:0] lock_added;
   logic [7:0] lock_new;
+  logic [7:0] lock_spent;
   logic [7:0] lock_lost;
   logic [7:0] lock_idle;
   logic [7:0] started_input;
@@ -244,25 +247,29 @@ module out_sched
   assign answer_input = 8'h01 << lk_req_input;
   assign lock_granted = grant_seen & request_open;
   assign lock_added = lock_granted ? answer_input : 8'h00;
-  assign lock_new = link_ok ? lock_added : 8'h00;
+  assign lock_new = link_ok & !request_ended ? lock_added : 8'h00;
+  assign lock_spent = request_ended ? lock_added : 8'h00;
   assign started_input = start_packet ? grant_pick : 8'h00;
 
-  // Give back an unused lock whose input has nothing queued, which happens only to a grant that came too late
+  // Give back an unused lock whose input has nothing queued
   assign lock_idle = unused & ~queue_nonempty;
 
   // Forget a lock that the arbiter has freed because its input was disabled
   assign lock_lost = held & ~busy_seen;
 
   // Note a start of the requested input, seen from the cycle after it and while that packet is sent
-  assign started_request = request_started | (fresh_start & ((current & answer_input) != 8'h00));
+  // A start after the requested packet has ended is the input's next packet, which the request does not cover.
+  assign started_request = (request_started | (fresh_start & ((current & answer_input) != 8'h00))) & !request_ended;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fresh_start <= 1'b0;
       request_started <= 1'b0;
+      request_ended <= 1'b0;
     end else begin
       fresh_start <= start_packet;
       request_started <= !request_issue & !drop & !finish & started_request;
+      request_ended <= !request_issue & (request_ended | (started_request & (drop | finish)));
     end
   end
 
@@ -430,7 +437,8 @@ module out_sched
   assign release_pick = release_pending & ~release_below;
 
   // Free every lock while the link is down, including one granted meanwhile, and every lock that no packet needs
-  assign release_add = (link_ok ? 8'h00 : (held | lock_added)) | (current_release | (finish & current_held) ? current : 8'h00) | lock_idle;
+  assign release_add = (link_ok ? 8'h00 : (held | lock_added)) | (current_release | (finish & current_held) ? current : 8'h00)
+      | lock_spent | lock_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -11,6 +11,7 @@ module rx_write
   input logic crc_good,
   input logic side_valid,
   input logic [11:0] side_data,
+  input logic idle_valid,
   input logic [63:0] frame_data,
   input logic framing_lost,
   input logic [7:0] dq_in_valid,
@@ -57,6 +58,7 @@ module rx_write
   logic header_event;
   logic payload_event;
   logic trailer_event;
+  logic idle_event;
   logic side_event;
 
   // Header fields
@@ -181,6 +183,7 @@ module rx_write
   assign header_event = link_up && word_valid && word_first;
   assign payload_event = link_up && word_valid && !word_first;
   assign trailer_event = link_up && trailer_valid;
+  assign idle_event = link_up && idle_valid;
 
   assign header_dest = frame_data[HDR_DEST_LSB +: 3];
   assign header_len = frame_data[HDR_LEN_LSB +: 5];
@@ -195,9 +198,11 @@ module rx_write
   // Judge side words in order, those of IDLE beats and trailers with the next beat
   // A trailer's cycle takes the freed extras, so its side word waits for the next beat. An IDLE side word
   // waits as well, so that a header that follows a side word at once always meets it in the header's cycle.
+  // Every IDLE beat takes a held word, also one whose own side word is not usable.
   assign side_direct = side_arrival && !held_valid && (header_event || payload_event);
   assign side_hold = side_arrival && !side_direct;
-  assign side_take = ((held_valid && (header_event || payload_event || side_arrival)) || side_direct) && !trailer_event;
+  assign side_take = ((held_valid && (header_event || payload_event || idle_event || side_arrival)) || side_direct)
+      && !trailer_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin

@@ -125,6 +125,7 @@ module rx_write
   logic [PORTS-1:0] side_gap_vector;
   logic [PORTS-1:0] side_abort_vector;
   logic side_error;
+  logic framing_late;
 
   // Freed extras, applied a cycle after their event
   logic [PORTS-1:0] extra_onehot;
@@ -544,15 +545,19 @@ module rx_write
   end
 
   // Count events and errors
+  // Count lost framing a cycle late, because it arrives with the verdict on the beat before its header, and each
+  // must give its own fm_error cycle and drop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      framing_late <= 1'b0;
       ev_rx_commit <= 1'b0;
       ev_rx_drop <= 1'b0;
       fm_error <= 1'b0;
     end else begin
+      framing_late <= framing_lost;
       ev_rx_commit <= commit;
-      ev_rx_drop <= trailer_drop || framing_lost;
-      fm_error <= trailer_error || side_error || framing_lost;
+      ev_rx_drop <= trailer_drop || framing_late;
+      fm_error <= trailer_error || side_error || framing_late;
     end
   end
 

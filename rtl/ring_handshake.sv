@@ -14,6 +14,8 @@ module ring_handshake (
 
   logic request;
   logic request_core;
+  logic [1:0] core_settled;
+  logic core_armed;
   logic acknowledge;
   logic acknowledge_ring;
 
@@ -26,8 +28,7 @@ module ring_handshake (
     .rst_n(core_ready)
   );
 
-  // Hold the request until acknowledged
-  // A core reset cancels the request, so that an accepted write never lands after the reset.
+  // Hold the request until acknowledged, or until a core reset is seen here
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       request <= 1'b0;
@@ -49,15 +50,23 @@ module ring_handshake (
     .q(request_core)
   );
 
+  // Take a request only after it has been seen low since the core reset
+  // The ring side drops a request at its first edge in a core reset, and a short reset can end before that edge, so
+  // a write accepted before the reset would otherwise be strobed after it. The synchronizer is cleared by the
+  // reset, so its output shows the request from the second edge after the release.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
+      core_settled <= 2'b00;
+      core_armed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
+      core_settled <= {core_settled[0], 1'b1};
+      core_armed <= core_armed || (core_settled[1] && !request_core);
       acknowledge <= request_core;
     end
   end
 
-  assign core_strobe = request_core && !acknowledge;
+  assign core_strobe = request_core && !acknowledge && core_armed;
 
   // Return the acknowledge
   sync_cell u_acknowledge_sync (

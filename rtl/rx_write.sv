@@ -11,6 +11,7 @@ module rx_write
   input logic crc_good,
   input logic side_valid,
   input logic [11:0] side_data,
+  input logic idle_valid,
   input logic [63:0] frame_data,
   input logic framing_lost,
   input logic [7:0] dq_in_valid,
@@ -57,6 +58,7 @@ module rx_write
   logic header_event;
   logic payload_event;
   logic trailer_event;
+  logic idle_event;
   logic side_event;
 
   // Header fields
@@ -123,6 +125,7 @@ module rx_write
   logic [PORTS-1:0] side_gap_vector;
   logic [PORTS-1:0] side_abort_vector;
   logic side_error;
+  logic framing_late;
 
   // Freed extras, applied a cycle after their event
   logic [PORTS-1:0] extra_onehot;
@@ -181,6 +184,7 @@ module rx_write
   assign header_event = link_up && word_valid && word_first;
   assign payload_event = link_up && word_valid && !word_first;
   assign trailer_event = link_up && trailer_valid;
+  assign idle_event = link_up && idle_valid;
 
   assign header_dest = frame_data[HDR_DEST_LSB +: 3];
   assign header_len = frame_data[HDR_LEN_LSB +: 5];
@@ -195,9 +199,11 @@ module rx_write
   // Judge side words in order, those of IDLE beats and trailers with the next beat
   // A trailer's cycle takes the freed extras, so its side word waits for the next beat. An IDLE side word
   // waits as well, so that a header that follows a side word at once always meets it in the header's cycle.
+  // Every IDLE beat takes a held word, also one whose own side word is not usable.
   assign side_direct = side_arrival && !held_valid && (header_event || payload_event);
   assign side_hold = side_arrival && !side_direct;
-  assign side_take = ((held_valid && (header_event || payload_event || side_arrival)) || side_direct) && !trailer_event;
+  assign side_take = ((held_valid && (header_event || payload_event || idle_event || side_arrival)) || side_direct)
+      && !trailer_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -539,15 +545,19 @@ module rx_write
   end
 
   // Count events and errors
+  // Count lost framing a cycle late, because it arrives with the verdict on the beat before its header, and each
+  // must give its own fm_error cycle and drop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      framing_late <= 1'b0;
       ev_rx_commit <= 1'b0;
       ev_rx_drop <= 1'b0;
       fm_error <= 1'b0;
     end else begin
+      framing_late <= framing_lost;
       ev_rx_commit <= commit;
-      ev_rx_drop <= trailer_drop || framing_lost;
-      fm_error <= trailer_error || side_error || framing_lost;
+      ev_rx_drop <= trailer_drop || framing_late;
+      fm_error <= trailer_error || side_error || framing_late;
     end
   end
 

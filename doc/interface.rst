@@ -156,10 +156,12 @@ A release and a request for one input          The release acts first, so the re
 A grant arrives as its packet starts, or       The lock belongs to that packet and is
 after the packet started as a complete one     released when its last segment starts to leave
 A grant arrives after its packet's last        The output sends no synchronization request
-segment started                                and releases the lock when the packet ends
+segment started                                and releases the lock when the packet ends, or
+                                               at once if it has ended; the input's next
+                                               packet asks for a lock of its own
 A grant meets the read of its packet's only    The synchronization request may or may not be
-segment, on ``xr_addr`` two or three cycles    sent, and the lock is released when the packet
-after ``lk_grant``                             ends
+segment, on ``xr_addr`` two or three cycles    sent, and the lock is released by the time the
+after ``lk_grant``                             packet ends
 A grant arrives for an input with nothing      The output sends no synchronization request
 queued                                         and gives the lock back in the next cycle
 A disabled output holds or asks for a lock     The arbiter frees its locks and denies it
@@ -180,6 +182,8 @@ A ring write to a core register while the      Answered ``8'h02``, with no effec
 node's handshake is busy
 A ring write to a core register during a core  Answered ``8'h02``, with no effect
 reset or in the two ring cycles after it
+A core reset while an answered write's         The write lands before the reset, which
+handshake is in progress                       clears it, or not at all
 A ring read during a handshake or a core       Answered ``8'h01`` from the holding registers
 reset
 A ``SNAPSHOT`` and a counter event in one      The order is free: the snapshot may or may

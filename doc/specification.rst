@@ -358,7 +358,8 @@ Side words are judged in the order they arrive. A side word that names the
 destination of the segment carrying it is ignored, because it can count that
 segment before the segment is judged, and the segment's header carries that
 destination's counts anyway. The side word of an IDLE beat or a trailer is
-judged with the beat that follows it. It is ignored if that beat is a header
+judged with the beat that follows it, an IDLE beat without a usable side word
+of its own included. It is ignored if that beat is a header
 for the same destination, whose counts include it, and is not judged if that
 beat is out of alignment.
 
@@ -466,7 +467,9 @@ belongs to it and is released when its last segment starts to leave. An abort
 can cut the requested packet short, so that it becomes complete and starts its
 last segment, or leaves altogether, before the grant arrives. If the last
 segment had already started, the grant sends no synchronization request, and
-the lock is released when the packet ends. A grant that finds its input with
+the lock is released when the packet ends, or at once if it has ended. Such a
+lock never passes to the input's next packet, which asks for a lock of its
+own. A grant that finds its input with
 nothing queued is given back in the next cycle, also with no synchronization
 request. Because the descriptors of a locked packet leave the queue only when
 it is served, or when the port is disabled or the link goes down, an unused
@@ -759,7 +762,10 @@ Reset                 Effect
                       and each receive lane's FIFO pointers through the
                       lane's own reset synchronizer. Every link goes down.
                       Crosspoint contents are not cleared; the pointers make
-                      them empty.
+                      them empty. A core register write that the ring
+                      answered ``8'h01`` lands before the assertion, and is
+                      then cleared, or not at all, whatever the reset's
+                      width.
 ``ring_rst_n``        Clears the ring registers, holding registers and any
                       frame in flight. Core registers keep their values. A
                       handshake in progress still completes with the data

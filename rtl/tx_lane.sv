@@ -52,6 +52,7 @@ module tx_lane
   logic [1:0] t1_nibble;
   logic t1_bad;
   logic [3:0] t1_seq;
+  logic t1_epoch;
   logic [63:0] t1_data;
 
   logic link_up_prev;
@@ -78,6 +79,7 @@ module tx_lane
   logic [1:0] t2_nibble;
   logic t2_bad;
   logic [3:0] t2_seq;
+  logic t2_epoch;
   logic [63:0] t2_data;
   logic t2_sync;
   logic [3:0] t2_slot;
@@ -96,6 +98,7 @@ module tx_lane
   logic [1:0] t3_nibble;
   logic t3_bad;
   logic [3:0] t3_seq;
+  logic t3_epoch;
   logic [63:0] t3_data;
   logic [15:0] t3_side;
   logic [15:0] group_side;
@@ -191,6 +194,7 @@ module tx_lane
     t1_nibble <= group_index;
     t1_bad <= segment_bad;
     t1_seq <= init_seq;
+    t1_epoch <= link_epoch;
     t1_data <= eg_data;
   end
 
@@ -296,6 +300,7 @@ module tx_lane
     t2_nibble <= t1_nibble;
     t2_bad <= t1_bad;
     t2_seq <= t1_seq;
+    t2_epoch <= t1_epoch;
     t2_data <= t1_data;
     t2_sync <= pick_sync;
     t2_slot <= pick_sync ? {sync_index, 1'b0} : credit_slot;
@@ -330,6 +335,7 @@ module tx_lane
     t3_nibble <= t2_nibble;
     t3_bad <= t2_bad;
     t3_seq <= t2_seq;
+    t3_epoch <= t2_epoch;
     t3_data <= t2_data;
     t3_side <= side_built;
   end
@@ -356,9 +362,9 @@ module tx_lane
     beat_data = 64'd0;
     beat_ctl = 4'h0;
     if (t3_init) begin
-      // The epoch changes only as the link goes down, so every INIT in the pipeline carries the current one.
+      // Take the epoch of the cycle of the choice, because the link can go up and down within this pipeline.
       for (int l = 0; l < LANES; l++) begin
-        beat_data[16*l +: 16] = {KIND_INIT, 3'h0, link_epoch, t3_seq, 2'b00, 2'(l)};
+        beat_data[16*l +: 16] = {KIND_INIT, 3'h0, t3_epoch, t3_seq, 2'b00, 2'(l)};
       end
       beat_ctl = 4'hF;
     end else if (t3_idle) begin

@@ -10,6 +10,7 @@ module rx_deskew
   input logic [LANES-1:0] lane_ctl,
   input logic [LANES-1:0] lane_init_ack,
   input logic [LANES-1:0] lane_half_full,
+  input logic [LANES-1:0] lane_stopped,
   output logic [LANES-1:0] lane_pop,
   output logic lane_flush,
   input logic framing_lost,
@@ -31,6 +32,8 @@ module rx_deskew
   logic [LANES-1:0] behind;
   logic align_now;
   logic flush_request;
+  logic lanes_stopped;
+  logic stop_flush;
 
   logic check_valid;
   logic check_ok;
@@ -77,7 +80,8 @@ module rx_deskew
     end
   end
 
-  assign align_now = !lanes_aligned && all_ack && seq_equal;
+  assign lanes_stopped = |lane_stopped;
+  assign align_now = !lanes_aligned && !lanes_stopped && !stop_flush && all_ack && seq_equal;
 
   // Pop the lanes: together once aligned, else by the alignment rules
   always_comb begin
@@ -94,15 +98,19 @@ module rx_deskew
   // A lane that holds its head falls behind its writer and never catches up, because it pops at most the
   // writer's rate. Holds add up behind a lane that delivers no INIT_ACK, or a damaged word on each lane in turn.
   // The request is registered to keep the fill counts off the read pointers' paths.
+  // While a lane is flagged as stopped, every lane is emptied in every other cycle and once more as the flag
+  // falls, so that no word from before the stop is left to align on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_request <= 1'b0;
+      stop_flush <= 1'b0;
     end else begin
       flush_request <= |lane_half_full && !lane_flush;
+      stop_flush <= lanes_stopped && !lane_flush;
     end
   end
 
-  assign lane_flush = flush_request && !lanes_aligned && !align_now;
+  assign lane_flush = stop_flush || (flush_request && !lanes_aligned && !align_now);
 
   // Check that the first beat read after alignment is still an INIT_ACK beat, and raise the link only then
   always_ff @(posedge clk) begin
@@ -117,7 +125,7 @@ module rx_deskew
 
   assign check_passed = check_valid && check_ok;
   assign check_failed = check_valid && !check_ok;
-  assign link_lost = framing_lost || alignment_lost || gap_lost;
+  assign link_lost = framing_lost || alignment_lost || gap_lost || lanes_stopped;
   assign link_drop = fm_link_up && (link_lost || !port_enabled);
 
   // Keep the alignment and the link state, and start a new epoch each time the link goes down
@@ -127,7 +135,7 @@ module rx_deskew
       fm_link_up <= 1'b0;
       link_epoch <= 1'b0;
     end else begin
-      lanes_aligned <= align_now || (lanes_aligned && !link_drop && !check_failed);
+      lanes_aligned <= align_now || (lanes_aligned && !link_drop && !check_failed && !lanes_stopped);
       fm_link_up <= lanes_aligned && port_enabled && !link_lost && (fm_link_up || check_passed);
       link_epoch <= link_epoch ^ link_drop;
     end

@@ -18,7 +18,8 @@ module rx_lane
   output logic [15:0] head_data,
   output logic head_ctl,
   output logic head_init_ack,
-  output logic half_full
+  output logic half_full,
+  output logic stopped
 );
 
   localparam int ENTRIES = 16;
@@ -45,6 +46,9 @@ module rx_lane
   logic load;
   logic head_ack_even;
   logic head_ack_odd;
+  logic [3:0] write_gray_last;
+  logic write_moved;
+  logic write_moved_last;
 
   // Reset the write side from the core reset on the lane clock
   reset_sync u_lane_reset (
@@ -112,6 +116,28 @@ module rx_lane
 
   // Flag eight or more words behind the head, as the reader sees them, once the lane is out of reset
   assign half_full = lane_ready && 4'(write_sync_binary - read_pointer) >= 4'd8;
+
+  // Flag a lane whose writer has stopped
+  // A running lane's synchronized write pointer never stands still for two cycles in a row, even while its phase
+  // steps or a Gray bit is sampled at its edge. The flag falls only after two moves in a row, so that it also covers
+  // the first word written after a restart, which was captured before the stop.
+  assign write_moved = write_gray_sync != write_gray_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_gray_last <= 4'd0;
+      write_moved_last <= 1'b1;
+      stopped <= 1'b0;
+    end else begin
+      write_gray_last <= write_gray_sync;
+      write_moved_last <= write_moved || !lane_ready;
+      if (!lane_ready || (write_moved && write_moved_last)) begin
+        stopped <= 1'b0;
+      end else if (!write_moved && !write_moved_last) begin
+        stopped <= 1'b1;
+      end
+    end
+  end
 
   // Move the oldest entry into the head register, or empty the FIFO on a flush
   // A lane still in reset keeps its read pointer, since its synchronized write pointer then holds only

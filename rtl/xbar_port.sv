@@ -73,6 +73,7 @@ module xbar_port
   logic [LANES-1:0] lane_init_ack;
   logic [LANES-1:0] lane_pop;
   logic [LANES-1:0] lane_half_full;
+  logic [LANES-1:0] lane_stopped;
   logic lane_flush;
   logic beat_valid;
   logic [63:0] beat_data;
@@ -216,7 +217,8 @@ module xbar_port
       .head_data(lane_data[16 * lane +: 16]),
       .head_ctl(lane_ctl[lane]),
       .head_init_ack(lane_init_ack[lane]),
-      .half_full(lane_half_full[lane])
+      .half_full(lane_half_full[lane]),
+      .stopped(lane_stopped[lane])
     );
   end
 
@@ -229,6 +231,7 @@ module xbar_port
     .lane_ctl(lane_ctl),
     .lane_init_ack(lane_init_ack),
     .lane_half_full(lane_half_full),
+    .lane_stopped(lane_stopped),
     .lane_pop(lane_pop),
     .lane_flush(lane_flush),
     .framing_lost(framing_lost),

@@ -258,7 +258,10 @@ sets it to 0. INIT_ACK words left in the lanes or on the link from the previous
 bring-up carry the old epoch and are discarded. Without the epoch, a link that
 goes down again within a round trip of coming up could align on them before the
 line card has seen the new INIT, and store a segment that the line card sent
-between the two INIT bursts and then left out of its reset counts.
+between the two INIT bursts and then left out of its reset counts. Each INIT
+beat carries the epoch in force in the cycle in which the transmitter chose it,
+so the INIT beats sent before and after an up period differ in epoch, however
+short the up period.
 
 The receiver aligns once every lane has an INIT_ACK word of the current epoch
 at the head of its FIFO with the same ``seq``. The link then comes *up*: the
@@ -290,6 +293,18 @@ after one of them holds 8 or more words behind its head, as the reader counts
 them, and aligns again on the words that follow. Holds add up while one lane
 delivers no INIT_ACK word of the current epoch, or while damaged INIT_ACK
 words reach each lane in turn.
+
+A lane whose synchronized write pointer stands still for two core cycles in a
+row counts as stopped. A running lane never shows this, because its clock
+edges are one period apart, and a phase step or a Gray bit sampled at its edge
+holds the pointer for one cycle at most. While a lane counts as stopped, the
+link is down, the lanes are not aligned, all four lane FIFOs are emptied in
+every other cycle, and no alignment is made. The lane counts as running again
+once its pointer has moved in two cycles in a row, and the FIFOs are emptied
+once more then. The first word written after a restart is the one that the
+capture flops took before the stop, so it is discarded with every word before
+it, and the next alignment is made only from words captured after the
+restart.
 
 A lane counts as empty until its reset release has come back to ``core_clk``
 through a synchronizer, so a lane whose clock is stopped never delivers a
@@ -774,7 +789,15 @@ Receive lane          A lane has no reset input of its own. Its FIFO write
                       side is reset by ``core_rst_n`` through the lane's
                       reset synchronizer, which needs the lane clock. A lane
                       whose clock stops holds its link down until it runs
-                      again and the link is brought up.
+                      again and the link is brought up. A gap of three
+                      periods or more between two rising edges of the lane
+                      clock is always seen, and the link goes down before
+                      any lane FIFO overflows (see `Deskew`_). A gap of
+                      less than two periods is never seen, because a lane
+                      whose phase steps by a whole period shows the same
+                      pointers. The lane is then a word out of step with
+                      the others, and the link stays up until a beat
+                      breaks the receive rules.
 ====================  =======================================================
 
 No port accepts a transfer while the logic behind it is in reset:
@@ -835,8 +858,11 @@ up to one cycle of phase). The reader pops all four lanes together, so the
 earliest lane holds its words up to two more cycles for deskew, 4 + 2 = 6
 words in all. During alignment the deskew logic empties the lanes a cycle
 after the reader sees 8 words behind a head, so a lane then holds at most
-9 + 4 = 13 words, which needs more than 8 entries. The FIFO has 16, the next depth that a
-Gray pointer supports.
+9 + 4 = 13 words, which needs more than 8 entries. The FIFO has 16, the next
+depth that a Gray pointer supports. A lane that stops while the lanes are
+aligned is seen two cycles after its synchronized write pointer stops, and the
+lanes are emptied in the next cycle, so the other lanes then hold at most
+6 + 3 = 9 words.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~

@@ -8,6 +8,7 @@ package line_card_pkg;
   localparam int FAULT_CRC = 1;
   localparam int FAULT_LENGTH = 2;
   localparam int FAULT_DEST = 4;
+  localparam int FAULT_LENGTH_ZERO = 8;
 
   // Hold a packet in a virtual output queue
   class card_packet;
@@ -17,6 +18,7 @@ package line_card_pkg;
     int faults[$];
     int sent;
     int hold_at;
+    int abandon_at;
     bit timeout_ok;
 
     function new(int dest, int number);
@@ -24,6 +26,7 @@ package line_card_pkg;
       this.number = number;
       sent = 0;
       hold_at = -1;
+      abandon_at = -1;
       timeout_ok = 0;
     endfunction
   endclass
@@ -76,6 +79,7 @@ package line_card_pkg;
     bit built_timeout_ok;
     int trailer_carrier;
     bit early_kind;
+    longint trailer_cycle;
 
     // Take the run controls
     bit paused[8];
@@ -93,6 +97,9 @@ package line_card_pkg;
     int max_length;
     int queue_target;
     int fault_one_in;
+    int trailer_count_of;
+    bit idle_side_off;
+    int side_hidden;
 
     // Gather statistics
     longint credit_stalls;
@@ -131,6 +138,7 @@ package line_card_pkg;
     bit ack_corrupted;
     longint corrupted_end;
     longint bringup_start;
+    longint lanes_restarted;
     bit init_epoch;
     bit ack_lane_fault;
     bit ack_side_fault;
@@ -149,6 +157,8 @@ package line_card_pkg;
     longint error_pulses;
     longint link_downs;
     bit down_at_packet_end;
+    longint up_cycle;
+    longint up_length;
 
     function new(int port, plane_model model);
       this.port = port;
@@ -162,6 +172,10 @@ package line_card_pkg;
       early_start = 0;
       trailer_carrier = -1;
       early_kind = 0;
+      trailer_count_of = -1;
+      idle_side_off = 0;
+      side_hidden = -1;
+      trailer_cycle = 0;
       generate_on = 0;
       generate_left = 0;
       min_segments = 1;
@@ -199,6 +213,7 @@ package line_card_pkg;
       ack_corrupted = 0;
       corrupted_end = 0;
       bringup_start = 0;
+      lanes_restarted = -1;
       init_epoch = 0;
       ack_lane_fault = 0;
       ack_side_fault = 0;
@@ -216,6 +231,8 @@ package line_card_pkg;
       error_pulses = 0;
       link_downs = 0;
       down_at_packet_end = 0;
+      up_cycle = 0;
+      up_length = -1;
       for (int dest = 0; dest < 8; dest++) begin
         paused[dest] = 0;
         oversend[dest] = 0;
@@ -419,6 +436,7 @@ package line_card_pkg;
           model.trailer_beat(port, trailer_carrier, beat[15:0]);
           announce(beat[15:0], trailer_carrier);
           trailer_carrier = -1;
+          trailer_cycle = cycle;
           if (dest >= 0) show_segment();
         end
         return beat;
@@ -450,11 +468,11 @@ package line_card_pkg;
         end
       end
 
-      // Send an IDLE beat
-      beat = {4'hF, KIND_IDLE, 44'h0, next_side(cycle)};
+      // Send an IDLE beat, with the valid bit of its side word clear when asked
+      beat = {4'hF, KIND_IDLE, 44'h0, idle_side_off ? 16'h0 : next_side(cycle)};
       if (tx_state == TX_UP) begin
         model.idle_beat(port, beat[15:0]);
-        announce(beat[15:0], -1);
+        if (!idle_side_off) announce(beat[15:0], -1);
       end
       return beat;
     endfunction
@@ -542,6 +560,7 @@ package line_card_pkg;
     function logic [15:0] next_side(longint complete);
       logic [15:0] word;
       int dest;
+      if (side_hidden >= 0 && (side_pointer >> 1) == side_hidden) side_pointer = (side_pointer + 2) & 15;
       dest = side_pointer >> 1;
       if (side_pointer[0]) word = make_side(SIDE_SEGMENTS_SENT, dest, segments_sent[dest]);
       else word = make_side(SIDE_WORDS_SENT, dest, words_sent[dest]);
@@ -596,6 +615,7 @@ package line_card_pkg;
       if (faults & FAULT_CRC) crc = crc ^ 32'h0001_0000;
       if (faults & FAULT_DEST) header[59:57] = header[59:57] ^ 3'b011;
       if (faults & FAULT_LENGTH) header[56:52] = 5'd1;
+      if (faults & FAULT_LENGTH_ZERO) header[56:52] = 5'd0;
 
       // Queue the beats
       // A header with a bad length is sent twice in a row, and the receiver must ignore the second, because it has
@@ -604,11 +624,15 @@ package line_card_pkg;
       for (int word = 0; word < payload.size(); word++) begin
         if (word % 4 == 0) side = next_side(word / 4 < payload.size() / 4 ? cycle + word + 4 : -1);
         if (word % 4 == 0 && word / 4 < payload.size() / 4) built_groups.push_back(side);
-        if (word == 0 && (faults & FAULT_LENGTH)) beats.push_back({4'hF, header});
+        if (word == 0 && (faults & (FAULT_LENGTH | FAULT_LENGTH_ZERO))) beats.push_back({4'hF, header});
         else if (word / 4 < payload.size() / 4) beats.push_back({side[15 - 4 * (word % 4) -: 4], payload[word]});
         else beats.push_back({4'h0, payload[word]});
       end
       trailer_side = next_side(cycle + payload.size() + 1);
+      if (trailer_count_of >= 0) begin
+        trailer_side = make_side(SIDE_WORDS_SENT, trailer_count_of, words_sent[trailer_count_of]);
+        trailer_count_of = -1;
+      end
       beats.push_back({4'hF, crc, 16'h0, trailer_side});
 
       built_header = header;
@@ -618,7 +642,7 @@ package line_card_pkg;
       if (faults != 0) count_carried[dest] = '{0, 0};
 
       packet.sent++;
-      if (packet.sent == packet.lengths.size()) begin
+      if (packet.sent == packet.lengths.size() || packet.sent == packet.abandon_at) begin
         void'(voq[dest].pop_front());
         sync_pending[dest] = 0;
       end
@@ -741,6 +765,12 @@ package line_card_pkg;
           if (ack_corrupted)
             $display("%0d: port %0d: link up %0d cycles after the last corrupted INIT_ACK beat", cycle, port, cycle - corrupted_from);
 
+          // Check that a link whose lane clocks restarted aligned on words captured after the restart
+          if (lanes_restarted >= 0 && cycle - lanes_restarted < BRINGUP_MIN_CYCLES)
+            bench_fail($sformatf("port %0d: link came up %0d cycles after its lane clocks restarted, before words captured since could align",
+                                 port, cycle - lanes_restarted));
+          lanes_restarted = -1;
+
           // Check that a link that went down waited for the new INIT_ACK beats
           if (relink_ack_start >= 0 && cycle - relink_ack_start < BRINGUP_MIN_CYCLES)
             bench_fail($sformatf("port %0d: link came up %0d cycles after INIT_ACK restarted, before those beats could reach the plane",
@@ -748,6 +778,7 @@ package line_card_pkg;
           relink_ack_start = -1;
           ack_corrupted = 0;
           rx_state = RX_UP;
+          up_cycle = cycle;
           sides_since_up = 0;
           credits_seen = '0;
           last_change_at = 0;
@@ -782,6 +813,7 @@ package line_card_pkg;
       transit_tag = int'(segment_header[22:16]);
       down_at_packet_end = segment_left == 0 ? model.egress_packet[port] == null : segment_left <= 6 && segment_header[50];
       link_downs++;
+      up_length = cycle - up_cycle;
       expect_empty = 0;
       segment_left = 0;
       rx_state = RX_INIT;

@@ -54,6 +54,17 @@ package link_format_pkg;
   // line card: the link and the receive pipeline, four beats for a carrier, and the transmit pipeline.
   localparam int DROPPED_CREDIT_CYCLES = 32;
 
+  // Bound the judgement of a side word held from a trailer or IDLE beat
+  // From the trailer leaving the line card to the fm_error cycle of a gap that its side word shows, when the beat that
+  // follows carries no valid side word: the link and lanes (up to 3 cycles), lane FIFO and deskew (7), framer and
+  // judge (4) and the two registers behind fm_error, with a few cycles of margin.
+  localparam int HELD_SIDE_CYCLES = 24;
+
+  // Bound the loss of a link whose lane clock stops
+  // From the first cycle in which one lane's clock is stopped to the line card's first INIT of the new epoch. A
+  // stop of 3 cycles or more must take the link down.
+  localparam int LANE_STOP_CYCLES = 40;
+
   // Name the side word types
   localparam int SIDE_WORD_CREDIT = 0;
   localparam int SIDE_DESC_CREDIT = 1;
@@ -74,6 +85,7 @@ package link_format_pkg;
   int lock_answer_worst = 0;
   int grant_beats = 0;
   int grant_beat_worst = 0;
+  int late_grants = 0;
 
   // Count failures and cycles
   int failures = 0;

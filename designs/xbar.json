@@ -82,7 +82,14 @@
    "+test=relink",
    "+test=locks",
    "+test=abort_race",
-   "+test=test_mode"
+   "+test=test_mode",
+   "+test=short_up",
+   "+test=lane_phase",
+   "+test=lane_stop",
+   "+test=late_grant",
+   "+test=held_side",
+   "+test=two_drops",
+   "+test=core_pulse"
   ]
  },
  "spec": "doc/specification.rst",

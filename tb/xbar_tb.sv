@@ -89,13 +89,14 @@ module xbar_tb;
   // Generate clocks
   bit core_clock_on = 1;
   // The ring and test clocks are offset from the core clock so that no edges coincide. The ring runs at its own
-  // 100 MHz in the workload and resets runs, and four times faster in the others to shorten their register reads.
+  // 100 MHz in the workload, resets and core_pulse runs, and four times faster in the others to shorten their
+  // register reads.
   initial begin
     string run_name;
     run_name = "workload";
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("test=%s", run_name));
-    ring_period = run_name == "workload" || run_name == "resets" ? 10.0 * period : 2.5 * period;
+    ring_period = run_name inside {"workload", "resets", "core_pulse"} ? 10.0 * period : 2.5 * period;
     test_period = 10.0 * period;
     fork
       forever #(period / 2.0) core_clk = core_clock_on ? ~core_clk : 1'b0;
@@ -264,11 +265,11 @@ module xbar_tb;
         relink_delay[port]--;
       end
 
+      // A stopped lane loses the words sent while its clock is stopped
       for (int port = 0; port < 8; port++) begin
         beat = cards[port].transmit();
-        if (lane_stopped[4 * port]) continue;
         for (int lane = 0; lane < 4; lane++)
-          lane_queue[4 * port + lane].push_back({beat[64 + lane], beat[16 * lane +: 16]});
+          if (!lane_stopped[4 * port + lane]) lane_queue[4 * port + lane].push_back({beat[64 + lane], beat[16 * lane +: 16]});
       end
     end
   end
@@ -308,6 +309,32 @@ module xbar_tb;
     end
     wait_cycles(3);
     for (int port = 0; port < 8; port++) cards[port].plane_reset();
+  endtask
+
+  // Pulse the core reset for less than a few cycles, at any time
+  // The forwarded clocks may still rise up to three cycles after the assertion, so the bench keeps its view of the
+  // reset for four cycles. It counts the cycles after the release from the pin, because the plane's
+  // synchronizers release at the second rising edge after it.
+  task automatic core_reset_pulse(real width);
+    longint asserted;
+    longint released;
+    asserted = cycle;
+    core_rst_n = 0;
+    core_in_reset = 1;
+    reset_age = 0;
+    model.core_reset();
+    for (int port = 0; port < 8; port++) begin
+      cards[port].error_pulses = 0;
+      cards[port].plane_reset();
+      partial_words[port] = 32;
+      lock_timeout[port] = 1024;
+    end
+    #(width);
+    core_rst_n = 1;
+    released = cycle;
+    do @(negedge core_clk); while (cycle < asserted + 4);
+    release_age = int'(cycle - released);
+    core_in_reset = 0;
   endtask
 
   // Release the core reset
@@ -2097,6 +2124,356 @@ module xbar_tb;
     check_registers("abort_race", 8'hFF, REG_PARTIAL_WORDS | REG_RX_SEGMENTS | REG_RX_DROPS | REG_ABORTS | REG_LOCK_STATE);
   endtask
 
+  // Run short up periods
+  // Link 0 loses alignment, and fm_enable drops for one cycle 4 to 17 cycles after line card 0 starts INIT_ACK, one
+  // delay a trial, so that some trial takes the link down within a few cycles of its coming up. The INIT beats on
+  // either side of that up period must carry different epochs, and no burst may change its epoch.
+  task automatic run_short_up();
+    int waited;
+    longint shortest;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "short_up");
+    shortest = 1000;
+    for (int delay = 4; delay <= 17; delay++) begin
+      longint downs;
+      cards[0].drop_allowed = 1;
+      cards[0].misaligned = 1;
+      waited = 0;
+      while (cards[0].rx_state != line_card::RX_INIT && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      downs = cards[0].link_downs;
+      while (cycle < cards[0].bringup_start + delay) wait_cycles(1);
+      fm_enable[0] = 0;
+      model.output_disabled(0, 1);
+      wait_cycles(1);
+      fm_enable[0] = 1;
+      cards[0].bringup_start = cycle;
+      wait_links(8'hFF, $sformatf("short_up: fm_enable low %0d cycles after INIT_ACK started", delay));
+      model.output_disabled(0, 0);
+      if (cards[0].link_downs > downs) begin
+        $display("%0d: short_up: fm_enable low %0d cycles after INIT_ACK started, link up for %0d cycles", cycle, delay,
+                 cards[0].up_length);
+        if (cards[0].up_length < shortest) shortest = cards[0].up_length;
+      end else begin
+        $display("%0d: short_up: fm_enable low %0d cycles after INIT_ACK started, before the link came up", cycle, delay);
+      end
+      cards[0].drop_allowed = 0;
+      wait_cycles(30);
+    end
+    if (shortest > 3) bench_fail($sformatf("short_up: no trial took link 0 down within 3 cycles of coming up (shortest %0d)", shortest));
+    drain("short_up", 8'hFF, 8'hFF);
+    check_registers("short_up", 8'hFF, REG_RX_DROPS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  // Run lane clocks restarted at a new phase on a disabled port
+  // Port 2 is disabled and its line card answers INIT, so its lanes align while the link is down. Its four lane
+  // clocks then stop for three cycles and start again with other delays, and fm_enable rises at once. The link must
+  // come up on words captured after the restart, and the first segment sent must be stored.
+  task automatic run_lane_phase();
+    int delays[2][4] = '{'{1, 2, 2, 1}, '{3, 1, 3, 2}};
+    card_packet packet;
+    int baseline;
+    longint errors;
+    longint downs;
+
+    set_lanes(0);
+    for (int lane = 0; lane < 4; lane++) lane_delay[8 + lane] = delays[1][lane];
+    start_bench();
+    wait_links(8'hFF, "lane_phase");
+    foreach (delays[trial]) begin
+      $display("%0d: lane_phase: port 2 disabled, lane clocks restarted with delays %p", cycle, delays[trial]);
+      cards[2].drop_allowed = 1;
+      fm_enable[2] = 0;
+      model.input_link_down(2);
+      model.output_disabled(2, 1);
+      wait_cycles(80);
+      if (cards[2].tx_state != line_card::TX_ACK) bench_fail("lane_phase: line card 2 does not answer INIT on its disabled port");
+
+      // Stop the lane clocks for three cycles and start them again with the other delays
+      for (int lane = 8; lane < 12; lane++) lane_stopped[lane] = 1;
+      wait_cycles(3);
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_delay[8 + lane] = delays[trial][lane];
+        lane_step[8 + lane] = period * (trial + 1) / 4.0;
+      end
+      restart_lanes(2);
+      for (int lane = 8; lane < 12; lane++) lane_stopped[lane] = 0;
+      fm_enable[2] = 1;
+      cards[2].lanes_restarted = cycle;
+      cards[2].bringup_start = cycle;
+      downs = cards[2].link_downs;
+
+      // Send one segment as soon as the link is up
+      baseline = model.packet_starts[8 * 2 + 5];
+      packet = cards[2].add_packet(5, '{9});
+      wait_links(8'hFF, "lane_phase: port 2 enabled");
+      if (cards[2].link_downs != downs)
+        bench_fail($sformatf("lane_phase: link 2 came up after its lane clocks restarted and went down again %0d cycles later",
+                             cards[2].up_length));
+      model.output_disabled(2, 0);
+      cards[2].drop_allowed = 0;
+      errors = cards[2].error_pulses;
+      wait_start(2, 5, baseline, 200, "lane_phase: first segment after the lane clocks restarted");
+      wait_cycles(40);
+      if (cards[2].error_pulses != errors)
+        bench_fail($sformatf("lane_phase: port 2 raised fm_error in %0d cycles after its lanes restarted", cards[2].error_pulses - errors));
+      wait_cycles(100);
+    end
+    drain("lane_phase", 8'hFF, 8'hFF);
+    check_registers("lane_phase", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  // Run lane clocks that stop while the link is up
+  // Every input sends to every output. Line card 3 goes quiet, and the clock of its lane 2 stops for 3, 6 and then
+  // 16 cycles while the other lanes run. The link must go down while the lane delivers nothing, and come up again by
+  // bring-up once it runs, with no segment stored out of place and every credit right.
+  task automatic run_lane_stop();
+    int stops[3] = '{3, 6, 16};
+    int waited;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "lane_stop");
+    foreach (cards[port]) begin
+      cards[port].set_traffic(8'hFF, -1, 1, 3, 2, 16);
+      cards[port].queue_target = 2;
+    end
+    wait_cycles(300);
+    foreach (stops[trial]) begin
+      longint downs;
+      longint stopped_at;
+      longint restarted_at;
+      $display("%0d: lane_stop: lane 2 of port 3 stopped for %0d cycles", cycle, stops[trial]);
+      cards[3].silent = 1;
+      waited = 0;
+      while (cards[3].beats.size() > 0 && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_cycles(12);
+      cards[3].drop_allowed = 1;
+      model.error_max[3] += 1;
+      downs = cards[3].link_downs;
+
+      // Stop the lane clock, and time the line card's INIT from the first cycle without it
+      stopped_at = cycle;
+      lane_stopped[14] = 1;
+      wait_cycles(stops[trial]);
+      lane_stopped[14] = 0;
+      restarted_at = cycle;
+
+      // Take a bring-up that started while the lane was stopped as one after corrupted INIT_ACK beats
+      if (cards[3].tx_state == line_card::TX_ACK) begin
+        cards[3].ack_corrupted = 1;
+        cards[3].corrupted_end = restarted_at;
+      end
+      while (cards[3].link_downs == downs && cycle - stopped_at < LANE_STOP_CYCLES) wait_cycles(1);
+      if (cards[3].link_downs == downs) begin
+        bench_fail($sformatf("lane_stop: link 3 still up %0d cycles after lane 2 stopped for %0d cycles", cycle - stopped_at, stops[trial]));
+        cards[3].misaligned = 1;
+        waited = 0;
+        while (cards[3].link_downs == downs && waited < 100) begin
+          wait_cycles(1);
+          waited++;
+        end
+      end else begin
+        $display("%0d: lane_stop: line card 3 saw INIT %0d cycles after lane 2 stopped", cycle, cycle - stopped_at);
+      end
+      wait_links(8'hFF, "lane_stop: link 3 brought up again");
+      cards[3].silent = 0;
+      cards[3].drop_allowed = 0;
+      wait_cycles(200);
+    end
+    drain("lane_stop", 8'hFF, 8'hFF);
+    check_registers("lane_stop", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_ABORTS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
+  // Number the trials of the late_grant run for the lock probe
+  int late_grant_trial = 0;
+
+  // Run grants that arrive after a packet's only segment started
+  // With PARTIAL_WORDS 0, output 4 asks for the lock on input 7 as soon as a 2-word start segment is committed. Line
+  // card 7 then starts a new packet at once, so the first packet is aborted after its only segment and becomes
+  // complete. The new packet's first segment is 2 to 6 words, one length a trial, so that the grant reaches the output
+  // around the read of the aborted segment. The lock probe checks what the grant does there.
+  task automatic run_late_grant();
+    card_packet first_packet;
+    card_packet next_packet;
+    int baseline;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "late_grant");
+    set_partial_words(4, 0);
+    for (int length = 2; length <= 6; length++) begin
+      $display("%0d: late_grant: aborted 2-word segment, then a packet starting with %0d words", cycle, length);
+      late_grant_trial++;
+      baseline = cards[7].syncs_seen[4];
+      first_packet = cards[7].add_packet(4, '{2, 2});
+      first_packet.abandon_at = 1;
+      next_packet = cards[7].add_packet(4, '{length, 2});
+      next_packet.hold_at = 1;
+      wait_sync(7, 4, baseline, 300, "late_grant: packet after the aborted one");
+      next_packet.hold_at = -1;
+      wait_voq_empty(7, 4, 300, "late_grant");
+      wait_cycles(100);
+    end
+    if (lock_probe_on && late_grants == 0) bench_fail("late_grant: no grant reached output 4 after the only segment of its packet started");
+    set_partial_words(4, 32);
+    drain("late_grant", 8'hFF, 8'hFF);
+    check_registers("late_grant", 8'hFF, REG_PARTIAL_WORDS | REG_RX_SEGMENTS | REG_ABORTS | REG_LOCK_STATE);
+  endtask
+
+  // Run gaps shown in a trailer side word
+  // Line card 1 sends output 3 a packet whose second segment has a corrupted destination, so that its sent counts run
+  // ahead, and none of its side words names output 3 meanwhile. A 2-word segment to output 5 then carries the
+  // words-sent count of output 3 in its trailer. In the first trial the IDLE beats that follow carry side words, in
+  // the second their valid bit is clear. Either way the gap must raise fm_error with the beat after the trailer.
+  task automatic run_held_side();
+    card_packet packet;
+    longint errors;
+    longint trailer_at;
+    int waited;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "held_side");
+    for (int trial = 0; trial < 2; trial++) begin
+      $display("%0d: held_side: gap in a trailer side word, IDLE side words %s", cycle, trial ? "invalid" : "valid");
+      cards[1].side_hidden = 3;
+      wait_cycles(20);
+      packet = cards[1].add_packet(3, '{8, 8, 8});
+      packet.faults[1] = FAULT_DEST;
+      packet.hold_at = 2;
+      wait_sent(packet, 2, "held_side");
+      wait_cycles(40);
+      cards[1].trailer_count_of = 3;
+      cards[1].idle_side_off = trial;
+      errors = cards[1].error_pulses;
+      void'(cards[1].add_packet(5, '{2}));
+      waited = 0;
+      while ((cards[1].voq[5].size() > 0 || cards[1].beats.size() > 0) && waited < 100) begin
+        wait_cycles(1);
+        waited++;
+      end
+      trailer_at = cards[1].trailer_cycle;
+
+      // Wait for the gap's fm_error
+      while (cards[1].error_pulses == errors && cycle - trailer_at < 3 * HELD_SIDE_CYCLES) wait_cycles(1);
+      if (cards[1].error_pulses == errors)
+        bench_fail($sformatf("held_side: the gap in the trailer side word of port 1 raised no fm_error in %0d cycles", cycle - trailer_at));
+      else if (cycle - trailer_at > HELD_SIDE_CYCLES)
+        bench_fail($sformatf("held_side: the gap in the trailer side word of port 1 raised fm_error %0d cycles after the trailer, not with the beat after it",
+                             cycle - trailer_at));
+      else
+        $display("%0d: held_side: fm_error %0d cycles after the trailer", cycle, cycle - trailer_at);
+      wait_cycles(3 * HELD_SIDE_CYCLES);
+      cards[1].idle_side_off = 0;
+      cards[1].side_hidden = -1;
+      void'(cards[1].voq[3].pop_front());
+      wait_cycles(100);
+    end
+    drain("held_side", 8'hFF, 8'hFF);
+    check_registers("held_side", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_ABORTS | REG_LOCK_STATE);
+  endtask
+
+  // Run two dropped segments in consecutive beats
+  // Line card 2 sends a segment with a bad CRC and, in the next beat, a header with len 0. Each is dropped, each must
+  // raise fm_error for a cycle of its own, and RX_DROPS must count both. No side word names the bad segment's output,
+  // so no gap adds a cycle.
+  task automatic run_two_drops();
+    card_packet packet;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    longint errors;
+    longint downs;
+    int waited;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "two_drops");
+    for (int trial = 0; trial < 2; trial++) begin
+      $display("%0d: two_drops: bad CRC, then a header with len 0", cycle);
+      read_counter(2, 5, drops_before);
+      cards[2].side_hidden = 4;
+      cards[2].drop_allowed = 1;
+      errors = cards[2].error_pulses;
+      downs = cards[2].link_downs;
+      packet = cards[2].add_packet(4, '{6});
+      packet.faults[0] = FAULT_CRC;
+      packet = cards[2].add_packet(6, '{5});
+      packet.faults[0] = FAULT_LENGTH_ZERO;
+      waited = 0;
+      while (cards[2].link_downs == downs && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      wait_links(8'hFF, "two_drops: link 2 after the header with len 0");
+      if (cards[2].error_pulses - errors < 2)
+        bench_fail($sformatf("two_drops: a bad CRC and a header with len 0 in the next beat raised fm_error in %0d cycle, expected one for each",
+                             cards[2].error_pulses - errors));
+      read_counter(2, 5, drops_after);
+      if (drops_after - drops_before != 2)
+        bench_fail($sformatf("two_drops: RX_DROPS of port 2 rose by %0d across a bad CRC and a header with len 0, expected 2",
+                             drops_after - drops_before));
+      cards[2].side_hidden = -1;
+      cards[2].drop_allowed = 0;
+      wait_cycles(50);
+    end
+    drain("two_drops", 8'hFF, 8'hFF);
+    check_registers("two_drops", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_LOCK_STATE);
+  endtask
+
+  // Run core resets that follow a ring write
+  // A write of PARTIAL_WORDS 23 to port 2 is answered 8'h01 as its status byte passes the node. The core reset then
+  // pulses for 1 to 4 ns, 0.7 to 11.2 ns after the ring edge at which the node takes that byte, one pulse a trial.
+  // The reset clears every core register, so PARTIAL_WORDS must then read 32.
+  task automatic run_core_pulse();
+    real offsets[6] = '{0.7, 3.7, 6.7, 11.2, 0.7, 0.7};
+    real widths[6] = '{1.9, 1.9, 1.9, 1.9, 1.0, 4.0};
+    logic [7:0] status;
+    logic [31:0] value;
+    longint status_edge;
+    int answered;
+    int id;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "core_pulse");
+    answered = 0;
+    foreach (offsets[trial]) begin
+      // Launch the write so that port 2, ring slot 3, takes its status byte at a known edge
+      @(negedge ring_clk);
+      u_ring.launch_at = u_ring.ring_edges + 2;
+      status_edge = u_ring.launch_at + 3 + 6;
+      id = u_ring.submit(2'b10, 2, 1, 32'd23);
+      do begin
+        @(posedge ring_clk);
+        #(0.01 * period);
+      end while (u_ring.ring_edges < status_edge);
+      #(offsets[trial] * period - 0.01 * period);
+      core_reset_pulse(widths[trial] * period);
+      u_ring.await(id, status, value);
+      u_ring.launch_at = 0;
+      if (status == 8'h01) answered++;
+      $display("%0d: core_pulse: write answered %h, core reset of %0.1f ns %0.1f ns after the status edge", cycle, status,
+               widths[trial], offsets[trial]);
+      wait_cycles(20);
+      read_counter(2, 1, value);
+      if (value !== 32'd32)
+        bench_fail($sformatf("core_pulse: PARTIAL_WORDS of port 2 is %0d after a core reset of %0.1f ns %0.1f ns after the write's status edge, expected 32",
+                             value, widths[trial], offsets[trial]));
+      wait_links(8'hFF, "core_pulse: after the core reset");
+    end
+    if (answered == 0) bench_fail("core_pulse: no write was answered 8'h01 ahead of its core reset");
+    drain("core_pulse", 8'hFF, 8'hFF);
+    check_registers("core_pulse", 8'h04, REG_PARTIAL_WORDS | REG_LOCK_TIMEOUT | REG_LOCK_STATE);
+  endtask
+
   // Run the plane on the test clock
   // With test_mode high and scan_en low every clock root takes test_clk. The core clock stops, so the plane must
   // leave reset and send INIT on every transmit lane at the test clock's rate.
@@ -2166,6 +2543,13 @@ module xbar_tb;
       "relink": run_relink();
       "locks": run_locks();
       "abort_race": run_abort_race();
+      "short_up": run_short_up();
+      "lane_phase": run_lane_phase();
+      "lane_stop": run_lane_stop();
+      "late_grant": run_late_grant();
+      "held_side": run_held_side();
+      "two_drops": run_two_drops();
+      "core_pulse": run_core_pulse();
       "test_mode": run_test_mode();
       default: bench_fail($sformatf("no run named %s", test_name));
     endcase

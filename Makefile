@@ -57,7 +57,7 @@ signoff-xbar: layout-xbar
 signoff:
 	@failed=0; \
 	for target in signoff-port signoff-xbar scan-shift-port scan-shift-xbar test-scan-shift reset-x test-reset-x \
-		grant-latency test-grant-latency \
+		grant-latency test-grant-latency lock-probe \
 		"flat-timing TIMING_LEVEL=port" "clock-report TIMING_LEVEL=port" "lane-table TIMING_LEVEL=port" \
 		"layout-figures TIMING_LEVEL=port" shift-quiet-inputs flat-timing clock-report lane-table layout-figures scan-inputs \
 		ir-standin ir-pins test-ir-pins boundary-check test-boundary-check view-check test-view-check test-timing-checks; do \

@@ -11,8 +11,10 @@ SCAN_XBAR_PARTITION ?= build/port/final.v
 SCAN_SHIFT = SIM_RUN='$(SIM_RUN)' $(PYTHON) scripts/scan_shift.py
 RESET_CHECK = SIM_RUN='$(SIM_RUN)' $(PYTHON) scripts/reset_check.py
 GRANT_LATENCY = SIM_RUN='$(SIM_RUN)' $(PYTHON) scripts/grant_latency.py
+LOCK_PROBE = SIM_RUN='$(SIM_RUN)' $(PYTHON) scripts/lock_probe.py
 
-.PHONY: scan-shift-port scan-shift-xbar test-scan-shift reset-x test-reset-x sim-checks grant-latency test-grant-latency
+.PHONY: scan-shift-port scan-shift-xbar test-scan-shift reset-x test-reset-x sim-checks grant-latency test-grant-latency \
+	lock-probe lock-probe-verilator
 
 sim-checks: scan-shift-port reset-x
 
@@ -86,3 +88,10 @@ test-grant-latency:
 	@grep -E 'FAIL collide [0-7]: .*7 cycles after the grant' $(SIM_CHECKS_DIR)/grant_case.log || \
 		{ tail -n 5 $(SIM_CHECKS_DIR)/grant_case.log; echo "grant_latency: case failed for another reason"; exit 1; }
 	@echo "grant_latency: case failed as it must"
+
+# The testbench's lock runs with the lock probe on the partitions' pins, in the simulator and in Verilator
+lock-probe:
+	@$(LOCK_PROBE) --out $(SIM_CHECKS_DIR)/lock_probe
+
+lock-probe-verilator:
+	@$(LOCK_PROBE) --verilator --out $(SIM_CHECKS_DIR)/lock_probe_verilator

@@ -15,6 +15,7 @@ module xbar_lock_tb;
   logic [7:0] grant;
   logic [7:0] deny;
   logic [7:0] read_enable[8];
+  logic [7:0] sync_out[8];
 
   `define LOCK_PINS(p) \
     assign request_valid[p] = bench.dut.u_port``p.lk_req_valid; \
@@ -23,7 +24,8 @@ module xbar_lock_tb;
     assign release_input[p] = bench.dut.u_port``p.lk_rel_input; \
     assign grant[p] = bench.dut.u_port``p.lk_grant; \
     assign deny[p] = bench.dut.u_port``p.lk_deny; \
-    assign read_enable[p] = bench.dut.u_port``p.xr_en;
+    assign read_enable[p] = bench.dut.u_port``p.xr_en; \
+    assign sync_out[p] = bench.dut.u_port``p.dq_out_sync;
 
   `LOCK_PINS(0)
   `LOCK_PINS(1)
@@ -43,6 +45,14 @@ module xbar_lock_tb;
   longint grant_edge[8];
   int grant_input[8];
   longint requested_at[8];
+
+  // Follow the lock of output 4 on input 7 in the late_grant run
+  int late_trial = -1;
+  longint first_read = -1;
+  longint late_requests[$];
+  int syncs_allowed = 0;
+  longint syncs_allowed_until = -1;
+  longint late_grant_edge = -1;
 
   initial begin
     lock_probe_on = 1;
@@ -127,6 +137,46 @@ module xbar_lock_tb;
           end else if (read_enable[port] !== 8'h00 || (release_valid[port] === 1'b1 && release_input[port] == 3'(grant_input[port])) ||
                        cycle - grant_edge[port] > 32) begin
             grant_edge[port] = -1;
+          end
+        end
+      end
+
+      // Check the grants of output 4 on input 7 in the late_grant run
+      // A grant that reaches the pins after the first read of the trial, for a request that stood there before it,
+      // came after the only segment of its packet started. It may send no synchronization request, and the lock
+      // must be released. Any other grant may send one within 6 edges.
+      if (bench.test_name == "late_grant") begin
+        if (bench.late_grant_trial != late_trial) begin
+          late_trial = bench.late_grant_trial;
+          first_read = -1;
+          late_requests.delete();
+          syncs_allowed = 0;
+          late_grant_edge = -1;
+        end
+        if (first_read < 0 && read_enable[4][7] === 1'b1) first_read = cycle;
+        if (request_valid[4] === 1'b1 && request_input[4] == 3'd7) late_requests.push_back(cycle);
+        if ((grant[4] === 1'b1 || deny[4] === 1'b1) && late_requests.size() > 0) begin
+          longint asked;
+          asked = late_requests.pop_front();
+          if (grant[4] === 1'b1 && first_read >= 0 && asked < first_read && cycle >= first_read) begin
+            late_grants++;
+            late_grant_edge = cycle;
+            $display("%0d: lock probe: grant of input 7 to output 4 %0d edges after the first read of its trial", cycle, cycle - first_read);
+          end else if (grant[4] === 1'b1) begin
+            syncs_allowed++;
+            syncs_allowed_until = cycle + 6;
+          end
+        end
+        if (sync_out[4][7] === 1'b1) begin
+          if (syncs_allowed > 0 && cycle <= syncs_allowed_until) syncs_allowed--;
+          else bench_fail("lock probe: output 4 sent input 7 a synchronization request for a grant that came after its packet's only segment started");
+        end
+        if (late_grant_edge >= 0) begin
+          if (release_valid[4] === 1'b1 && release_input[4] == 3'd7) begin
+            late_grant_edge = -1;
+          end else if (cycle - late_grant_edge > 8) begin
+            bench_fail("lock probe: output 4 kept the lock on input 7 granted after its packet's only segment started");
+            late_grant_edge = -1;
           end
         end
       end

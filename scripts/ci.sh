@@ -57,6 +57,7 @@ bench_lane() {
     step reset-x-bad-input make test-reset-x
     step grant-latency make grant-latency
     step grant-latency-bad-input make test-grant-latency
+    step lock-probe make lock-probe
     step early-port bash -c "$(declare -f wait_for verdict); wait_for place-port && \
         verdict signoff/port.toml --early build/port/place.def --out build/signoff/port_early"
 }
@@ -81,7 +82,7 @@ wait $bench_pid $layout_pid
 # Count the results, a step without one as failed
 passed=0
 failed=0
-for name in lock bench-xbar bench-port reset-x reset-x-bad-input grant-latency grant-latency-bad-input place-port \
+for name in lock bench-xbar bench-port reset-x reset-x-bad-input grant-latency grant-latency-bad-input lock-probe place-port \
         equiv-port early-port synth-xbar early-xbar scan-shift-port scan-shift-bad-input floorplan-port floorplan-bad-input; do
     if [ -f build/ci/$name.result ] && grep -q " passed " build/ci/$name.result; then
         passed=$((passed + 1))

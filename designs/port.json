@@ -75,22 +75,15 @@
    "+test=workload",
    "+test=short",
    "+test=contention",
-   "+test=errors",
+   "+test=errors,held_side,two_drops",
    "+test=aborts",
-   "+test=resets",
-   "+test=skew",
+   "+test=resets,core_pulse",
+   "+test=skew,lane_phase,lane_stop",
    "+test=mixed",
-   "+test=relink",
-   "+test=locks",
+   "+test=relink,short_up",
+   "+test=locks,late_grant",
    "+test=abort_race",
-   "+test=test_mode",
-   "+test=short_up",
-   "+test=lane_phase",
-   "+test=lane_stop",
-   "+test=late_grant",
-   "+test=held_side",
-   "+test=two_drops",
-   "+test=core_pulse"
+   "+test=test_mode"
   ]
  },
  "spec": "doc/specification.rst",

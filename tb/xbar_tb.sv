@@ -66,6 +66,8 @@ module xbar_tb;
   );
 
   // Read run settings
+  // A run may name several, separated by commas, which then follow one another from a new reset, so that the
+  // bench keeps to sign-off's count of runs. The ring's period is that of the first.
   string test_name = "workload";
   real period = 1.0;
   real ring_period = 10.0;
@@ -96,6 +98,7 @@ module xbar_tb;
     run_name = "workload";
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("test=%s", run_name));
+    run_name = first_run(run_name);
     ring_period = run_name inside {"workload", "resets", "core_pulse"} ? 10.0 * period : 2.5 * period;
     test_period = 10.0 * period;
     fork
@@ -614,6 +617,8 @@ module xbar_tb;
     lanes_ready = 1;
     core_rst_n = 0;
     ring_rst_n = 0;
+    core_in_reset = 1;
+    reset_age = 0;
     wait_cycles(2);
     bench_running = 1;
     wait_cycles(3);
@@ -2524,13 +2529,60 @@ module xbar_tb;
     $display("%0.1f ns: test_mode: INIT beats on every transmit lane at the test clock's rate", $realtime);
   endtask
 
+  // Take the first name of a list of runs
+  function automatic string first_run(string names);
+    for (int index = 0; index < names.len(); index++) begin
+      if (names[index] == ",") return names.substr(0, index - 1);
+    end
+    return names;
+  endfunction
+
+  // Split a list of runs at its commas
+  function automatic void split_runs(string names, ref string runs[$]);
+    int start;
+    start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        runs.push_back(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string names;
+    string runs[$];
+    bit lock_runs;
     crc_setup();
-    void'($value$plusargs("test=%s", test_name));
+    names = test_name;
+    void'($value$plusargs("test=%s", names));
+    split_runs(names, runs);
+    watchdog_cycles = watchdog_cycles * runs.size();
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     #(0.01);
-    $display("run %s, core period %0.3f ns", test_name, period);
+    lock_runs = 0;
+    foreach (runs[index]) begin
+      test_name = runs[index];
+
+      // Put back the settings that a run before may have changed
+      if (index > 0) begin
+        fm_enable = 8'hFF;
+        core_clock_on = 1;
+        relink_delay = '{default: -1};
+        output_down_cycles = '{default: 0};
+      end
+      $display("%0d: run %s, core period %0.3f ns", cycle, test_name, period);
+      run_one();
+      lock_runs |= test_name inside {"contention", "aborts", "locks", "abort_race"};
+    end
+    lock_figures(lock_runs);
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d failures", failures);
+    $finish;
+  end
+
+  task automatic run_one();
     case (test_name)
       "workload": run_workload();
       "contention": run_contention();
@@ -2553,10 +2605,6 @@ module xbar_tb;
       "test_mode": run_test_mode();
       default: bench_fail($sformatf("no run named %s", test_name));
     endcase
-    lock_figures(test_name inside {"contention", "aborts", "locks", "abort_race"});
-    if (failures == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %0d failures", failures);
-    $finish;
-  end
+  endtask
 
 endmodule

@@ -66,13 +66,31 @@ if {$step eq "buffer_limits"} {
     set pin_buffer BUFx6f_ASAP7_75t_R
     unset_dont_use $pin_buffer
     set touched {}
+    set spots [dict create]
     foreach name $names {
         set iterm [$block findITerm $name]
         set box [[$iterm getInst] getBBox]
         set pin_box [$iterm getBBox]
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
         set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+        set x [expr {[$pin_box xMin] <= [$box xMin] ? $x - 1.0 : [$pin_box xMax] >= [$box xMax] ? $x + 1.0 : $x}]
         set y [expr {[$pin_box yMin] <= [$box yMin] ? $y - 1.0 : [$pin_box yMax] >= [$box yMax] ? $y + 1.0 : $y}]
+
+        # Clear the decaps and fillers around the spot, which fill every site there
+        # Legalizing otherwise moved a buffer 30 um from its pin, along the 2 um strip between a partition and the
+        # die's edge, and the longer route put the pin over its load limit.
+        set window [list [expr {round(($x - 2.0) * $dbu)}] [expr {round(($y - 1.5) * $dbu)}] \
+            [expr {round(($x + 2.0) * $dbu)}] [expr {round(($y + 1.5) * $dbu)}]]
+        foreach inst [$block getInsts] {
+            if {![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set cell_box [$inst getBBox]
+            if {[$cell_box xMax] > [lindex $window 0] && [$cell_box xMin] < [lindex $window 2] && \
+                [$cell_box yMax] > [lindex $window 1] && [$cell_box yMin] < [lindex $window 3]} {
+                odb::dbInst_destroy $inst
+            }
+        }
         set net [$iterm getNet]
         set held [$net isDoNotTouch]
         $net setDoNotTouch 0
@@ -86,9 +104,15 @@ if {$step eq "buffer_limits"} {
         }
         $buffer setDoNotTouch 1
         $net setDoNotTouch $held
+        dict set spots [$buffer getName] [list $x $y]
         lappend touched [[$buffer findITerm A] getNet] [[$buffer findITerm Y] getNet]
     }
     detailed_placement
+    dict for {name spot} $spots {
+        set location [[$block findInst $name] getLocation]
+        puts [format "eco: %s placed %.1f um from its spot" $name [expr {abs([lindex $location 0] / double($dbu) - [lindex $spot 0]) + \
+            abs([lindex $location 1] / double($dbu) - [lindex $spot 1])}]]
+    }
     global_route -end_incremental
     foreach net $touched {
         if {[$net getWire] ne "NULL"} {

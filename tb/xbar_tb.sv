@@ -2237,7 +2237,10 @@ module xbar_tb;
   // 16 cycles while the other lanes run. The link must go down while the lane delivers nothing, and come up again by
   // bring-up once it runs, with no segment stored out of place and every credit right.
   task automatic run_lane_stop();
-    int stops[3] = '{3, 6, 16};
+    // Lane 2 of port 3 for three lengths of stop, then each lane of port 0 for the shortest
+    int stop_ports[7] = '{3, 3, 3, 0, 0, 0, 0};
+    int stop_lanes[7] = '{2, 2, 2, 0, 1, 2, 3};
+    int stops[7] = '{3, 6, 16, 3, 3, 3, 3};
     int waited;
 
     set_lanes(0);
@@ -2252,45 +2255,49 @@ module xbar_tb;
       longint downs;
       longint stopped_at;
       longint restarted_at;
-      $display("%0d: lane_stop: lane 2 of port 3 stopped for %0d cycles", cycle, stops[trial]);
-      cards[3].silent = 1;
+      int port;
+      int lane;
+      port = stop_ports[trial];
+      lane = stop_lanes[trial];
+      $display("%0d: lane_stop: lane %0d of port %0d stopped for %0d cycles", cycle, lane, port, stops[trial]);
+      cards[port].silent = 1;
       waited = 0;
-      while (cards[3].beats.size() > 0 && waited < 100) begin
+      while (cards[port].beats.size() > 0 && waited < 100) begin
         wait_cycles(1);
         waited++;
       end
       wait_cycles(12);
-      cards[3].drop_allowed = 1;
-      model.error_max[3] += 1;
-      downs = cards[3].link_downs;
+      cards[port].drop_allowed = 1;
+      model.error_max[port] += 1;
+      downs = cards[port].link_downs;
 
       // Stop the lane clock, and time the line card's INIT from the first cycle without it
       stopped_at = cycle;
-      lane_stopped[14] = 1;
+      lane_stopped[4 * port + lane] = 1;
       wait_cycles(stops[trial]);
-      lane_stopped[14] = 0;
+      lane_stopped[4 * port + lane] = 0;
       restarted_at = cycle;
 
       // Take a bring-up that started while the lane was stopped as one after corrupted INIT_ACK beats
-      if (cards[3].tx_state == line_card::TX_ACK) begin
-        cards[3].ack_corrupted = 1;
-        cards[3].corrupted_end = restarted_at;
+      if (cards[port].tx_state == line_card::TX_ACK) begin
+        cards[port].ack_corrupted = 1;
+        cards[port].corrupted_end = restarted_at;
       end
-      while (cards[3].link_downs == downs && cycle - stopped_at < LANE_STOP_CYCLES) wait_cycles(1);
-      if (cards[3].link_downs == downs) begin
-        bench_fail($sformatf("lane_stop: link 3 still up %0d cycles after lane 2 stopped for %0d cycles", cycle - stopped_at, stops[trial]));
-        cards[3].misaligned = 1;
+      while (cards[port].link_downs == downs && cycle - stopped_at < LANE_STOP_CYCLES) wait_cycles(1);
+      if (cards[port].link_downs == downs) begin
+        bench_fail($sformatf("lane_stop: link %0d still up %0d cycles after lane %0d stopped for %0d cycles", port, cycle - stopped_at, lane, stops[trial]));
+        cards[port].misaligned = 1;
         waited = 0;
-        while (cards[3].link_downs == downs && waited < 100) begin
+        while (cards[port].link_downs == downs && waited < 100) begin
           wait_cycles(1);
           waited++;
         end
       end else begin
-        $display("%0d: lane_stop: line card 3 saw INIT %0d cycles after lane 2 stopped", cycle, cycle - stopped_at);
+        $display("%0d: lane_stop: line card %0d saw INIT %0d cycles after lane %0d stopped", cycle, port, cycle - stopped_at, lane);
       end
-      wait_links(8'hFF, "lane_stop: link 3 brought up again");
-      cards[3].silent = 0;
-      cards[3].drop_allowed = 0;
+      wait_links(8'hFF, $sformatf("lane_stop: link %0d brought up again", port));
+      cards[port].silent = 0;
+      cards[port].drop_allowed = 0;
       wait_cycles(200);
     end
     drain("lane_stop", 8'hFF, 8'hFF);

@@ -63,8 +63,11 @@ if {$step eq "buffer_limits"} {
     set_routing_layers -signal M2-M7 -clock M6-M7
     remove_fillers
     global_route -start_incremental
+    # A pin on a partition's west or east edge takes a BUFx4, the largest buffer that fits in a row beside the
+    # tap in the 1 um of row that the keep-out leaves between a partition and the die's edge
     set pin_buffer BUFx6f_ASAP7_75t_R
-    unset_dont_use $pin_buffer
+    set side_buffer BUFx4_ASAP7_75t_R
+    unset_dont_use [list $pin_buffer $side_buffer]
     set touched {}
     set spots [dict create]
     foreach name $names {
@@ -73,12 +76,14 @@ if {$step eq "buffer_limits"} {
         set pin_box [$iterm getBBox]
         set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
         set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-        set x [expr {[$pin_box xMin] <= [$box xMin] ? $x - 1.0 : [$pin_box xMax] >= [$box xMax] ? $x + 1.0 : $x}]
+        set cell $pin_buffer
+        if {[$pin_box xMin] <= [$box xMin] || [$pin_box xMax] >= [$box xMax]} {
+            set x [expr {[$pin_box xMin] <= [$box xMin] ? $x - 1.0 : $x + 1.0}]
+            set cell $side_buffer
+        }
         set y [expr {[$pin_box yMin] <= [$box yMin] ? $y - 1.0 : [$pin_box yMax] >= [$box yMax] ? $y + 1.0 : $y}]
 
         # Clear the decaps and fillers around the spot, which fill every site there
-        # Legalizing otherwise moved a buffer 30 um from its pin, along the 2 um strip between a partition and the
-        # die's edge, and the longer route put the pin over its load limit.
         set window [list [expr {round(($x - 2.0) * $dbu)}] [expr {round(($y - 1.5) * $dbu)}] \
             [expr {round(($x + 2.0) * $dbu)}] [expr {round(($y + 1.5) * $dbu)}]]
         foreach inst [$block getInsts] {
@@ -96,10 +101,10 @@ if {$step eq "buffer_limits"} {
         $net setDoNotTouch 0
         set buffer_name [string map {/ _ [ _ ] ""} $name]_eco$::env(ECO_ROUND)
         if {[$iterm isOutputSignal]} {
-            set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -net [get_nets [$net getName]] \
+            set buffer [$block findInst [get_name [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
                 -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]]]
         } else {
-            set buffer [$block findInst [get_name [insert_buffer -buffer_cell $pin_buffer -load_pins [sta::db_to_sta_pin $iterm] \
+            set buffer [$block findInst [get_name [insert_buffer -buffer_cell $cell -load_pins [sta::db_to_sta_pin $iterm] \
                 -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name]]]
         }
         $buffer setDoNotTouch 1

@@ -153,14 +153,12 @@ proc drive {pins x y name {cell ""}} {
 # sharp edge that the partition's constraints assume. The buffer sits 1 um out from the partition's
 # edge, level with the pin, and legalizing moves it to the nearest free site. The transmit lane pins
 # lie on the outer edge, whose band the floorplan keeps free of cells but for 20 um at each end, so a
-# buffer whose pin lies further in stands at the nearer open end. Such a buffer is twice as strong, since
-# from 27 um away a BUFx6f gave one transmit clock pin a 16.6 ps edge at FF, over its 15.1 ps budget.
+# buffer whose pin lies further in stands at the nearer open end. Such a buffer stays a BUFx6f, since the
+# band's rails are fed from its ends only: a BUFx12f there read 3.4% of static drop in sign-off.
 set pin_buffer BUFx6f_ASAP7_75t_SL
-set band_buffer BUFx12f_ASAP7_75t_SL
-unset_dont_use [list $pin_buffer $band_buffer]
+unset_dont_use $pin_buffer
 proc pin_buffer {pin name} {
-    global dbu pin_buffer band_buffer
-    set cell $pin_buffer
+    global dbu pin_buffer
     set iterm [sta::sta_to_db_pin $pin]
     set box [[$iterm getInst] getBBox]
     set pin_box [$iterm getBBox]
@@ -176,10 +174,9 @@ proc pin_buffer {pin name} {
         set east [expr {double([$box xMax]) / $dbu - 19.0}]
         if {$x > $west && $x < $east} {
             set x [expr {$x - $west < $east - $x ? $west : $east}]
-            set cell $band_buffer
         }
     }
-    drive [list $pin] $x $y $name $cell
+    drive [list $pin] $x $y $name $pin_buffer
 }
 
 # Build an H-tree from the west pin along the spine to the column centres

@@ -332,47 +332,46 @@ nearer open end. The top buffers a data input beside its pin where the edge
 comes near the budget.
 
 The budget edges are the views' limits, which the open timer measured on the
-routed partition (run port-sixth-pass); the boundary check's own sessions of
-the partition read them up to 7 ps higher. The top's figures are those of
-run xbar-sixth-pass.
+routed partition (run port-seventh-pass). The top's figures are those of run
+xbar-seventh-pass.
 
 =====================================  ========  =====================  ===================
 Inputs                                 Load      Budget SS / TT / FF    Top, worst SS / TT
                                                  (ps)                   / FF (ps)
 =====================================  ========  =====================  ===================
-``rx_clk``, ``rx_data``, ``rx_ctl``    5 fF      22 to 26 / 15 to 18    16.9 / 11.9 / 9.3
+``rx_clk``, ``rx_data``, ``rx_ctl``    5 fF      22 to 26 / 15 to 18    17.0 / 11.9 / 9.4
                                                  / 12 to 14
-``core_clk``, ``core_clk_tx``,         6 fF      28 / 19 / 15           20.8 / 16.1 / 14.8
-``ring_clk``, ``test_clk``
-``core_rst_n``, ``ring_rst_n``,        30 fF     72 / 51 / 39           33.9 / 28.3 / 25.7
-``fm_enable``
-``lk_grant``, ``lk_deny``,             40 fF     92 / 65 / 50           76.0 / 51.2 / 45.9
-``lk_busy``
-``cm_in_valid``, ``dq_in_*``           55 fF     122 / 87 / 67          125.6 / 90.3 / 73.9
-                                                                        (``dq_in_words``,
+``core_clk``, ``core_clk_tx``,         6 fF      28 / 19 / 15           23.7 / 18.4 / 16.6
+``ring_clk``, ``test_clk``                                              (``core_clk_tx``,
                                                                         over)
-``cm_in_info``, ``ring_in_*``,         60 fF     132 / 94 / 73          119.7 / 80.2 / 68.0
+``core_rst_n``, ``ring_rst_n``,        30 fF     72 / 51 / 39           36.8 / 25.3 / 19.6
+``fm_enable``
+``lk_grant``, ``lk_deny``,             40 fF     92 / 65 / 50           66.0 / 44.3 / 34.9
+``lk_busy``
+``cm_in_valid``, ``dq_in_*``           55 fF     122 / 87 / 67          86.0 / 68.4 / 60.5
+``cm_in_info``, ``ring_in_*``,         60 fF     132 / 94 / 73          83.7 / 69.3 / 64.8
 ``scan_in``
-``xr_data``                            75 fF     163 / 117 / 90         153.8 / 103.6 / 80.1
-``port_id``                            none      13 / 8 / 6             3.0 (tied)
+``xr_data``                            75 fF     163 / 117 / 90         138.6 / 92.7 / 78.6
+``port_id``                            none      13 / 8 / 6             1.0 (tied)
 =====================================  ========  =====================  ===================
 
 =========================================================  ===========  =====================
 Outputs                                                    Budget load  Top, worst (fF)
 =========================================================  ===========  =====================
-``fm_link_up``, ``fm_error``                               10 fF        5.9
-``tx_*``, ``ring_out_*``, ``lk_rel_*``, ``xw_en``          12 fF        10.2
-``lk_req_*``, ``xr_addr``, ``xw_addr``                     14 fF        9.6
-``cm_out_info``, ``dq_out_*``, ``xr_en``, ``xw_data``      16 fF        14.5
-``scan_out``                                               18 fF        12.3
-``cm_out_valid``                                           20 fF        18.8
+``fm_link_up``, ``fm_error``                               10 fF        6.5
+``tx_*``, ``ring_out_*``, ``lk_rel_*``, ``xw_en``          12 fF        11.2
+``lk_req_*``, ``xr_addr``, ``xw_addr``                     14 fF        9.2
+``cm_out_info``, ``dq_out_*``, ``xr_en``, ``xw_data``      16 fF        12.9
+``scan_out``                                               18 fF        8.2
+``cm_out_valid``                                           20 fF        15.8
 =========================================================  ===========  =====================
 
-Every class is inside its budget but ``dq_in_words``, three of whose inputs
-on ``u_port1`` the top leaves up to 6.8 ps over the views' limit at FF after the
-ECO's two rounds of pin buffers (``runs/xbar-sixth-pass/boundary.rst``). The
-budgets cost the partition little: it meets setup with +3.2 ps and hold with
-+4.2 ps at SS on its transmit windows, as before. Note that the router's own
+Every class is inside its budget but ``core_clk_tx``, whose pin 1 on
+``u_port4`` takes a 16.6 ps edge at FF against the views' 15.1 ps, because its
+pin buffer stands at the band's open end, 27 um away
+(``runs/seventh-pass/boundary.rst``). The budgets cost the partition little:
+it meets setup with +2.9 ps and hold with +3.7 ps at SS on its transmit
+windows. Note that the router's own
 timer gives the same driver and load a slower edge than the open timer (191
 against 132 ps at SS for 60 fF), so the views take their limits from the
 open timer, which sign-off uses.

@@ -38,6 +38,8 @@ xbar-fifth-pass     3378000  xbar   sign-off    -9.0 (tx)   see record  -8.2   0
 release-1.1         0fb84f6  both   sign-off    -9.0 (tx)   see record  -8.2   0         0      24,412 and 15,131 cells
 port-sixth-pass     e16cdb4  port   sign-off    +3.2        0           +5.8   0         0      23,430 cells, 4,465 um2, 64%
 xbar-sixth-pass     bffbc61  xbar   sign-off    -8.6 (tx)   see record  -8.0   0         0      13,860 cells, 505 x 205 um
+port-seventh-pass   dbfb423  port   sign-off    +2.9        0           +7.2   0         0      23,651 cells, 4,501 um2, 64%
+xbar-seventh-pass   07302f0  xbar   sign-off    -9.2 (tx)   see record  -8.6   0         0      15,189 cells, 505 x 205 um
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -86,3 +88,8 @@ The sixth runs put the partition on budgets of its own at every class of pin
 and hold the top to them; both were made in the build folder, not from a
 clean checkout, and the top's sign-off failed on the edge of three partition
 inputs (``runs/sixth-pass.rst``).
+
+The seventh runs lay out the RTL with its seven mends to the link, the
+scheduler and the ring, from a clean clone in a new build folder; the
+partition passes sign-off, and the top is open on its ``tool:`` rows and on
+the listed edge of one transmit clock pin (``runs/seventh-pass.rst``).

@@ -10,18 +10,17 @@ stored packets. The plane has two levels: eight identical hardened port
 partitions (`xbar_port`) and a top (`fragaria_xbar`) that holds the
 crosspoint buffers, the lock arbiter and the status registers.
 
-![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run release-1.1](runs/xbar_final.png)
+![Routed top level: the eight partitions (pink), the 64 crosspoint macros (green), the spine with the lock arbiter (red) and the core clock trunk (yellow); run xbar-seventh-pass](runs/seventh-pass/top.png)
 
-The plane is not signed off. The latest release is 1.1. On the current
-commit both levels were built and signed off in this build folder, not from a
-clean checkout (runs port-sixth-pass and xbar-sixth-pass, at commit bffbc61).
-The partition ends in `SIGNOFF PASS`. The top ends in `SIGNOFF FAIL` on
-one design miss, three lane-adjacent `dq_in_words` inputs of `u_port1` whose
-edge stays up to 10% over the budget that the partition's views give them as
-a limit, and is otherwise open only on its `tool:` rows (slack on the transmit
-windows through the views, the lane port buffers, and ir), where the sign-off
-command cannot judge the design as built and the smallest own check stands
-in. `runs/` has the records of every run.
+The plane is not signed off. The latest release is 1.1. Both levels of the
+current design were built from the RTL in a new build folder and signed off
+(runs port-seventh-pass and xbar-seventh-pass). The partition ends in
+`SIGNOFF PASS`. The top ends in `SIGNOFF OPEN`: on its `tool:` rows
+(slack on the transmit windows through the views, the lane port buffers, and
+ir), where the sign-off command cannot judge the design as built and the
+smallest own check stands in, and on one listed design miss, the edge at
+`u_port4`'s `core_clk_tx[1]`, 1.5 ps over its budget at FF. `runs/` has the
+records of every run.
 
 ## Releases
 
@@ -34,24 +33,37 @@ commit that its clean `make signoff` run was made from.
 | 1.1 | 0fb84f6 | release-1.1 | `SIGNOFF PASS`; `--release` `SIGNOFF PASS` | `SIGNOFF OPEN` on three `tool:` rows; `--release` `SIGNOFF FAIL` |
 | 1.2 | not made | | | |
 
-Release 1.2 is not made: its clean `make signoff` run was not done, and
-neither were the `--release` runs. The figures below for the current commit
-come from runs port-sixth-pass and xbar-sixth-pass in the build folder.
+Release 1.2 is not made. The figures below for the current design come from
+runs port-seventh-pass and xbar-seventh-pass, which were built from a clean
+clone in a new build folder but are not one uninterrupted `make signoff`, and
+no `--release` run was made (`runs/seventh-pass.rst`).
 
 ## Open items
 
 | Item | Figure | Cause | Stands in |
 |---|---|---|---|
-| Transmit windows through the partition's views (`xbar:slack:output_*`) | -8.6 ps setup, -8.0 ps hold at SS; -2.7 ps setup, -0.1 ps hold at TT | `tool:` the top times the partitions through Liberty views, which cannot carry the 13.3 ps of clock path that a lane's data and forwarded clock share inside the partition; the partition alone meets the same pins with +3.2 and +4.2 ps, 11.8 and 12.2 ps apart, each less than the credit | Flat timing and the lane table: the transmit windows meet flat with +4.2 ps of setup and +4.3 ps of hold at SS |
+| Transmit windows through the partition's views (`xbar:slack:output_setup/func/SS`, `output_hold/func/SS`, `output_setup/func/TT`) | -9.2 ps setup and -8.6 ps hold at SS, -2.8 ps setup at TT, on transmit lane outputs only; output hold at TT, every FF item and shift pass | `tool:` the top times the partitions through Liberty views, which cannot carry the clock path that a lane's data and forwarded clock share inside the partition; the partition alone meets the same pins with +2.9 and +3.7 ps | Flat timing and the lane table: the transmit windows meet flat with +3.9 ps of setup and +3.8 ps of hold at SS |
 | Port buffer check on the 1,120 lane pins (`xbar:electrical:port_buffers`) | fails | `tool:` the check cannot see the partitions' own port buffers through their abstract | The partition's own port buffer check, which passes |
-| Static IR drop at the top (`xbar:ir:drop/*`) | 3.00% (VDD) and 2.96% (VSS) at the nodes where the check loads the partitions | `tool:` the check draws each partition's 15.1 mA at the centres of its 11 supply stripes, where the partition takes it through some 1,200 cuts along them | `make ir-pins` at the partitions' pins and `make ir-standin` at the top's own cells and macros |
-| Static drop at the top's own cells (`make ir-standin`) | 2.29% (VDD) and 2.50% (VSS) at the lane clock buffers at the west ends of the bands beyond `u_port0` and `u_port4` | The bands beyond the partitions' outer edges have no M5 or M6 straps, for the lane wires, and those two ends have no channel beyond them | None: listed as a miss; the partitions' pins read at most 1.43% and 1.41% (`make ir-pins`) |
-| Views against flat timing (`make view-check`) | 25 of 31,196 figures beyond 3 ps, all `ring_in_data` setup on the pessimistic side, up to 45.6 ps at SS | The view serves every port number, so it keeps the compare's inverting arc with `port_id`; the listed bounds (30 ps at SS, 15 ps at FF) were set on release 1.1 and not widened | Flat timing, which reads every partition cell; the outputs now agree within 3 ps |
-| The plane's own views against flat timing (`make plane-view-check`) | 4,846 of 30,096 figures beyond 3 ps, down from 25,509; lane outputs up to 10.8 ps later through the view at SS, early arrivals 0.3 to 2.2 ps later | About 3 ps from the partitions' views and 1.3 ps from the view writing; not traced further | Flat timing of the plane |
-| Partition input edges at the top (`xbar:electrical:slew/*`, `make boundary-check`) | 3 `dq_in_words` inputs of `u_port1` up to 125.6 ps against 121.9 ps at SS and 73.9 ps against 67.1 ps at FF; 46 of 47 classes of pin inside their budgets | The ECO's two rounds of pin buffers leave them over; each round's routes moved other pins of the class | None: listed as a miss |
+| Static IR drop at the top (`xbar:ir:drop/*`) | 3.06% (VDD) and 3.01% (VSS) at the nodes where the check loads the partitions | `tool:` the check draws each partition's current at the centres of its 11 supply stripes, where the partition takes it through its cuts along them | `make ir-pins` at the partitions' pins and `make ir-standin` at the top's own cells and macros |
+| Edge at `u_port4`'s `core_clk_tx[1]` (`xbar:electrical:slew/func/FF` and `slew/shift/FF`, `make boundary-check`) | 16.6 ps against 15.1 ps at FF; 46 of 47 classes of pin inside their budgets | The pin lies 27 um along the band beyond the partition's outer edge, which is kept free of cells but for 20 um at each end, so its BUFx6f stands at the band's end; a BUFx12f there met the limit but read 3.44% of static drop | None: listed as a miss |
+| Static drop at the top's own cells (`make ir-standin`) | 2.43% (VDD) and 2.29% (VSS) at the transmit clock buffers at the west ends of the bands beyond `u_port0` and `u_port4` | The bands beyond the partitions' outer edges have no M5 or M6 straps, for the lane wires, and those two ends have no channel beyond them | None: listed as a miss; the partitions' pins read at most 1.44% and 1.34% (`make ir-pins`) |
+| Views against flat timing (`make view-check`) | 3 of 31,196 figures beyond 3 ps with no listed cause: `ring_in_data[0]` to `[2]` setup at SS on `u_port0`, 3.9 to 11.6 ps on the pessimistic side; 24 more within the listed cause's bounds | The view serves every port number, so it keeps the compare's arcs with `port_id`; the listed cause covers copies whose `port_id` bit is tied to 1, and `u_port0`'s bits are tied to 0; the causes and bounds were not widened | Flat timing, which reads every partition cell |
+| The plane's own views against flat timing (`make plane-view-check`) | 4,531 of 30,096 figures beyond 3 ps; transmit lane outputs up to 11.0 ps later through the view at SS | About 10 ps from the partitions' views and 1 ps from the view writing, on the transmit lanes' clock-to-output arcs; not traced further | Flat timing of the plane |
 
 ## Changes since release 1.1
 
+- Seven RTL faults at the link, the scheduler and the ring are mended:
+  - Each INIT beat carries the epoch of the cycle in which it was chosen, so the INIT bursts on either side of a short up period differ.
+  - A lane whose synchronized write pointer stands still for two core cycles counts as stopped, both while the port is disabled and while the link is up. It takes the link down, empties the lanes and blocks alignment until it runs again, so the link comes up only on words captured after a restart, and goes down before any lane FIFO overflows. Stops of less than two periods are not seen (*Fragaria-XBAR specification*, "Resets").
+  - A lock whose packet ended before the grant is released at once, and the input's next packet asks for a lock of its own.
+  - Every IDLE beat takes a held side word, so a gap shown in a trailer is judged with the next beat.
+  - A dropped segment and a short header in the next beat each raise `fm_error` and count in `RX_DROPS`.
+  - A ring write accepted before a core reset never lands after it, whatever the reset's width.
+
+  The testbench judges each of them (`tb/README.rst`). Sign-off takes at most
+  twelve runs, so six of the new cases run after the run whose rules they
+  share, and the late grant is judged by the lock probe (`make lock-probe`,
+  now in CI and `make signoff`).
 - Every class of partition pin has a budget that the top meets, derived in
   `doc/integration.rst`: each input a BUFx4 driver with an external load,
   each output a load of 10 to 20 fF. The partition's views carry the budgets
@@ -78,43 +90,49 @@ come from runs port-sixth-pass and xbar-sixth-pass in the build folder.
   in one call.
 - `make hold-cells` counts the top's hold cells by class of path, against
   flat timing.
+- The top's ECO buffers partition pins near their limits in up to three
+  rounds, each on a new extraction. A pin on a partition's west or east edge
+  takes a BUFx4, which fits in the row that the keep-out leaves beside the
+  die's edge, with the decaps around its spot cleared.
+- The pending list names only the sign-off items that fail, each with its
+  reason.
 
 ## Targets
 
 Each figure names the run that made it; the runs are in `runs/runs.rst`, with
 a record of each. Figures that rest on the crosspoint macro's abstract,
-typical-only model are estimates. Figures of runs port-sixth-pass and
-xbar-sixth-pass are of the current commit's layouts; those of run
-release-1.1 are of the last release and were not measured again.
+typical-only model are estimates. Every figure is of the current design's
+layouts, from runs port-seventh-pass and xbar-seventh-pass
+(`runs/seventh-pass.rst`).
 
 | Target | Limit | Measured | Run (commit) | Status |
 |---|---|---|---|---|
-| Partition setup, SS and FF, 5% OCV | 1.0 GHz | +3.2 ps at SS, +7.5 ps at FF, both on transmit lanes | port-sixth-pass (e16cdb4) | met |
-| Partition hold, SS and FF | 0 | +4.2 ps at SS, +5.8 ps at FF; shift +5.8 ps at FF | port-sixth-pass (e16cdb4) | met |
-| Top setup, SS and FF | 1.0 GHz | met on every path but the transmit windows through the views; +0.7 ps at FF | xbar-sixth-pass (bffbc61) | met; windows pending (`tool:`) |
-| Top hold, FF and shift | 0 | +3.0 ps at FF, +5.2 ps in shift at FF through the views | xbar-sixth-pass (bffbc61) | met |
-| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | flat: +4.2 ps setup and +4.3 ps hold at SS at worst; through the views: -8.6 ps setup, -8.0 ps hold at SS | xbar-sixth-pass (bffbc61) | met flat; views pending (`tool:`) |
-| Receive lane capture spread | 20 ps | at most 1.2 ps on every one of the 32 lanes, flat | xbar-sixth-pass (bffbc61) | met |
-| Core clock insertion, top pin to every flop and macro | 595 ps | 488 to 543 ps at SS, 317 to 369 ps at FF, flat | xbar-sixth-pass (bffbc61) | met |
-| Core clock skew | 100 ps | 54.9 ps at SS, 52.3 ps at FF, flat | xbar-sixth-pass (bffbc61) | met |
-| Transmit lane pins' latency | inside the partition's source latency bounds | inside them at SS and FF on all 32 pins | release-1.1 (0fb84f6) | met |
-| Lock request answer, first word after a grant | 4 and 6 cycles | 3 and 6 cycles, the second with every input colliding (`make grant-latency`) | release-1.1 (0fb84f6) | met |
-| SLVT share | 35% of cells | 2.1% of the partition, 1.3% of the top, 2.1% of the plane | release-1.1 (0fb84f6) | met |
-| Die area | partition 7,500 um2, top 106,000 um2 | 7,447 um2 and 103,664 um2 | release-1.1 (0fb84f6) | met |
-| Partition utilization | 58% | 57.6% at the floorplan, 64.5% routed | release-1.1 (0fb84f6) | met at the floorplan |
-| Top channel width | 12 um | 11.00 um widest | release-1.1 (0fb84f6) | met |
-| Static IR drop | 1% partition, 2% top, 3% per rail in all | 0.73% in the partition; at the top 1.40% (VDD) and 1.38% (VSS) at the partitions' pins (`make ir-pins`), 1.90% and 1.97% at its own cells and macros, 2.98% and 2.93% at the check's load nodes; 2.14% and 2.02% in all | release-1.1 (0fb84f6) | met by the own checks; sign-off's top check pending (`tool:`) |
-| Routing layers | partition M1 to M5, top M1 to M7 | as limited | release-1.1 (0fb84f6) | met |
-| Router violations, DRC, LVS | none | 0, pass, pass at both levels | release-1.1 (0fb84f6) | met |
-| Egress rate, workload | at least 99.5% | 99.8% | release-1.1 (0fb84f6) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 27 of 30 and 19 of 20 | release-1.1 (0fb84f6) | met |
-| Line and branch coverage | 90% | partition 98.6% and 98.9%, plane 98.7% and 98.9% | release-1.1 (0fb84f6) | met |
-| Power, workload at TT |  | 234.0 mW for the plane, 10.59 mW for a partition | xbar-sixth-pass (bffbc61) | estimate |
-| Partition cells | 22,000 planned | 19,980 synthesized, 23,430 placed and routed | port-sixth-pass (e16cdb4) | a plan, not a limit; routed above it |
-| Top cells | 10,000 planned | 1,739 synthesized, 13,860 placed and routed | xbar-sixth-pass (bffbc61) | a plan, not a limit; routed above it |
-| All levels | 186,000 planned | 162,076 synthesized, 210,427 placed and routed | release-1.1 (0fb84f6) | a plan, not a limit; routed above it |
-| Sign-off, `port` | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, the record written | port-sixth-pass (e16cdb4) | met |
-| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF FAIL: 26 checks passed; electrical failed on the slew of 3 partition inputs, now listed; slack and ir open on `tool:` rows | xbar-sixth-pass (bffbc61) | not met |
+| Partition setup, SS and FF, 5% OCV | 1.0 GHz | +2.9 ps at SS, +7.7 ps at FF, both on transmit lanes | port-seventh-pass (dbfb423) | met |
+| Partition hold, SS and FF | 0 | +3.7 ps at SS, +7.2 ps at FF; shift +6.4 ps at FF | port-seventh-pass (dbfb423) | met |
+| Top setup, SS and FF | 1.0 GHz | met on every path but the transmit windows through the views (+54.6 ps at SS elsewhere); +0.7 ps at FF | xbar-seventh-pass (07302f0) | met; windows pending (`tool:`) |
+| Top hold, FF and shift | 0 | +4.9 ps at FF, +10.3 ps in shift at FF through the views | xbar-seventh-pass (07302f0) | met |
+| Transmit lane window, SS and FF | data within 40 ps of the forwarded clock's falling edge | flat: +3.9 ps setup and +3.8 ps hold at SS at worst; through the views: -9.2 ps setup, -8.6 ps hold at SS | xbar-seventh-pass (07302f0) | met flat; views pending (`tool:`) |
+| Receive lane capture spread | 20 ps | at most 1.1 ps on every one of the 32 lanes, flat | xbar-seventh-pass (07302f0) | met |
+| Core clock insertion, top pin to every flop and macro | 595 ps | 490 to 555 ps at SS, 318 to 380 ps at FF, flat | xbar-seventh-pass (07302f0) | met |
+| Core clock skew | 100 ps | 64.8 ps at SS, 62.3 ps at FF, flat | xbar-seventh-pass (07302f0) | met |
+| Transmit lane pins' latency | inside the partition's source latency bounds | inside them at SS and FF on all 32 pins | xbar-seventh-pass (07302f0) | met |
+| Lock request answer, first word after a grant | 4 and 6 cycles | 3 and 6 cycles, the second with every input colliding (`make grant-latency`, `make lock-probe`) | xbar-seventh-pass (07302f0) | met |
+| SLVT share | 35% of cells | 2.3% of the partition, 1.6% of the top, 2.2% of the plane | xbar-seventh-pass (07302f0) | met |
+| Die area | partition 7,500 um2, top 106,000 um2 | 7,447 um2 and 103,664 um2 | xbar-seventh-pass (07302f0) | met |
+| Partition utilization | 58% | 57.8% at the floorplan, 64% routed | port-seventh-pass (dbfb423) | met at the floorplan |
+| Top channel width | 12 um | 11.00 um widest | xbar-seventh-pass (07302f0) | met |
+| Static IR drop | 1% partition, 2% top, 3% per rail in all | 0.77% in the partition; at the top 1.44% (VDD) and 1.34% (VSS) at the partitions' pins (`make ir-pins`), 2.43% and 2.29% at its own cells, 3.06% and 3.01% at the check's load nodes; 2.21% and 2.00% in all | xbar-seventh-pass (07302f0) | partition and pins met; the top's own cells not met (listed); sign-off's top check pending (`tool:`) |
+| Routing layers | partition M1 to M5, top M1 to M7 | as limited | xbar-seventh-pass (07302f0) | met |
+| Router violations, DRC, LVS | none | 0, pass, pass at both levels | xbar-seventh-pass (07302f0) | met |
+| Egress rate, workload | at least 99.5% | 99.8% | xbar-seventh-pass (07302f0) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 26 of 30 and 19 of 20 | xbar-seventh-pass (07302f0) and port-seventh-pass (dbfb423) | met |
+| Line and branch coverage | 90% | partition 98.9% and 99.1%, plane 99.0% and 99.1% | xbar-seventh-pass (07302f0) and port-seventh-pass (dbfb423) | met |
+| Power, workload at TT |  | 235.2 mW for the plane, 10.80 mW for a partition | xbar-seventh-pass (07302f0) | estimate |
+| Partition cells | 22,000 planned | 19,914 synthesized, 23,651 placed and routed | port-seventh-pass (dbfb423) | a plan, not a limit; routed above it |
+| Top cells | 10,000 planned | 1,743 synthesized, 15,189 placed and routed | xbar-seventh-pass (07302f0) | a plan, not a limit; routed above it |
+| All levels | 186,000 planned | 161,055 synthesized, 204,397 placed and routed | xbar-seventh-pass (07302f0) | a plan, not a limit; routed above it |
+| Sign-off, `port` | SIGNOFF PASS | SIGNOFF PASS: 27 checks passed, the record written | port-seventh-pass (dbfb423) | met |
+| Sign-off, `xbar` | SIGNOFF PASS | SIGNOFF OPEN: 26 checks passed; slack and ir open on `tool:` rows, electrical on the port buffers (`tool:`) and on the listed edge of one clock pin | xbar-seventh-pass (07302f0) | not met |
 
 The first synthesis counted the partition at 17,918 cells with 8 egress FIFO
 entries, 18,694 with 16 and 19,504 with 24 (run port-synth-trial), all below
@@ -131,7 +149,7 @@ out (`model/README.rst`).
 The project's own checks (`make signoff` runs them all) are the scan shift
 simulation through every chain of both levels, the four-state reset
 simulation with one port's lane clocks stopped, the grant latency bench,
-flat timing across the hierarchy, the clock report (insertion, skew, capture
+the lock probe on the partitions' pins (`make lock-probe`), flat timing across the hierarchy, the clock report (insertion, skew, capture
 spread and the transmit lane pins' latency bounds), the lane table
 (`doc/lane_table.rst`), the layout figures, the proof of the receive lane
 inputs' false path in shift (`make shift-quiet-inputs`), the scan inputs
@@ -142,10 +160,10 @@ pins' slews and loads against the partition's budgets (`make
 boundary-check`) and the partition's views against flat timing (`make
 view-check`). `make hold-cells` and, after `make handoff`, `make
 plane-view-check` run apart from `make signoff`. Each is shown failing on
-bad inputs by its `test-` target. In run release-1.1 every one of them
-passed but the boundary check and the view check. On the build of the sixth
-runs the boundary check fails on one class, as listed above; the others ran
-as `runs/sixth-pass.rst` says.
+bad inputs by its `test-` target, but the lock probe, whose late grant case
+was seen to fail on the RTL before its mend. On the build of the seventh
+runs the IR stand-in, the boundary check and the view check fail, each on a
+listed miss, and the others pass (`runs/seventh-pass.rst`).
 
 ## Building
 
@@ -157,7 +175,7 @@ which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, in two lanes side by side: bench, coverage and mutants through sign-off, the reset simulation, the grant latency bench and the partition's early sign-off in one; partition layout, equivalence with the RTL, the top's early sign-off, the scan shift check, and the floorplan and scan checks' failing cases in the other |
+| `make ci` | The test command, in two lanes side by side: bench, coverage and mutants through sign-off, the reset simulation, the grant latency bench, the lock probe and the partition's early sign-off in one; partition layout, equivalence with the RTL, the top's early sign-off, the scan shift check, and the floorplan and scan checks' failing cases in the other |
 | `make bench` | The testbench on the RTL, as sign-off runs it |
 | `make place` | Both levels through placement |
 | `make layout-port` | The partition through clock tree, routing, transmit window trim, GDS and views |
@@ -166,6 +184,7 @@ which tool runs each step.
 | `make model` | The protocol models (needs the `rumur` package) |
 | `make handoff` | The hand-off views of both levels from their final layouts: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, with a manifest (`doc/integration.rst` describes them) |
 | `make grant-latency` | The scheduler and read pipeline timed from a grant to the first word, against 6 cycles |
+| `make lock-probe` | The lock runs and the late grant case with the lock probe on the partitions' pins, in the simulator (`make lock-probe-verilator` in Verilator) |
 | `make picture` | Layout pictures of the placed partition and top |
 
 Each flow stage keeps its database under `build/` and reruns only when the

@@ -71,8 +71,9 @@ no `--release` run was made (`runs/seventh-pass.rst`).
   the top to them. In release 1.1, 39 of 47 classes were over the BUFx4 and
   10 fF assumption; now 46 are inside their budgets at SS, TT and FF (`make
   boundary-check`, which now also reads TT).
-- The top drives every partition clock pin from a buffer beside it, so the
-  clock pins take 10.4 to 20.8 ps of edge, down from 99.7 to 155.0 ps.
+- The top drives every partition clock pin from a buffer beside it, or from
+  the nearer open end of the band beyond a partition's outer edge, so the
+  clock pins take at most 23.7 ps of edge at SS, down from 99.7 to 155.0 ps.
 - The partition's views are written on sign-off's extraction, with inputs
   on one net timed one by one as flat timing does. The outputs had read 6 to
   9 ps later through the views than flat timing. A view written with and

@@ -14,7 +14,7 @@ module rx_frame
   output logic crc_good,
   output logic side_valid,
   output logic [11:0] side_data,
-  output logic idle_valid,
+  output logic control_valid,
   output logic [63:0] frame_data,
   output logic framing_lost,
   output logic alignment_lost
@@ -45,7 +45,7 @@ module rx_frame
   logic stage_first;
   logic stage_trailer;
   logic stage_carrier;
-  logic stage_idle;
+  logic stage_control;
   logic stage_group_end;
   logic [3:0] stage_ctl;
   logic [63:0] stage_data;
@@ -126,14 +126,15 @@ module rx_frame
       stage_first <= 1'b0;
       stage_trailer <= 1'b0;
       stage_carrier <= 1'b0;
-      stage_idle <= 1'b0;
+      stage_control <= 1'b0;
       stage_group_end <= 1'b0;
     end else begin
       stage_word <= start_segment || payload_word;
       stage_first <= start_segment;
       stage_trailer <= trailer_beat;
       stage_carrier <= side_carrier;
-      stage_idle <= beat_taken && !in_segment && is_idle;
+      // Mark IDLE, INIT and INIT_ACK beats, since each takes a held side word
+      stage_control <= beat_taken && !in_segment && control_beat && known_kind && !is_header;
       stage_group_end <= payload_word && group_index == 2'd3 && group_full;
     end
   end
@@ -167,14 +168,14 @@ module rx_frame
       trailer_valid <= 1'b0;
       crc_good <= 1'b0;
       side_valid <= 1'b0;
-      idle_valid <= 1'b0;
+      control_valid <= 1'b0;
     end else begin
       word_valid <= stage_word;
       word_first <= stage_first;
       trailer_valid <= stage_trailer;
       crc_good <= stage_trailer && stage_data[63:32] == ~crc;
       side_valid <= (stage_carrier || stage_group_end) && stage_side_ok;
-      idle_valid <= stage_idle;
+      control_valid <= stage_control;
     end
   end
 

@@ -11,7 +11,7 @@ module rx_write
   input logic crc_good,
   input logic side_valid,
   input logic [11:0] side_data,
-  input logic idle_valid,
+  input logic control_valid,
   input logic [63:0] frame_data,
   input logic framing_lost,
   input logic [7:0] dq_in_valid,
@@ -58,7 +58,7 @@ module rx_write
   logic header_event;
   logic payload_event;
   logic trailer_event;
-  logic idle_event;
+  logic control_event;
   logic side_event;
 
   // Header fields
@@ -126,6 +126,7 @@ module rx_write
   logic [PORTS-1:0] side_abort_vector;
   logic side_error;
   logic framing_late;
+  logic framing_error;
 
   // Freed extras, applied a cycle after their event
   logic [PORTS-1:0] extra_onehot;
@@ -184,7 +185,7 @@ module rx_write
   assign header_event = link_up && word_valid && word_first;
   assign payload_event = link_up && word_valid && !word_first;
   assign trailer_event = link_up && trailer_valid;
-  assign idle_event = link_up && idle_valid;
+  assign control_event = link_up && control_valid;
 
   assign header_dest = frame_data[HDR_DEST_LSB +: 3];
   assign header_len = frame_data[HDR_LEN_LSB +: 5];
@@ -199,11 +200,13 @@ module rx_write
   // Judge side words in order, those of IDLE beats and trailers with the next beat
   // A trailer's cycle takes the freed extras, so its side word waits for the next beat. An IDLE side word
   // waits as well, so that a header that follows a side word at once always meets it in the header's cycle.
-  // Every IDLE beat takes a held word, also one whose own side word is not usable.
+  // Every beat in alignment takes a held word, also an IDLE beat whose own side word is not usable. A header
+  // with len below 2 takes it in the cycle of framing_late, when the link is already down and frame_data holds
+  // that header.
   assign side_direct = side_arrival && !held_valid && (header_event || payload_event);
   assign side_hold = side_arrival && !side_direct;
-  assign side_take = ((held_valid && (header_event || payload_event || idle_event || side_arrival)) || side_direct)
-      && !trailer_event;
+  assign side_take = ((held_valid && (header_event || payload_event || control_event || framing_late || side_arrival))
+      || side_direct) && !trailer_event;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -228,7 +231,7 @@ module rx_write
 
   // Skip a side word that a header for its destination follows at once, since the header's counts include it
   // The header's cycle takes that destination's received counts into the segment's context.
-  assign side_onehot = side_take ? (PORTS'(1) << side_dest) & ~(header_event ? header_onehot : '0) : '0;
+  assign side_onehot = side_take ? (PORTS'(1) << side_dest) & ~(header_event || framing_late ? header_onehot : '0) : '0;
   assign side_event = side_onehot != '0;
 
   // Check room for the new segment
@@ -545,19 +548,22 @@ module rx_write
   end
 
   // Count events and errors
-  // Count lost framing a cycle late, because it arrives with the verdict on the beat before its header, and each
-  // must give its own fm_error cycle and drop.
+  // Lost framing arrives with the verdict on the beat before its header, and the held side word that the header
+  // judges follows a cycle later. Count the drop a cycle late and the error two cycles late, so that each gives its
+  // own fm_error cycle and drop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       framing_late <= 1'b0;
+      framing_error <= 1'b0;
       ev_rx_commit <= 1'b0;
       ev_rx_drop <= 1'b0;
       fm_error <= 1'b0;
     end else begin
       framing_late <= framing_lost;
+      framing_error <= framing_late;
       ev_rx_commit <= commit;
       ev_rx_drop <= trailer_drop || framing_late;
-      fm_error <= trailer_error || side_error || framing_late;
+      fm_error <= trailer_error || side_error || framing_error;
     end
   end
 

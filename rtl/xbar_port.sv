@@ -95,7 +95,7 @@ module xbar_port
   logic crc_good;
   logic side_valid;
   logic [11:0] side_data;
-  logic idle_valid;
+  logic control_valid;
   logic [63:0] frame_data;
 
   // Credits to the transmitter
@@ -262,7 +262,7 @@ module xbar_port
     .crc_good(crc_good),
     .side_valid(side_valid),
     .side_data(side_data),
-    .idle_valid(idle_valid),
+    .control_valid(control_valid),
     .frame_data(frame_data),
     .framing_lost(framing_lost),
     .alignment_lost(alignment_lost)
@@ -278,7 +278,7 @@ module xbar_port
     .crc_good(crc_good),
     .side_valid(side_valid),
     .side_data(side_data),
-    .idle_valid(idle_valid),
+    .control_valid(control_valid),
     .frame_data(frame_data),
     .framing_lost(framing_lost),
     .dq_in_valid(dq_in_valid),

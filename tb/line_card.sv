@@ -98,6 +98,7 @@ package line_card_pkg;
     int queue_target;
     int fault_one_in;
     int trailer_count_of;
+    int idle_count_of;
     bit idle_side_off;
     int side_hidden;
 
@@ -173,6 +174,7 @@ package line_card_pkg;
       trailer_carrier = -1;
       early_kind = 0;
       trailer_count_of = -1;
+      idle_count_of = -1;
       idle_side_off = 0;
       side_hidden = -1;
       trailer_cycle = 0;
@@ -454,6 +456,17 @@ package line_card_pkg;
       // Start the next segment, one beat early when asked
       if (tx_state == TX_UP && !silent) begin
         dest = pick_dest();
+
+        // Put a chosen words-sent count on one IDLE beat right ahead of the segment
+        if (dest >= 0 && idle_count_of >= 0) begin
+          beat = {4'hF, KIND_IDLE, 44'h0, make_side(SIDE_WORDS_SENT, idle_count_of, words_sent[idle_count_of])};
+          idle_count_of = -1;
+          build_segment(dest);
+          model.idle_beat(port, beat[15:0]);
+          announce(beat[15:0], -1);
+          show_segment();
+          return beat;
+        end
         if (dest >= 0 && early_start) begin
           build_segment(dest);
           beat = {4'hF, KIND_IDLE, 44'h0, early_side(dest)};

@@ -209,7 +209,6 @@ package plane_model_pkg;
     // Take the link down after a control beat out of alignment
     function void input_misaligned(int port);
       if (!input_up[port]) return;
-      if (side_held[port]) side_word_at_loss(port, held_side[port]);
       error_max[port] += 1;
       input_link_down(port);
     endfunction
@@ -353,9 +352,9 @@ package plane_model_pkg;
       return 0;
     endfunction
 
-    // Bound a side word on a beat that takes the link down
-    // The receiver may judge it before it loses framing or alignment, or not at all. The link down aborts the packet
-    // that its gap would abort, so only an fm_error cycle for a gap with no open packet is in doubt.
+    // Bound the side word of a header with len below 2
+    // The receiver may judge it before it loses framing, or not at all. The link down aborts the packet that its gap
+    // would abort, so only an fm_error cycle for a gap with no open packet is in doubt.
     function void side_word_at_loss(int port, logic [15:0] word);
       int index;
       int gap;
@@ -384,15 +383,16 @@ package plane_model_pkg;
     endfunction
 
     // Take the side words judged at a header: the held one and the header's own
-    // Both may raise fm_error in the same cycle.
+    // Both may raise fm_error in the same cycle. A header with len below 2 is in alignment, so the held word is judged
+    // with it and its gap takes a cycle of its own ahead of the bad length's.
     function void header_beat(int port, logic [63:0] header);
       int dest;
       int rules;
       dest = header_dest(header);
       if (header_len(header) < 2) begin
-        if (side_held[port] && dest != int'(held_side[port][12:10])) side_word_at_loss(port, held_side[port]);
+        if (side_held[port] && release_side_word(port, dest) != 0)
+          count_errors(port, 1, $sformatf("sent count gap at output %0d ahead of a bad length", int'(held_side[port][12:10])));
         if (dest != int'(header[12:10])) side_word_at_loss(port, header[15:0]);
-        side_held[port] = 0;
         return;
       end
       rules = 0;

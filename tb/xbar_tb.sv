@@ -205,6 +205,14 @@ module xbar_tb;
   // Delay a lane fault from the cycle in which a port's fm_link_up is seen high, or -1
   int relink_delay[8] = '{default: -1};
 
+  // Keep the beat that a line card sent ahead of a header with len below 2, once a run asks for it
+  bit short_watch[8] = '{default: 0};
+  int sent_left[8] = '{default: 0};
+  logic [67:0] sent_last[8];
+  logic [67:0] sent_before_short[8];
+  logic [67:0] sent_short[8];
+  longint short_sent_at[8] = '{default: -1};
+
   // Run the line cards each cycle
   always @(posedge core_clk) begin
     logic [67:0] beat;
@@ -271,6 +279,24 @@ module xbar_tb;
       // A stopped lane loses the words sent while its clock is stopped
       for (int port = 0; port < 8; port++) begin
         beat = cards[port].transmit();
+
+        // Frame the beats sent, so that a trailer or payload word is never taken for a short header
+        // Only the first short header after the run's request counts, because the beats behind it are out of frame.
+        if (cards[port].tx_state != line_card::TX_UP) begin
+          sent_left[port] = 0;
+        end else if (sent_left[port] > 0) begin
+          sent_left[port]--;
+        end else if (beat[67:60] == {4'hF, KIND_HEADER}) begin
+          if (header_len(beat[63:0]) >= 2) begin
+            sent_left[port] = header_len(beat[63:0]);
+          end else if (short_watch[port]) begin
+            sent_before_short[port] = sent_last[port];
+            sent_short[port] = beat;
+            short_sent_at[port] = cycle;
+            short_watch[port] = 0;
+          end
+        end
+        sent_last[port] = beat;
         for (int lane = 0; lane < 4; lane++)
           if (!lane_stopped[4 * port + lane]) lane_queue[4 * port + lane].push_back({beat[64 + lane], beat[16 * lane +: 16]});
       end
@@ -2440,6 +2466,86 @@ module xbar_tb;
     check_registers("two_drops", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_LOCK_STATE);
   endtask
 
+  // Run gaps held ahead of a header with len 0
+  // Line card 4 loses the second segment of a packet to output 2 to a corrupted destination, and none of its side
+  // words names output 2 meanwhile. The words-sent count of output 2 then goes out in the trailer of a 2-word segment
+  // to output 4 in the first trial, and on an IDLE beat in the second, and a header with len 0 for output 4 follows at
+  // once. That header is in alignment, so the held side word is judged with it, and the gap and the bad length must
+  // each raise fm_error.
+  task automatic run_short_held();
+    card_packet packet;
+    string carrier_name;
+    logic [15:0] gap_side;
+    logic [67:0] carrier;
+    longint errors;
+    longint downs;
+    longint sent_from;
+    int waited;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "short_held");
+    for (int trial = 0; trial < 2; trial++) begin
+      if (trial == 0) carrier_name = "a trailer";
+      else carrier_name = "an IDLE beat";
+      $display("%0d: short_held: gap in the side word of %s, then a header with len 0", cycle, carrier_name);
+      cards[4].side_hidden = 2;
+      wait_cycles(20);
+      packet = cards[4].add_packet(2, '{8, 8, 8});
+      packet.faults[1] = FAULT_DEST;
+      packet.hold_at = 2;
+      wait_sent(packet, 2, "short_held");
+      wait_cycles(40);
+      gap_side = make_side(SIDE_WORDS_SENT, 2, cards[4].words_sent[2]);
+
+      // Queue the carrier of the gap and the short header behind it
+      cards[4].drop_allowed = 1;
+      errors = cards[4].error_pulses;
+      downs = cards[4].link_downs;
+      sent_from = cycle;
+      short_watch[4] = 1;
+      if (trial == 0) begin
+        cards[4].trailer_count_of = 2;
+        void'(cards[4].add_packet(4, '{2}));
+      end else begin
+        cards[4].idle_count_of = 2;
+      end
+      packet = cards[4].add_packet(4, '{5});
+      packet.faults[0] = FAULT_LENGTH_ZERO;
+      waited = 0;
+      while (cards[4].link_downs == downs && waited < 200) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (cards[4].link_downs == downs) bench_fail("short_held: the header with len 0 left link 4 up");
+      wait_links(8'hFF, "short_held: link 4 after the header with len 0");
+
+      // Check that the gap's carrier went right ahead of the short header
+      carrier = sent_before_short[4];
+      if (short_sent_at[4] <= sent_from) begin
+        bench_fail("short_held: line card 4 sent no header with len 0");
+      end else begin
+        $display("%0d: short_held: line card 4 sent %b %h in cycle %0d and %b %h in cycle %0d", cycle, carrier[67:64], carrier[63:0],
+                 short_sent_at[4] - 1, sent_short[4][67:64], sent_short[4][63:0], short_sent_at[4]);
+        if (carrier[67:64] != 4'hF || carrier[15:0] != gap_side || (trial == 0 ? carrier[31:16] != 16'h0 : carrier[63:60] != KIND_IDLE))
+          bench_fail($sformatf("short_held: the beat ahead of the header with len 0 is %h, not %s with side word %h",
+                               carrier, carrier_name, gap_side));
+      end
+
+      // Count the fm_error cycles of port 4
+      if (cards[4].error_pulses - errors != 2)
+        bench_fail($sformatf("short_held: a words-sent gap for output 2 in the side word of %s and a header with len 0 in the next beat raised fm_error in %0d cycles on port 4, expected 2",
+                             carrier_name, cards[4].error_pulses - errors));
+      else
+        $display("%0d: short_held: fm_error in 2 cycles", cycle);
+      cards[4].side_hidden = -1;
+      cards[4].drop_allowed = 0;
+      wait_cycles(50);
+    end
+    drain("short_held", 8'hFF, 8'hFF);
+    check_registers("short_held", 8'hFF, REG_RX_SEGMENTS | REG_RX_DROPS | REG_ABORTS | REG_LOCK_STATE);
+  endtask
+
   // Run core resets that follow a ring write
   // A write of PARTIAL_WORDS 23 to port 2 is answered 8'h01 as its status byte passes the node. The core reset then
   // pulses for 1 to 4 ns, 0.7 to 11.2 ns after the ring edge at which the node takes that byte, one pulse a trial.
@@ -2608,6 +2714,7 @@ module xbar_tb;
       "late_grant": run_late_grant();
       "held_side": run_held_side();
       "two_drops": run_two_drops();
+      "short_held": run_short_held();
       "core_pulse": run_core_pulse();
       "test_mode": run_test_mode();
       default: bench_fail($sformatf("no run named %s", test_name));

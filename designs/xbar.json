@@ -74,7 +74,7 @@
    "+test=workload",
    "+test=short",
    "+test=contention",
-   "+test=errors,held_side,two_drops",
+   "+test=errors,held_side,two_drops,short_held",
    "+test=aborts",
    "+test=resets,core_pulse",
    "+test=skew,lane_phase,lane_stop",

@@ -332,45 +332,43 @@ nearer open end. The top buffers a data input beside its pin where the edge
 comes near the budget.
 
 The budget edges are the views' limits, which the open timer measured on the
-routed partition (run port-seventh-pass). The top's figures are those of run
-xbar-seventh-pass.
+routed partition (run port-eighth-pass). The top's figures are those of run
+xbar-eighth-pass.
 
 =====================================  ========  =====================  ===================
 Inputs                                 Load      Budget SS / TT / FF    Top, worst SS / TT
                                                  (ps)                   / FF (ps)
 =====================================  ========  =====================  ===================
-``rx_clk``, ``rx_data``, ``rx_ctl``    5 fF      22 to 26 / 15 to 18    17.0 / 11.9 / 9.4
+``rx_clk``, ``rx_data``, ``rx_ctl``    5 fF      22 to 26 / 15 to 18    17.1 / 12.0 / 9.4
                                                  / 12 to 14
-``core_clk``, ``core_clk_tx``,         6 fF      28 / 19 / 15           23.7 / 18.4 / 16.6
-``ring_clk``, ``test_clk``                                              (``core_clk_tx``,
-                                                                        over)
-``core_rst_n``, ``ring_rst_n``,        30 fF     72 / 51 / 39           36.8 / 25.3 / 19.6
+``core_clk``, ``core_clk_tx``,         6 fF      28 / 19 / 15           21.0 / 16.3 / 14.9
+``ring_clk``, ``test_clk``
+``core_rst_n``, ``ring_rst_n``,        30 fF     72 / 51 / 39           33.2 / 27.1 / 24.7
 ``fm_enable``
-``lk_grant``, ``lk_deny``,             40 fF     92 / 65 / 50           66.0 / 44.3 / 34.9
+``lk_grant``, ``lk_deny``,             40 fF     92 / 65 / 50           73.2 / 48.1 / 39.5
 ``lk_busy``
-``cm_in_valid``, ``dq_in_*``           55 fF     122 / 87 / 67          86.0 / 68.4 / 60.5
-``cm_in_info``, ``ring_in_*``,         60 fF     132 / 94 / 73          83.7 / 69.3 / 64.8
+``cm_in_valid``, ``dq_in_*``           55 fF     122 / 87 / 67          94.9 / 71.0 / 62.9
+``cm_in_info``, ``ring_in_*``,         60 fF     132 / 94 / 73          104.5 / 77.8 / 67.5
 ``scan_in``
-``xr_data``                            75 fF     163 / 117 / 90         138.6 / 92.7 / 78.6
-``port_id``                            none      13 / 8 / 6             1.0 (tied)
+``xr_data``                            75 fF     163 / 117 / 90         152.0 / 104.2 / 85.0
+``port_id``                            none      13 / 8 / 6             1.3 (tied)
 =====================================  ========  =====================  ===================
 
 =========================================================  ===========  =====================
 Outputs                                                    Budget load  Top, worst (fF)
 =========================================================  ===========  =====================
-``fm_link_up``, ``fm_error``                               10 fF        6.5
-``tx_*``, ``ring_out_*``, ``lk_rel_*``, ``xw_en``          12 fF        11.2
-``lk_req_*``, ``xr_addr``, ``xw_addr``                     14 fF        9.2
-``cm_out_info``, ``dq_out_*``, ``xr_en``, ``xw_data``      16 fF        12.9
-``scan_out``                                               18 fF        8.2
-``cm_out_valid``                                           20 fF        15.8
+``fm_link_up``, ``fm_error``                               10 fF        6.9
+``tx_*``, ``ring_out_*``, ``lk_rel_*``, ``xw_en``          12 fF        10.2
+``lk_req_*``, ``xr_addr``, ``xw_addr``                     14 fF        11.8
+``cm_out_info``, ``dq_out_*``, ``xr_en``, ``xw_data``      16 fF        15.0
+``scan_out``                                               18 fF        9.9
+``cm_out_valid``                                           20 fF        18.4
 =========================================================  ===========  =====================
 
-Every class is inside its budget but ``core_clk_tx``, whose pin 1 on
-``u_port4`` takes a 16.6 ps edge at FF against the views' 15.1 ps, because its
-pin buffer stands at the band's open end, 27 um away
-(``runs/seventh-pass/boundary.rst``). The budgets cost the partition little:
-it meets setup with +2.9 ps and hold with +3.7 ps at SS on its transmit
+Every class is inside its budget (``runs/eighth-pass/boundary.rst``). The
+nearest is ``core_clk_tx``, whose pin 1 on ``u_port6`` takes a 14.9 ps edge at
+FF against the views' 15.1 ps. The budgets cost the partition little: it
+meets setup with +3.2 ps and hold with +4.2 ps at SS on its transmit
 windows. Note that the router's own
 timer gives the same driver and load a slower edge than the open timer (191
 against 132 ps at SS for 60 fF), so the views take their limits from the

@@ -40,6 +40,8 @@ port-sixth-pass     e16cdb4  port   sign-off    +3.2        0           +5.8   0
 xbar-sixth-pass     bffbc61  xbar   sign-off    -8.6 (tx)   see record  -8.0   0         0      13,860 cells, 505 x 205 um
 port-seventh-pass   dbfb423  port   sign-off    +2.9        0           +7.2   0         0      23,651 cells, 4,501 um2, 64%
 xbar-seventh-pass   07302f0  xbar   sign-off    -9.2 (tx)   see record  -8.6   0         0      15,189 cells, 505 x 205 um
+port-eighth-pass    8f4acac  port   sign-off    +3.2        0           +5.7   0         0      23,401 cells, 4,489 um2, 64%
+xbar-eighth-pass    a728ac5  xbar   sign-off    -8.8 (tx)   see record  -8.0   0         0      15,473 cells, 505 x 205 um
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -93,3 +95,8 @@ The seventh runs lay out the RTL with its seven mends to the link, the
 scheduler and the ring, from a clean clone in a new build folder; the
 partition passes sign-off, and the top is open on its ``tool:`` rows and on
 the listed edge of one transmit clock pin (``runs/seventh-pass.rst``).
+
+The eighth runs lay out the receiver that judges a held side word at every
+beat in alignment, from a clean clone in a new build folder; the partition
+passes sign-off, and the top is open on its ``tool:`` rows only
+(``runs/eighth-pass.rst``).

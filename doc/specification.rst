@@ -547,6 +547,21 @@ port enables pass the same input registers as the requests, which keeps the
 outcomes above, and a release reaches the busy mask at the partitions at edge
 4 as well.
 
+Because a lock is released when its packet's last segment starts to leave, it
+passes to another output while that segment is still on the holder's link.
+Counting edges from the one that registers the
+first read address of that segment at the holder's boundary, the holder
+registers the release at its boundary at edge 1, and the partitions register
+the free lock in the busy mask at edge 4. An output that waits for the lock
+registers its request at edge 6 and the grant at edge 9, and registers its
+synchronization request at its boundary at edge 10. The segment's header is in
+the egress FIFO at edge 3, seven cycles earlier, and the input's transmitter
+sends the synchronization request with its next carrier, within four beats of
+a segment's payload. When the last segment has 31 words (32 beats) and starts
+with the holder's egress FIFO empty, the waiting output's synchronization
+request must therefore leave the input's link after that segment's header and
+before its trailer leave the holder's link.
+
 Counting edges from the one at which the arbiter registers a grant, the
 partition registers it at edge 1 and holds the lock as unused at edge 2. An
 idle output then grants the packet at edge 3, and the read data of its first

@@ -108,6 +108,8 @@ package line_card_pkg;
     longint measured_cycles;
     longint busy_beats;
     int syncs_seen[8];
+    longint sync_seen_cycle[8];
+    string sync_carrier[8];
 
     // Keep the downstream receiver state
     int rx_state;
@@ -129,6 +131,7 @@ package line_card_pkg;
     int credit_seen_at[16];
     int last_change_at;
     longint header_seen_cycle[8];
+    longint trailer_seen_cycle[8];
     longint desc_freed_cycle[8];
     int ack_faults;
     int ack_fault_count;
@@ -246,7 +249,10 @@ package line_card_pkg;
         unannounced[dest] = 2'b00;
         count_carried[dest] = '{-1, -1};
         syncs_seen[dest] = 0;
+        sync_seen_cycle[dest] = 0;
+        sync_carrier[dest] = "";
         header_seen_cycle[dest] = 0;
+        trailer_seen_cycle[dest] = 0;
         desc_freed_cycle[dest] = 0;
         segments_from[dest] = 0;
       end
@@ -857,7 +863,7 @@ package line_card_pkg;
           return;
         end
         if (data[63:60] == KIND_IDLE) begin
-          plane_side(data[15:0]);
+          plane_side(data[15:0], "an IDLE beat");
           return;
         end
         if (data[63:60] != KIND_HEADER) begin
@@ -878,7 +884,7 @@ package line_card_pkg;
         segment_left = segment_length;
         payload_index = 0;
         segment_crc = crc_word(32'hFFFFFFFF, data);
-        plane_side(data[15:0]);
+        plane_side(data[15:0], "a header");
         return;
       end
 
@@ -897,7 +903,7 @@ package line_card_pkg;
         group_end = 4 * ((segment_length - 1) / 4);
         if (payload_index < group_end) begin
           nibbles[15 - 4 * (payload_index % 4) -: 4] = control;
-          if (payload_index % 4 == 3) plane_side(nibbles);
+          if (payload_index % 4 == 3) plane_side(nibbles, "a payload group");
         end else if (control != 4'h0) begin
           bench_fail($sformatf("port %0d: control bits %b in a cut side word group", port, control));
         end
@@ -912,7 +918,8 @@ package line_card_pkg;
       if (control != 4'hF || data[31:16] != 16'h0) begin
         bench_fail($sformatf("port %0d: malformed trailer %b %h", port, control, data));
       end
-      plane_side(data[15:0]);
+      trailer_seen_cycle[segment_header[25:23]] = cycle;
+      plane_side(data[15:0], "a trailer");
       if (data[63:32] == crc) begin
         model.egress_segment(port, segment_header, segment_payload, 0);
       end else if (data[63:32] == ~crc) begin
@@ -924,7 +931,7 @@ package line_card_pkg;
     endfunction
 
     // Read a side word from the plane
-    function void plane_side(logic [15:0] word);
+    function void plane_side(logic [15:0] word, string carrier);
       int dest;
       int count;
       if (!side_valid(word)) begin
@@ -946,7 +953,7 @@ package line_card_pkg;
         end
         SIDE_SYNC: begin
           if (count != 0) bench_fail($sformatf("port %0d: synchronization side word with count %0d", port, count));
-          sync_request(dest);
+          sync_request(dest, carrier);
         end
         default: bench_fail($sformatf("port %0d: side word %h of type 3", port, word));
       endcase
@@ -1024,8 +1031,10 @@ package line_card_pkg;
     endfunction
 
     // Take a synchronization request
-    function void sync_request(int dest);
+    function void sync_request(int dest, string carrier);
       syncs_seen[dest]++;
+      sync_seen_cycle[dest] = cycle;
+      sync_carrier[dest] = carrier;
       if (output_down_cycles[dest] > SYNC_LATE_CYCLES)
         bench_fail($sformatf("port %0d: synchronization for output %0d %0d cycles after its port was disabled or its link went down",
                              port, dest, output_down_cycles[dest]));

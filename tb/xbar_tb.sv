@@ -2366,6 +2366,128 @@ module xbar_tb;
     check_registers("late_grant", 8'hFF, REG_PARTIAL_WORDS | REG_RX_SEGMENTS | REG_ABORTS | REG_LOCK_STATE);
   endtask
 
+  // Number the lock_handover trials
+  int handover_trial_count = 0;
+
+  // Hand a lock from one output to another at the start of a 31-word last segment
+  // The holder reads the segment with its egress FIFO empty, and the waiter has 40 words of its own packet from the
+  // same input stored, over PARTIAL_WORDS. The waiter's synchronization must then reach the input's line card after the
+  // segment's header reaches the holder's line card and before its trailer does. A side word in a payload group counts
+  // from its fourth beat, where the line card first has it whole.
+  task automatic handover_trial(int source, int holder, int waiter, int delay, output string carrier);
+    card_packet held_packet;
+    card_packet waiting_packet;
+    string phase;
+    int baseline;
+    int received;
+    int waited;
+    longint header_at;
+    longint trailer_at;
+    longint sync_at;
+    logic [63:0] header;
+
+    handover_trial_count++;
+    phase = $sformatf("lock_handover: trial %0d", handover_trial_count);
+    carrier = "";
+    $display("%0d: %s: input %0d passes from output %0d to output %0d, last segment held %0d extra cycles", cycle, phase,
+             source, holder, waiter, delay);
+
+    // Lock the input for the holder, two segments in
+    baseline = cards[source].syncs_seen[holder];
+    received = cards[holder].segments_from[source];
+    held_packet = cards[source].add_packet(holder, '{20, 20, 31});
+    held_packet.hold_at = 2;
+    wait_sync(source, holder, baseline, 300, phase);
+
+    // Store the waiter's packet behind the held lock
+    baseline = cards[source].syncs_seen[waiter];
+    waiting_packet = cards[source].add_packet(waiter, '{20, 20, 20});
+    waiting_packet.hold_at = 2;
+    wait_sent(waiting_packet, 2, phase);
+
+    // Wait for the holder's egress to empty
+    waited = 0;
+    while ((cards[holder].segments_from[source] < received + 2 ||
+            cards[holder].trailer_seen_cycle[source] <= cards[holder].header_seen_cycle[source]) && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (cards[holder].segments_from[source] < received + 2)
+      bench_fail($sformatf("%s: the first two segments of input %0d did not reach egress %0d", phase, source, holder));
+    wait_cycles(40 + delay);
+    if (cards[source].syncs_seen[waiter] != baseline) begin
+      bench_fail($sformatf("%s: output %0d synchronized input %0d while output %0d held its lock", phase, waiter, source, holder));
+      baseline = cards[source].syncs_seen[waiter];
+    end
+
+    // Release the last segment and time it at the holder's line card
+    held_packet.hold_at = -1;
+    waited = 0;
+    while ((cards[holder].segments_from[source] < received + 3 ||
+            cards[holder].trailer_seen_cycle[source] <= cards[holder].header_seen_cycle[source]) && waited < 300) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (cards[holder].segments_from[source] < received + 3) begin
+      bench_fail($sformatf("%s: the last segment of input %0d did not reach egress %0d in 300 cycles", phase, source, holder));
+      return;
+    end
+    header = cards[holder].segment_header;
+    if (header[25:23] != 3'(source) || !header[50] || header_len(header) != 31)
+      bench_fail($sformatf("%s: egress %0d received header %h where the 31-word last segment of input %0d was due", phase,
+                           holder, header, source));
+    header_at = cards[holder].header_seen_cycle[source];
+    trailer_at = cards[holder].trailer_seen_cycle[source];
+
+    // Time the waiter's synchronization at the input's line card
+    wait_sync(source, waiter, baseline, 300, phase);
+    if (cards[source].syncs_seen[waiter] == baseline) return;
+    sync_at = cards[source].sync_seen_cycle[waiter];
+    carrier = cards[source].sync_carrier[waiter];
+    $display("%0d: %s: header to synchronization %0d cycles, synchronization to trailer %0d cycles, carried in %s", cycle,
+             phase, sync_at - header_at, trailer_at - sync_at, carrier);
+    if (sync_at <= header_at || sync_at >= trailer_at)
+      bench_fail($sformatf("%s: output %0d synchronized input %0d at cycle %0d, outside the last segment of output %0d (header at cycle %0d, trailer at cycle %0d)",
+                           phase, waiter, source, sync_at, holder, header_at, trailer_at));
+
+    // Send the waiter's packet
+    waiting_packet.hold_at = -1;
+    wait_voq_empty(source, waiter, 300, phase);
+    wait_cycles(30);
+  endtask
+
+  // Run lock handovers at the start of a last segment
+  task automatic run_lock_handover();
+    string carrier;
+    bit payload_carried;
+
+    set_lanes(0);
+    start_bench();
+    wait_links(8'hFF, "lock_handover");
+
+    // Hand over with the input's own link idle, the waiter above and below the holder
+    handover_trial(2, 4, 5, 0, carrier);
+    handover_trial(6, 3, 1, 0, carrier);
+
+    // Hand over while line cards 1 and 2 keep link 5 busy with 31-word segments
+    // The synchronization then waits for a carrier inside a segment. Each trial holds the last segment one cycle longer
+    // than the one before, to move that wait along the busy link's groups.
+    $display("%0d: lock_handover: link 5 busy with 31-word segments", cycle);
+    for (int port = 1; port <= 2; port++) begin
+      cards[port].set_traffic(8'b0010_0000, -1, 1, 1, 31, 31);
+      cards[port].queue_target = 1;
+    end
+    wait_cycles(100);
+    payload_carried = 0;
+    for (int delay = 0; delay < 4; delay++) begin
+      handover_trial(5, 7, 0, delay, carrier);
+      if (carrier == "a payload group") payload_carried = 1;
+    end
+    if (!payload_carried) bench_fail("lock_handover: no synchronization on the busy link 5 rode in a payload group");
+    drain("lock_handover", 8'hFF, 8'hFF);
+    check_registers("lock_handover", 8'hFF, REG_ABORTS | REG_STATUS | REG_LOCK_STATE);
+  endtask
+
   // Run gaps shown in a trailer side word
   // Line card 1 sends output 3 a packet whose second segment has a corrupted destination, so that its sent counts run
   // ahead, and none of its side words names output 3 meanwhile. A 2-word segment to output 5 then carries the
@@ -2712,6 +2834,7 @@ module xbar_tb;
       "lane_phase": run_lane_phase();
       "lane_stop": run_lane_stop();
       "late_grant": run_late_grant();
+      "lock_handover": run_lock_handover();
       "held_side": run_held_side();
       "two_drops": run_two_drops();
       "short_held": run_short_held();

@@ -80,7 +80,7 @@
    "+test=skew,lane_phase,lane_stop",
    "+test=mixed",
    "+test=relink,short_up",
-   "+test=locks,late_grant",
+   "+test=locks,late_grant,lock_handover",
    "+test=abort_race",
    "+test=test_mode"
   ]

@@ -110,6 +110,7 @@ package line_card_pkg;
     int syncs_seen[8];
     longint sync_seen_cycle[8];
     string sync_carrier[8];
+    longint sync_segment_cycle[8];
 
     // Keep the downstream receiver state
     int rx_state;
@@ -132,6 +133,7 @@ package line_card_pkg;
     int last_change_at;
     longint header_seen_cycle[8];
     longint trailer_seen_cycle[8];
+    longint segment_beat_cycle;
     longint desc_freed_cycle[8];
     int ack_faults;
     int ack_fault_count;
@@ -204,6 +206,7 @@ package line_card_pkg;
       segment_length = 0;
       payload_index = 0;
       segment_header = '0;
+      segment_beat_cycle = -1;
       nibbles = '0;
       segment_crc = '0;
       sides_since_up = 0;
@@ -251,6 +254,7 @@ package line_card_pkg;
         syncs_seen[dest] = 0;
         sync_seen_cycle[dest] = 0;
         sync_carrier[dest] = "";
+        sync_segment_cycle[dest] = -1;
         header_seen_cycle[dest] = 0;
         trailer_seen_cycle[dest] = 0;
         desc_freed_cycle[dest] = 0;
@@ -878,6 +882,7 @@ package line_card_pkg;
         if (measure) busy_beats++;
         model.tx_started[port]++;
         header_seen_cycle[data[25:23]] = cycle;
+        segment_beat_cycle = cycle;
         segments_from[data[25:23]]++;
         segment_header = data;
         segment_payload.delete();
@@ -895,6 +900,7 @@ package line_card_pkg;
         return;
       end
       if (measure) busy_beats++;
+      segment_beat_cycle = cycle;
 
       // Collect payload and side words
       if (segment_left > 1) begin
@@ -1035,6 +1041,7 @@ package line_card_pkg;
       syncs_seen[dest]++;
       sync_seen_cycle[dest] = cycle;
       sync_carrier[dest] = carrier;
+      sync_segment_cycle[dest] = segment_beat_cycle;
       if (output_down_cycles[dest] > SYNC_LATE_CYCLES)
         bench_fail($sformatf("port %0d: synchronization for output %0d %0d cycles after its port was disabled or its link went down",
                              port, dest, output_down_cycles[dest]));

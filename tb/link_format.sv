@@ -79,6 +79,14 @@ package link_format_pkg;
   localparam int LOCK_ANSWER_CYCLES = 4;
   localparam int GRANT_BEAT_CYCLES = 6;
 
+  // Bound the lock handover at the line cards
+  // From the header of the holder's last segment at its line card to the waiting output's synchronization at the
+  // input's line card. The gap is exactly the first figure on an input link without payload. On one with payload it
+  // may reach the second, because the request waits up to three beats for a carrier and the line card has a payload
+  // group's side word whole only at its fourth beat. Both come from *Fragaria-XBAR specification*, "Lock arbiter".
+  localparam int HANDOVER_SYNC_CYCLES = 8;
+  localparam int HANDOVER_SYNC_PAYLOAD_CYCLES = 14;
+
   // Keep the lock timing figures, which only the build with the lock probe measures
   bit lock_probe_on = 0;
   int lock_answers = 0;

@@ -2371,9 +2371,10 @@ module xbar_tb;
 
   // Hand a lock from one output to another at the start of a 31-word last segment
   // The holder reads the segment with its egress FIFO empty, and the waiter has 40 words of its own packet from the
-  // same input stored, over PARTIAL_WORDS. The waiter's synchronization must then reach the input's line card after the
-  // segment's header reaches the holder's line card and before its trailer does. A side word in a payload group counts
-  // from its fourth beat, where the line card first has it whole.
+  // same input stored, over PARTIAL_WORDS. The waiter's synchronization must then reach the input's line card within
+  // the handover bounds of the segment's header at the holder's line card, and before its trailer. A side word in a
+  // payload group counts from its fourth beat, where the line card first has it whole. The input's link counts as
+  // carrying payload when its line card received a segment beat between the header and the synchronization.
   task automatic handover_trial(int source, int holder, int waiter, int delay, output string carrier);
     card_packet held_packet;
     card_packet waiting_packet;
@@ -2384,6 +2385,10 @@ module xbar_tb;
     longint header_at;
     longint trailer_at;
     longint sync_at;
+    longint gap;
+    int gap_limit;
+    bit payload_link;
+    string link_kind;
     logic [63:0] header;
 
     handover_trial_count++;
@@ -2444,11 +2449,25 @@ module xbar_tb;
     if (cards[source].syncs_seen[waiter] == baseline) return;
     sync_at = cards[source].sync_seen_cycle[waiter];
     carrier = cards[source].sync_carrier[waiter];
-    $display("%0d: %s: header to synchronization %0d cycles, synchronization to trailer %0d cycles, carried in %s", cycle,
-             phase, sync_at - header_at, trailer_at - sync_at, carrier);
+    gap = sync_at - header_at;
+    payload_link = cards[source].sync_segment_cycle[waiter] >= header_at;
+    link_kind = payload_link ? "with payload" : "without payload";
+    $display("%0d: %s: header to synchronization %0d cycles, synchronization to trailer %0d cycles, carried in %s on a link %s",
+             cycle, phase, gap, trailer_at - sync_at, carrier, link_kind);
     if (sync_at <= header_at || sync_at >= trailer_at)
       bench_fail($sformatf("%s: output %0d synchronized input %0d at cycle %0d, outside the last segment of output %0d (header at cycle %0d, trailer at cycle %0d)",
                            phase, waiter, source, sync_at, holder, header_at, trailer_at));
+
+    // Hold the gap to the handover bounds
+    gap_limit = payload_link ? HANDOVER_SYNC_PAYLOAD_CYCLES : HANDOVER_SYNC_CYCLES;
+    if (gap < HANDOVER_SYNC_CYCLES || gap > gap_limit) begin
+      if (payload_link)
+        bench_fail($sformatf("%s: synchronization %0d cycles after the header, outside %0d to %0d on a link with payload",
+                             phase, gap, HANDOVER_SYNC_CYCLES, gap_limit));
+      else
+        bench_fail($sformatf("%s: synchronization %0d cycles after the header, against %0d on a link without payload",
+                             phase, gap, gap_limit));
+    end
 
     // Send the waiter's packet
     waiting_packet.hold_at = -1;

@@ -558,16 +558,17 @@ boundary at edge 10. The segment's header is in the egress FIFO at edge 3 and
 in the first stage of the holder's transmitter at edge 4. The input's
 transmitter registers the request at edges 11 and 12 and puts it in the side
 word of the first carrier that stands in its first stage from edge 12 on, so
-the request travels at least eight cycles behind the header. On a link that
-carries payload, the request waits up to three beats for the first beat of the
-next payload group, or for the trailer after a group that the segment's end
-cuts short, and a line card has a group's side word whole only at the group's
-fourth beat, so the request reaches the line card up to six cycles later still.
-When the last segment starts with the holder's egress FIFO empty, the waiting
-output's synchronization request must therefore reach the input's line card 8
-cycles after that segment's header reaches the holder's line card on an input
-link that carries no payload, and 8 to 14 cycles after it on one that does. A
-last segment of 31 words (32 beats) is then still on the holder's link.
+the request travels at least eight cycles behind the header. While the input's
+link sends a segment, the request waits up to three beats for the next carrier
+(the first beat of a payload group, the trailer after a group that the
+segment's end cuts short, or the next header), and a line card has a payload
+group's side word whole only at the group's fourth beat, so the request reaches
+the line card up to six cycles later still. When the last segment starts with
+the holder's egress FIFO empty, the waiting output's synchronization request
+must therefore reach the input's line card 8 cycles after that segment's header
+reaches the holder's line card if no segment beat reaches the input's line card
+in between, and 8 to 14 cycles after it otherwise. A last segment of 31 words
+(32 beats) is then still on the holder's link.
 
 Counting edges from the one at which the arbiter registers a grant, the
 partition registers it at edge 1 and holds the lock as unused at edge 2. An

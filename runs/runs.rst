@@ -42,6 +42,7 @@ port-seventh-pass   dbfb423  port   sign-off    +2.9        0           +7.2   0
 xbar-seventh-pass   07302f0  xbar   sign-off    -9.2 (tx)   see record  -8.6   0         0      15,189 cells, 505 x 205 um
 port-eighth-pass    8f4acac  port   sign-off    +3.2        0           +5.7   0         0      23,401 cells, 4,489 um2, 64%
 xbar-eighth-pass    a728ac5  xbar   sign-off    -8.8 (tx)   see record  -8.0   0         0      15,473 cells, 505 x 205 um
+bench-handover      7a2d1bb  both   bench       --          --          --     --        --     mutants 27/30, 20/20; 27/30, 19/20
 ==================  =======  =====  ==========  ==========  ==========  =====  ========  =====  ===========================
 
 The routing trial ran on the first pass's netlist; its setup is that of the old
@@ -100,3 +101,7 @@ The eighth runs lay out the receiver that judges a held side word at every
 beat in alignment, from a clean clone in a new build folder; the partition
 passes sign-off, and the top is open on its ``tool:`` rows only
 (``runs/eighth-pass.rst``).
+
+The bench-handover runs add the lock handover run to the bench and rerun the
+bench, coverage and mutants at both levels, with no new layout
+(``runs/bench-handover.rst``).

@@ -62,6 +62,11 @@ no `--release` run was made (`runs/eighth-pass.rst`).
   twelve runs, so seven of the new cases run after the run whose rules they
   share, and the late grant is judged by the lock probe (`make lock-probe`,
   now in CI and `make signoff`).
+- The testbench times a lock's handover at the start of a packet's last
+  segment, at the line cards, against the figures that the specification
+  now derives (*Fragaria-XBAR specification*, "Lock arbiter"; run
+  lock_handover). Bench, coverage and mutants were run again at both levels
+  (runs bench-handover), with the same figures.
 - Every class of partition pin has a budget that the top meets, derived in
   `doc/integration.rst`: each input a BUFx4 driver with an external load,
   each output a load of 10 to 20 fF. The partition's views carry the budgets
@@ -103,7 +108,9 @@ Each figure names the run that made it; the runs are in `runs/runs.rst`, with
 a record of each. Figures that rest on the crosspoint macro's abstract,
 typical-only model are estimates. Every figure is of the current design's
 layouts, from runs port-eighth-pass and xbar-eighth-pass
-(`runs/eighth-pass.rst`).
+(`runs/eighth-pass.rst`). The mutant and coverage figures were made again
+with the lock handover run in the bench (runs bench-handover,
+`runs/bench-handover.rst`).
 
 | Target | Limit | Measured | Run (commit) | Status |
 |---|---|---|---|---|
@@ -125,8 +132,8 @@ layouts, from runs port-eighth-pass and xbar-eighth-pass
 | Routing layers | partition M1 to M5, top M1 to M7 | as limited | xbar-eighth-pass (a728ac5) | met |
 | Router violations, DRC, LVS | none | 0, pass, pass at both levels | xbar-eighth-pass (a728ac5) | met |
 | Egress rate, workload | at least 99.5% | 99.8% | xbar-eighth-pass (a728ac5) | met |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 27 of 30 and 19 of 20 | xbar-eighth-pass (a728ac5) and port-eighth-pass (8f4acac) | met |
-| Line and branch coverage | 90% | partition 98.9% and 99.1%, plane 99.0% and 99.1% | xbar-eighth-pass (a728ac5) and port-eighth-pass (8f4acac) | met |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | plane 27 of 30 and 20 of 20; partition 27 of 30 and 19 of 20 | xbar-eighth-pass (a728ac5) and port-eighth-pass (8f4acac); the same in bench-handover (7a2d1bb) | met |
+| Line and branch coverage | 90% | partition 98.9% and 99.1%, plane 99.0% and 99.1% | xbar-eighth-pass (a728ac5) and port-eighth-pass (8f4acac); the same in bench-handover (7a2d1bb) | met |
 | Power, workload at TT |  | 235.5 mW for the plane, 10.75 mW for a partition | xbar-eighth-pass (a728ac5) | estimate |
 | Partition cells | 22,000 planned | 19,925 synthesized, 23,401 placed and routed | port-eighth-pass (8f4acac) | a plan, not a limit; routed above it |
 | Top cells | 10,000 planned | 1,739 synthesized, 15,473 placed and routed | xbar-eighth-pass (a728ac5) | a plan, not a limit; routed above it |
